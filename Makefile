@@ -161,7 +161,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(NUM_CORES) \
            BANK_VIEWS=$(TOP_VIEWS)
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-report ir-estimate
+.PHONY: top-synth top-abstract top-floorplan top-place top-report ir-estimate \
+        top-cts top-route top-gds
 
 # Synthesis leaves the partitions as black boxes, so it needs no view of them.
 top-synth:
@@ -182,6 +183,18 @@ top-floorplan: top-abstract
 top-place: top-abstract
 	$(TOP_ORFS) place
 	$(MAKE) --no-print-directory top-report
+
+# The stages after placement run on eight threads.
+top-cts top-route top-gds: NUM_CORES := 8
+
+top-cts: top-abstract
+	$(TOP_ORFS) cts
+
+top-route: top-abstract
+	$(TOP_ORFS) route
+
+top-gds: top-abstract
+	$(TOP_ORFS) finish
 
 top-report:
 	@mkdir -p $(TOP_REPORTS)
@@ -208,7 +221,8 @@ SIGNOFF_J  ?= 8
 SIGNOFF    := signoff run
 CHECK_OUT  := build/signoff
 
-.PHONY: model bench ci ci-function ci-bank-flow ci-top-early check-floorplan-cases test-clock-gen
+.PHONY: model bench ci ci-function ci-bank-flow ci-top-early check-floorplan-cases test-clock-gen \
+        ci-reset-xcheck
 
 # Murphi models of the protocol and the bank pipeline (outside CI)
 model:
@@ -243,8 +257,14 @@ check-floorplan-cases: bank-place
 ci-top-early: top-synth
 	$(SIGNOFF) signoff/corwen_ca.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CHECK_OUT)/early_ca
 
+# Four-state reset check of the RTL, and its bad input
+ci-reset-xcheck:
+	$(MAKE) --no-print-directory reset-xcheck
+	$(MAKE) --no-print-directory reset-xcheck-bad
+
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-bank-flow ci-top-early test-clock-gen
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-bank-flow ci-top-early \
+	    test-clock-gen ci-reset-xcheck
 
 # Capture pulses and shift stagger of the clock generator, on the RTL and on a
 # copy that gives three capture pulses, which must fail
@@ -258,3 +278,9 @@ test-clock-gen:
 	@build/clock_gen/good/Vtb_clock_gen | tee build/clock_gen/good.out | grep -q "CLOCK GEN PASS" || { cat build/clock_gen/good.out; exit 1; }
 	@! build/clock_gen/bad/Vtb_clock_gen | grep -q "CLOCK GEN PASS" || { echo "clock generator check passed three capture pulses"; exit 1; }
 	@echo "clock generator: 2 capture pulses after 4 closed cycles, one-hot shift; a three-pulse copy fails"
+
+# ============================================================================
+# Project checks beyond sign-off
+# ============================================================================
+
+include tests/reset_xcheck/rules.mk

@@ -261,7 +261,8 @@ L2 data in
 
 l2_din carries probe answers (two DATA beats) and writeback data (two WB beats). The beats of a
 line come in order, and the L2 may leave cycles between them. Each line is passed to net_dout
-unchanged. l2_din_ready may be low in any cycle.
+unchanged. l2_din_ready is low while the agent is in reset, during BIST and the init sweep, and
+may be low in any other cycle.
 
 L2 data out
 -----------

@@ -601,6 +601,7 @@ module corwen_ca
     .rst              (unit_rst_q[UNIT_L2]),
     .scan_en          (scan_en),
     .phase            (phase),
+    .init_done        (init_done),
     .l2_din_valid     (l2_din_valid),
     .l2_din           (l2_din),
     .l2_din_ready     (l2_din_ready_q),

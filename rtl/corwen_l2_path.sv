@@ -9,6 +9,7 @@ module corwen_l2_path
   input  logic                        rst,
   input  logic                        scan_en,
   input  logic                        phase,
+  input  logic                        init_done,
 
   input  logic                        l2_din_valid,
   input  logic [BEAT_W-1:0]           l2_din,
@@ -121,7 +122,8 @@ module corwen_l2_path
       send_second_q       <= 1'b0;
     end else begin
       din_valid_q   <= din_valid_next;
-      din_ready_q   <= ~din_valid_next;
+      // No beat is taken in reset, during BIST or the init sweep
+      din_ready_q   <= ~din_valid_next & init_done;
       stage_valid_q <= stage_valid_next;
       send_second_q <= stage_start_q;
       if (din_accept) begin
