@@ -77,3 +77,14 @@ reason = "scan flops are swapped in and chains stitched by the flow after synthe
 [power]
 mode     = "func"
 workload = "test=storm"
+
+# ----------------------------------------------------------------------------
+# Bench at the partition pins
+# ----------------------------------------------------------------------------
+
+# The top merges bank responses only in their own slot, so a response valid
+# that stays high shows at no top port. This bench checks the slots at the pins.
+[[extra_bench]]
+top      = "corwen_bank_tb"
+files    = ["tb/corwen_bank_tb.sv"]
+plusargs = ["+seed=1"]

@@ -329,7 +329,7 @@ package corwen_tb_traffic_pkg;
       bit [39:0] line;
       int        lag;
       int        index;
-      cycle_limit = 20000;
+      cycle_limit = 28000;
       power_on();
       network.own_delay_min = 1;
       network.own_delay_max = 1;
@@ -386,6 +386,8 @@ package corwen_tb_traffic_pkg;
       end
 
       every_entry_landing();
+      for (int bank = 0; bank < 4; bank++) forward_every_entry(bank, OP_GETS, 40'h00_0035_0000);
+      for (int bank = 0; bank < 4; bank++) forward_every_entry(bank, OP_GETM, 40'h00_0036_0000);
       finish_test(1'b1);
     endtask
 
@@ -418,6 +420,52 @@ package corwen_tb_traffic_pkg;
       network.follow_mode       = FOLLOW_NONE;
       network.policy            = OWN_FIRST;
       $display("landing: %0d entries in use at once, %0d fills", l2.outstanding_peak, l2.fills - fills_before);
+    endtask
+
+    // Every entry of one bank serves a forward from the buffer. The bank's
+    // 64 misses are in flight together, each is followed by a foreign GetS
+    // or GetM, and their lines land in the order of the misses with no other
+    // bank landing meanwhile. Each line must reach the requester on net_dout
+    // and the L2 as FILL S (GetS) or FILL I (GetM), and no probe may follow.
+    task forward_every_entry(int bank, bit [1:0] follow_op, bit [39:0] base);
+      bit [39:0] line;
+      int        count;
+      int        fills_before;
+      int        probes_before;
+      int        forwards_before;
+      string     what;
+      what            = $sformatf("bank %0d forwards for a foreign %s", bank, follow_op == OP_GETS ? "GetS" : "GetM");
+      fills_before    = l2.fills;
+      probes_before   = l2.probes;
+      forwards_before = model.buffer_forwards;
+      network.policy      = ALTERNATE;
+      network.follow_mode = FOLLOW_MIXED;
+      network.follow_gets = (follow_op == OP_GETS) ? 100 : 0;
+      network.latency_min = 320;
+      network.latency_max = 320;
+      for (int k = 0; k < ENTRY_SLOTS; k++) l2.push_request(OP_GETS, base + 40'(4 * k + bank), 3'(k % 8));
+      count = 0;
+      while (l2.outstanding < ENTRY_SLOTS && count < 600) begin
+        @(core_tick);
+        count++;
+      end
+      if (l2.fills != fills_before) fail($sformatf("bench: %s: a line landed before every entry was in use", what));
+      drain(2000, what);
+      network.follow_mode = FOLLOW_NONE;
+      network.follow_gets = 50;
+      network.policy      = OWN_FIRST;
+
+      if (l2.fills - fills_before != ENTRY_SLOTS || model.buffer_forwards - forwards_before != ENTRY_SLOTS) begin
+        fail($sformatf("%s: %0d fills and %0d forwards from the buffer, expected %0d of each", what,
+                       l2.fills - fills_before, model.buffer_forwards - forwards_before, ENTRY_SLOTS));
+      end
+      if (l2.probes != probes_before) fail($sformatf("%s: %0d probes after lines served from the buffer", what, l2.probes - probes_before));
+      for (int k = 0; k < ENTRY_SLOTS; k++) begin
+        line = base + 40'(4 * k + bank);
+        expect_fill(line, follow_op == OP_GETS ? ST_S : ST_I, what);
+      end
+      $display("landing: %s: %0d fills, %0d forwards from the buffer, %0d probes", what, l2.fills - fills_before,
+               model.buffer_forwards - forwards_before, l2.probes - probes_before);
     endtask
 
     // FAULT_NO_TAG_BYPASS: GetS X at 0 and a foreign request for X at 2,

@@ -1,0 +1,240 @@
+# ============================================================================
+# flat_timing.tcl : flat setup and hold across both levels
+# ============================================================================
+
+proc fail_run {message} {
+    puts "FLAT TIMING ERROR: $message"
+    exit 1
+}
+
+proc require {variable} {
+    if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {
+        fail_run "$variable is not set"
+    }
+    return [string trim $::env($variable)]
+}
+
+proc require_file {path} {
+    if {![file readable $path]} {
+        fail_run "missing file $path"
+    }
+    return $path
+}
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+set mode      [require SIGNOFF_MODE]
+set top       [require FLAT_TOP]
+set netlists  [require FLAT_NETLISTS]
+set sdc       [require_file [require FLAT_SDC]]
+set report    [require FLAT_REPORT]
+set lib_dir   [file join [require FLOW_HOME] platforms asap7 lib NLDM]
+if {$mode ni {func shift capture}} {
+    fail_run "unknown mode '$mode'"
+}
+foreach netlist $netlists {
+    require_file $netlist
+}
+
+# Parasitics of each corner as [INSTANCE=]FILE, the top's own without an
+# instance. The word none times without wires, for a dry run before any
+# extraction, and is printed in the report.
+set parasitics {}
+foreach {corner variable} {slow FLAT_SPEF_SLOW fast FLAT_SPEF_FAST} {
+    set entries [require $variable]
+    if {$entries eq "none"} {
+        dict set parasitics $corner {}
+        continue
+    }
+    foreach entry $entries {
+        if {![regexp {^(?:([^=]+)=)?(.+)$} $entry -> instance file]} {
+            fail_run "can't read the parasitics entry '$entry'"
+        }
+        dict lappend parasitics $corner [list $instance [require_file $file]]
+    }
+}
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# Every threshold voltage is loaded, so a swapped cell is always found. The
+# SRAMs have only a typical view, which is read again for the second corner
+# under the same library name (warning 1140).
+suppress_msg 1140 1212
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+    foreach vt {R L SL} {
+        foreach file [list \
+            asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz \
+            asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz \
+            asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz \
+            asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz \
+            asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib] {
+            read_liberty -corner $corner [require_file [file join $lib_dir $file]]
+        }
+    }
+    foreach macro {fakeram7_256x34 fakeregfile_64x64 fakeram7_64x256} {
+        read_liberty -corner $corner [require_file [file join $lib_dir $macro.lib]]
+    }
+}
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+foreach netlist $netlists {
+    read_verilog $netlist
+}
+if {![link_design $top]} {
+    fail_run "can't link $top"
+}
+
+# ============================================================================
+# Parasitics and constraints
+# ============================================================================
+
+proc read_parasitics {parasitics} {
+    dict for {corner entries} $parasitics {
+        foreach entry $entries {
+            lassign $entry instance file
+            if {$instance eq ""} {
+                set annotated [read_spef -corner $corner $file]
+            } else {
+                set annotated [read_spef -corner $corner -path $instance $file]
+            }
+            if {!$annotated} {
+                fail_run "can't read $file"
+            }
+        }
+    }
+}
+
+# The SDC picks its port reference registers from propagated latencies, so
+# it is read on the built tree with parasitics. Its set_load comes after
+# the first read, so the parasitics are read once more behind it.
+read_parasitics $parasitics
+set ::SIGNOFF_MODE    $mode
+set ::clock_tree_built 1
+if {[catch {source $sdc} message]} {
+    fail_run "$sdc: $message"
+}
+set_propagated_clock [all_clocks]
+read_parasitics $parasitics
+
+# The top's SDC derates only its own SRAMs by 10%. Flat, the partition's
+# SRAMs are in the same netlist, and they also have only a typical view.
+foreach macro {fakeram7_256x34 fakeregfile_64x64 fakeram7_64x256} {
+    set cells [get_lib_cells -quiet */$macro]
+    if {[llength $cells]} {
+        set_timing_derate -early 0.90 -cell_delay $cells
+        set_timing_derate -late  1.10 -cell_delay -cell_check $cells
+    }
+}
+
+# ============================================================================
+# Setup at the slow corner, hold at the fast corner
+# ============================================================================
+
+# Failing endpoints are counted once, whichever clock captures them.
+proc check {corner side} {
+    set worst [worst_slack -corner $corner -$side]
+    if {![string is double -strict $worst] || abs($worst) >= 1e20} {
+        fail_run "no $side path is timed at the $corner corner"
+    }
+    set failing {}
+    set paths [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path $paths {
+        if {[$path slack] < 0} {
+            dict set failing [get_full_name [$path pin]] 1
+        }
+    }
+    set endpoint ""
+    set worst_path [lindex [find_timing_paths -path_delay $side -corner $corner] 0]
+    if {$worst_path ne ""} {
+        set endpoint [get_full_name [$worst_path pin]]
+    }
+    return [list $worst [total_negative_slack -corner $corner -$side] [dict size $failing] $endpoint]
+}
+
+set lines {}
+set failed 0
+foreach {name corner side} {setup slow max hold fast min} {
+    lassign [check $corner $side] worst total count endpoint
+    lappend lines [format "%-7s %-6s %-5s %-4s %9.1f ps %11.1f ps %7d  %s" \
+        $mode $name $corner [expr {$count ? "FAIL" : "PASS"}] $worst $total $count $endpoint]
+    if {$count} {
+        incr failed
+    }
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+# A register that no clock reaches is not timed at all, so it fails the run
+# like a failing endpoint.
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    if {![sta::is_clock $pin]} {
+        incr unclocked
+    }
+}
+if {$unclocked} {
+    incr failed
+}
+
+# Drivers whose nets the parasitics leave out in whole or in part, which
+# the reader judges: dummy clock loads have no net at all, and a net that
+# crosses into a partition is split between two SPEF files.
+set annotation {}
+if {[dict size [dict filter $parasitics value ?*]]} {
+    sta::with_output_to_variable listing { report_parasitic_annotation }
+    foreach kind {unannotated {partially unannotated}} {
+        if {![regexp "Found (\[0-9\]+) $kind drivers" $listing -> count]} {
+            fail_run "can't read the parasitic annotation summary"
+        }
+        lappend annotation "$count $kind"
+    }
+}
+
+set channel [open $report w]
+puts $channel "# Generated by flow/reports/flat_timing.tcl"
+puts $channel "top        $top"
+puts $channel "mode       $mode"
+puts $channel "sdc        $sdc"
+foreach netlist $netlists {
+    puts $channel "netlist    $netlist"
+}
+dict for {corner entries} $parasitics {
+    if {![llength $entries]} {
+        puts $channel "spef       $corner: none, wires not timed"
+    }
+    foreach entry $entries {
+        lassign $entry instance file
+        puts $channel "spef       $corner: [expr {$instance eq {} ? $top : $instance}] $file"
+    }
+}
+if {[llength $annotation]} {
+    puts $channel "annotation [join $annotation {, }] drivers"
+}
+puts $channel "unclocked  $unclocked register clock pins"
+puts $channel [format "%-7s %-6s %-5s %-4s %12s %14s %7s  %s" \
+    mode check corner pass "worst slack" "total negative" failing "worst endpoint"]
+foreach line $lines {
+    puts $channel $line
+}
+close $channel
+
+foreach line $lines {
+    puts $line
+}
+puts "unclocked $unclocked register clock pins"
+if {$failed} {
+    puts "FLAT TIMING FAILED in mode $mode"
+    exit 1
+}
+puts "FLAT TIMING PASSED in mode $mode"
