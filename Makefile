@@ -118,6 +118,7 @@ bank-views: bank-inputs
 	    BANK_VIEW_CORNER=fast BANK_VIEW_SPEF=$(CURDIR)/$(BANK_SIGNOFF)/parasitics/FF.spef \
 	    RUN_SCRIPT=$(CURDIR)/flow/corwen_bank/views.tcl RUN_LOG_NAME_STEM=views_fast run
 	cp $(BANK_BUILD)/results/6_final.v $(BANK_VIEWS)/corwen_bank.v
+	cp $(BANK_BUILD)/results/6_final.gds $(BANK_VIEWS)/corwen_bank.gds
 	cp $(BANK_SIGNOFF)/parasitics/SS.spef $(BANK_VIEWS)/corwen_bank_slow.spef
 	cp $(BANK_SIGNOFF)/parasitics/TT.spef $(BANK_VIEWS)/corwen_bank_typical.spef
 	cp $(BANK_SIGNOFF)/parasitics/FF.spef $(BANK_VIEWS)/corwen_bank_fast.spef
@@ -162,7 +163,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
            BANK_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-synth top-abstract top-floorplan top-place top-report ir-estimate \
-        top-cts top-route top-gds
+        top-cts top-route top-gds top-views
 
 # Synthesis leaves the partitions as black boxes, so it needs no view of them.
 top-synth:
@@ -184,8 +185,10 @@ top-place: top-abstract
 	$(TOP_ORFS) place
 	$(MAKE) --no-print-directory top-report
 
-# The stages after placement run on eight threads.
-top-cts top-route top-gds: NUM_CORES := 8
+# Placement and the clock tree run on four threads and routing on six, so
+# that the partition's routing can run beside it. Each stage is its own
+# target, so that a stage is rebuilt on the threads it was built with.
+top-route top-gds: NUM_CORES := 6
 
 top-cts: top-abstract
 	$(TOP_ORFS) cts
@@ -195,6 +198,33 @@ top-route: top-abstract
 
 top-gds: top-abstract
 	$(TOP_ORFS) finish
+
+# Hand-off views of the top, as for the partition, in mode func
+TOP_HANDOFF ?= build/corwen_ca/views
+TOP_SIGNOFF ?= build/signoff/full_ca
+
+top-views: top-abstract
+	@mkdir -p $(TOP_HANDOFF)/work
+	@for corner in SS TT FF; do \
+	    test -f $(TOP_SIGNOFF)/parasitics/$$corner.spef || \
+	        { echo "top-views: no sign-off parasitics in $(TOP_SIGNOFF)"; exit 1; }; \
+	done
+	grep -v '^set_driving_cell' constraints/corwen_ca.sdc > $(TOP_HANDOFF)/work/corwen_ca_views.sdc
+	@for corner in slow:SS typical:TT fast:FF; do \
+	    $(TOP_ORFS) SIGNOFF_MODE=func TOP_VIEWS_DIR=$(CURDIR)/$(TOP_HANDOFF) \
+	        TOP_VIEW_SDC=$(CURDIR)/$(TOP_HANDOFF)/work/corwen_ca_views.sdc \
+	        TOP_VIEW_CORNER=$${corner%%:*} TOP_VIEW_SPEF=$(CURDIR)/$(TOP_SIGNOFF)/parasitics/$${corner##*:}.spef \
+	        RUN_SCRIPT=$(CURDIR)/flow/corwen_ca/views.tcl RUN_LOG_NAME_STEM=views_$${corner%%:*} run || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/corwen_ca.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/corwen_ca.gds
+	cp $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP_HANDOFF)/corwen_ca_slow.spef
+	cp $(TOP_SIGNOFF)/parasitics/TT.spef $(TOP_HANDOFF)/corwen_ca_typical.spef
+	cp $(TOP_SIGNOFF)/parasitics/FF.spef $(TOP_HANDOFF)/corwen_ca_fast.spef
+	cp constraints/corwen_ca.sdc $(TOP_HANDOFF)/corwen_ca.sdc
+	@for view in corwen_ca.lef corwen_ca_slow.lib corwen_ca_typical.lib corwen_ca_fast.lib; do \
+	    test -s $(TOP_HANDOFF)/$$view || { echo "top-views: $$view was not written"; exit 1; }; \
+	done
 
 top-report:
 	@mkdir -p $(TOP_REPORTS)
@@ -233,10 +263,10 @@ bench:
 	$(SIGNOFF) signoff/corwen_bank.toml --only lock,design,bench -j $(SIGNOFF_J) --out $(CHECK_OUT)/bench_bank
 	$(SIGNOFF) signoff/corwen_ca.toml --only lock,design,bench -j $(SIGNOFF_J) --out $(CHECK_OUT)/bench_ca
 
-# Bench and mutants at both levels
+# Bench, coverage and mutants at both levels
 ci-function:
-	$(SIGNOFF) signoff/corwen_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(CHECK_OUT)/ci_bank
-	$(SIGNOFF) signoff/corwen_ca.toml --only lock,design,bench,mutants -j $(SIGNOFF_J) --out $(CHECK_OUT)/ci_ca
+	$(SIGNOFF) signoff/corwen_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CHECK_OUT)/ci_bank
+	$(SIGNOFF) signoff/corwen_ca.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_J) --out $(CHECK_OUT)/ci_ca
 
 # The partition through global placement, its floorplan check and its constraints
 ci-bank-flow: check-floorplan-bank check-floorplan-cases
@@ -284,3 +314,35 @@ test-clock-gen:
 # ============================================================================
 
 include tests/reset_xcheck/rules.mk
+include flow/reports/rules.mk
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+
+# Both levels from a clean checkout to GDS, the sign-off command on each, the
+# hand-off views and the project's own checks. Hours long; outside CI.
+.PHONY: signoff signoff-bank signoff-top signoff-scripts
+
+signoff: signoff-bank signoff-top signoff-scripts
+
+signoff-bank:
+	$(MAKE) --no-print-directory bank-place
+	$(MAKE) --no-print-directory bank-cts
+	$(MAKE) --no-print-directory bank-route
+	$(MAKE) --no-print-directory bank-gds
+	$(SIGNOFF) signoff/corwen_bank.toml -j $(SIGNOFF_J) --out $(BANK_SIGNOFF)
+	$(MAKE) --no-print-directory bank-views
+
+signoff-top: signoff-bank
+	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-cts
+	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-gds
+	$(SIGNOFF) signoff/corwen_ca.toml -j $(SIGNOFF_J) --out $(TOP_SIGNOFF)
+	$(MAKE) --no-print-directory top-views TOP_BANK_RESULTS=$(BANK_VIEWS)
+
+signoff-scripts: signoff-top
+	$(MAKE) --no-print-directory stats-bank stats-top stats-bad
+	$(MAKE) --no-print-directory flat-timing flat-timing-bad
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-netlist reset-xcheck-bad

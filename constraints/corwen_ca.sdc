@@ -71,10 +71,13 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ============================================================================
 
 # Functional operation: the ring mux takes ring_clk and every scan mux its
-# functional data.
+# functional data. The scan inputs are tied low outside test (Corwen-CA
+# Integration Notes), so a chain that starts on a ring-domain flop or in a
+# partition sets no functional path.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_in[*]]
 }
 
 # Shift: both controls stay high for the whole load and unload. OpenSTA
@@ -198,20 +201,37 @@ set_input_delay  {*}$ring_outside -min 0            $ring_inputs
 set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0            $ring_outputs
 
+# Mode flow only: the ports' share against clk is the tighter of the two
+# modes that sign-off times, so the flow does not also time them against
+# the ring registers' own clock, where the crossing bound below would take
+# the port's share as a core-cycle crossing.
+if {$mode eq "flow"} {
+    set_false_path -from $ring_inputs -to [get_clocks ring_clk]
+    set_false_path -from [get_clocks ring_clk] -to $ring_outputs
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# The tester takes 500 ps of the window at each end. Against shift_clk_top a
-# chain of bank 0 has 1 ns from its input and a chain of bank 3 1 ns to its
-# output, so a larger share would not fit there.
+# In shift the tester takes 500 ps of the window at each end. Against
+# shift_clk_top a chain of bank 0 has 1 ns from its input and a chain of
+# bank 3 1 ns to its output, so a larger share would not fit there. In the
+# other modes the scan ports carry no test data and take the tightest
+# interface budget, 350 ps. A chain ends wherever its stitching order cuts
+# it, up to the far end of the spine from its west pin.
 set scan_inputs  [get_ports scan_in[*]]
 set scan_outputs [get_ports scan_out[*]]
 
-set_input_delay  {*}$outside -max 500 $scan_inputs
-set_input_delay  {*}$outside -min 0   $scan_inputs
-set_output_delay {*}$outside -max 500 $scan_outputs
-set_output_delay {*}$outside -min 0   $scan_outputs
+if {$mode eq "shift"} {
+    set scan_budget 500
+} else {
+    set scan_budget 350
+}
+set_input_delay  {*}$outside -max $scan_budget $scan_inputs
+set_input_delay  {*}$outside -min 0            $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0            $scan_outputs
 
 # ============================================================================
 # Asynchronous resets

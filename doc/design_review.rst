@@ -9,7 +9,7 @@ Review table
 
 The plan of Corwen-CA was reviewed before design work by reviewers who had no part in it. They
 worked concrete cases through it and reported the faults that they could show, each with its
-failing case. These are rows F1 to F11. Rows R1 to R6 are six further cases that the
+failing case. These are rows F1 to F11. Rows R1 to R8 are further cases that the
 specification settles, and rows M1 and M2 are faults that the protocol models found in the
 specification as first written. Testbench runs are named by their test argument to
 tb/corwen_tb.sv, the Murphi models are run by ``make model``, and the flow checks by their make
@@ -144,6 +144,19 @@ are given in the following table.
 |      |                                                |          |                                              |                                | with the top's phase first. A copy with  |
 |      |                                                |          |                                              |                                | three capture pulses fails it. make      |
 |      |                                                |          |                                              |                                | scan-flush has not run.                  |
++------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
+| R7   | The top synthesized to 35,455 cells, about     | high     | The spine is 77.76 um (288 rows) and the die | runs R11 and R13, make         | Placed top cells take 38% of the spine.  |
+|      | twice the plan's 17,000. In the plan's 51.84   |          | 272.16 x 254.88 um. The partition outline    | ir-estimate                    | IR estimate 1.71% against the top's 2.0% |
+|      | um spine the 46.8 um buffer SRAMs left about   |          | and sides are unchanged. The early IR        |                                | (estimate). Top global route: see run    |
+|      | 2.5 um above and below for east-west routing,  |          | estimate was run again on the new die.       |                                | R13.                                     |
+|      | and a trial global route of the placed top     |          |                                              |                                |                                          |
+|      | overflowed by 167,866 gcells on M2 to M4.      |          |                                              |                                |                                          |
++------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
+| R8   | After a core reset, l2_din_ready rose 4 cycles | medium   | l2_din_ready is held low in reset, during    | make reset-xcheck              | reset-xcheck passed (both ready outputs  |
+|      | after rst_n, while the 512-cycle init sweep    |          | BIST and during the init sweep, and first    |                                | first high 519 edges after release). The |
+|      | was still running, so an L2 that broke the     |          | rises with l2_req_ready.                     |                                | previous RTL fails it.                   |
+|      | fence would have had a beat taken where the    |          |                                              |                                |                                          |
+|      | interface says that no transfer is accepted.   |          |                                              |                                |                                          |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | M1   | An L2 whose GetS met no forward holds the line | high     | A GetM that finds the line in O gets         | model/messages.m switch        | the switch fails as required. The        |
 |      | in O and sends GetM to store. At its order     |          | response own and owner, the tag goes to M,   | L2_UPGRADES_OWNED,             | model's L2 never upgrades from O, so the |

@@ -76,7 +76,11 @@ Chains    Ports               Domain clock     Shifts at clk offset
 Scan data is timed against the top's phase (shift_clk_top) with an external budget of 500 ps,
 so the tester drives and samples all 80 chains on that one phase. One shift of all chains takes
 5 clk cycles, so a load takes 5 times the longest chain length in clk cycles. The chain lengths
-of each level are within 10% of each other.
+of each level are within 10% of each other. The top's chains (677 to 678 flops) are about twice
+as long as the partitions' (332 to 333), so a load takes 5 x 678 = 3,390 clk cycles. In
+functional operation test_mode, scan_en and every scan_in pin must be tied low. The functional
+constraints hold scan_in at 0, because a chain may start on a ring-domain flop or inside a
+partition.
 
 Capture
 -------
@@ -151,12 +155,12 @@ placed outline in um.
 ========  ===========  ======  ================
 Instance  Position     Orient  Lower-left (um)
 ========  ===========  ======  ================
-u_bank0   north, west  R0      (2.16, 140.40)
-u_bank1   north, east  R0      (140.40, 140.40)
+u_bank0   north, west  R0      (2.16, 166.32)
+u_bank1   north, east  R0      (140.40, 166.32)
 u_bank2   south, west  MX      (2.16, 2.16)
 u_bank3   south, east  MX      (140.40, 2.16)
 ========  ===========  ======  ================
 
 The outlines are 129.6 x 86.4 um, the channel between the two partitions of a row is 8.64 um,
-and the spine lies between y = 88.56 um and y = 140.40 um. The derivation of these sizes is given
+and the spine lies between y = 88.56 um and y = 166.32 um. The derivation of these sizes is given
 in the Corwen-CA Specification, section 11.

@@ -549,25 +549,27 @@ Spine and die
 -------------
 
 The spine spans the two partitions and the channel between them, 2 x 129.6 + 8.64 = 267.84 um.
-Its height is set by the forward-buffer SRAMs, 46.8 um tall, with about 2.5 um kept clear above
-and below, rounded to 192 rows (51.84 um). The spine then holds the top's 17,000 cells
-(2,040 um2) and the two buffer SRAMs (3,112 um2) at 37% utilization, which leaves room for the
-repeaters of the 288-bit north-south data paths. The channel between two partitions is 8.64 um
-(160 sites), under the 10 um limit of the Block Implementation Specification, Floorplan, and
-holds routing only. An edge margin of 2.16 um (8 rows) surrounds the core. The sizes are given
-in the following table.
+The plan sized it for the top's estimated 17,000 cells at 51.84 um (192 rows), which left about
+2.5 um above and below the 46.8 um buffer SRAMs. The top synthesized to 35,455 cells, and in
+that spine a trial global route of the placed top overflowed on M2 to M4, because the SRAMs
+left almost no room for east-west routing past the data path. The spine is therefore 77.76 um
+(288 rows). The top's standard cells (6,790 um2 after placement, scan and repair) then take
+38% of the spine's 17,715 um2 beside the buffer SRAMs (3,112 um2). The channel between two
+partitions is 8.64 um (160 sites), under the 10 um limit of the Block Implementation
+Specification, Floorplan, and holds routing only. An edge margin of 2.16 um (8 rows) surrounds
+the core. The sizes are given in the following table.
 
 =================  ====================  ========================================
 Object             Size (um)             Place
 =================  ====================  ========================================
 Partition outline  129.6 x 86.4 (1.5:1)  two north of the spine, two south mirrored about X
-Spine (top logic)  267.84 x 51.84        full core width, centre
+Spine (top logic)  267.84 x 77.76        full core width, centre
 Channel            8.64                  vertical, between the two partitions of each row
 Edge margin        2.16                  all four die edges
-Die                272.16 x 228.96       about 272 x 229, 0.062 mm2
+Die                272.16 x 254.88       0.069 mm2
 =================  ====================  ========================================
 
-The die height is 2 x 86.4 + 51.84 + 2 x 2.16 = 228.96 um and its width 267.84 + 2 x 2.16 =
+The die height is 2 x 86.4 + 77.76 + 2 x 2.16 = 254.88 um and its width 267.84 + 2 x 2.16 =
 272.16 um. u_bank0 and u_bank1 are placed north of the spine, west and east, and u_bank2 and
 u_bank3 south of it, mirrored about X, so all pin edges face the spine. The lower-left corners
 are given in the Corwen-CA Integration Notes.
@@ -584,8 +586,8 @@ The network ports (783 pins) are on the north edge, the L2 ports (678 pins) on t
 the ring, clock, reset and test ports (200 pins) on the west edge. The north and south pins are
 on M7, which offers 4,252 tracks at 0.064 um across the die, about one pin in five tracks. The
 pins of net_din and net_dout are spread across the middle of the north edge above the data path,
-and the L2 data pins likewise on the south edge. The west pins lie within the spine's 51.84 um
-span on M4 and M6, the horizontal layers, which offer 1,890 tracks there.
+and the L2 data pins likewise on the south edge. The west pins lie within the spine's 77.76 um
+span on M4 and M6, the horizontal layers.
 
 Routing layers and power
 ------------------------
@@ -641,9 +643,9 @@ with current, so this is 3% / 1.25 = 2.4% at 1.0 times. The drops of the two lev
 the partition (its pins to its cells). The partition's share is the smaller because its M6 pins
 feed it along their whole length.
 
-The snoop storm draws about 100 mW over the 0.062 mm2 die, about 1.6 W/mm2. In a 50 um
+The snoop storm draws about 100 mW over the 0.069 mm2 die, about 1.4 W/mm2. In a 50 um
 checkerboard each rail's bumps are 70.7 um apart and each bump feeds 5,000 um2, which is about
-8 mW or 12 mA at 0.7 V. The die holds about 24 bump sites, 12 per rail. The top therefore feeds
+7 mW or 10 mA at 0.7 V. The die holds about 28 bump sites, 14 per rail. The top therefore feeds
 each bump over its pad footprint, with M8 and M9 straps dense enough to meet 2.0%, and a
 top-level IR estimate is run before the outlines freeze. Both workloads are analysed, the snoop
 storm and scan shift. SRAM power for IR is 1.5 mW per tag SRAM, 1.2 mW per payload SRAM and

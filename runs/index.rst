@@ -31,6 +31,10 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R10 | corwen_bank| global route (5)     | +15.0   | 0        | +15.0     | 0        | n/a | 62.4% utilisation  | 0cc64c9|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R11 | corwen_ca  | placement            | n/a     | n/a      | n/a       | n/a      | n/a | 6,790 um2, 38%     |        |
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R12 | corwen_bank| global route (5)     | +11.3   | 0        | +14.9     | 0        | n/a | 2,879 hold buffers |        |
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -52,3 +56,5 @@ corwen_ca_place.png at commit 65ab7ab), and the small copy by ImageMagick.
 .. include:: r08_models.rst
 .. include:: r09_top_readout.rst
 .. include:: r10_bank_route.rst
+.. include:: r11_top_spine.rst
+.. include:: r12_scan_order.rst

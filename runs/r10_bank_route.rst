@@ -1,4 +1,15 @@
 R10 Partition global route: the payload SRAM wall
+=================================================
+
+The first global route of the partition after its clock tree overflowed by about 14,300
+gcells, in the band between tag ways 3 and 4 where the payload SRAM stood beside the
+pending table. With the two tag SRAMs it formed a wall that the table's fan-out to both
+halves of the partition had to cross on M2 to M4. The payload SRAM was moved to the east
+edge under way 7 (orientation R0, pins facing the table). About 70 gcells of overflow then
+stayed over the pending table through three rounds of 30 iterations, a few tracks each, at
+the platform's capacity derate of 0.25. With the derate at 0.15 the global router ended
+with no overflow. The global route of each step is given in the following table.
+
 =====================================  ==============  ============
 Global route                           Overflow        Setup (ps)
 =====================================  ==============  ============

@@ -62,8 +62,8 @@ proc scan_swap_flops {enable_port} {
 # Chain stitching
 # ----------------------------------------------------------------------------
 
-# Orders the scan flops along a serpentine over horizontal bands of the core,
-# south to north, and cuts the order into one chain for each bit of in_port.
+# Orders the scan flops by tile and clock net, and cuts the order into one
+# chain for each bit of in_port.
 # Chain j runs from in_port[j] to out_port[j]. A synchronizer's first stage
 # (an instance name holding stage1) is always followed by its own second
 # stage, so no chain ends on it and its output reaches no other flop.
@@ -120,8 +120,18 @@ proc scan_stitch_chains {in_port out_port band_height buffer_cell} {
     }
     set carried [dict values $follower]
 
-    # Serpentine: bands from south to north, alternate bands run west
-    set keyed {}
+    # The core is cut into tiles of four bands square, taken in a serpentine
+    # from south to north, and within a tile the flops are taken one clock
+    # net at a time. A link then crosses from one gated branch of the tree to
+    # another only where the chain moves on to the next net. Linked by place
+    # alone, across branches whose arrivals differ by up to 170 ps, most
+    # links needed hold buffers (5,336 in the partition, 14,258 at the top).
+    # Taken one net at a time over the whole core, the links came to 46 mm
+    # in the partition and its global route overflowed across the pending
+    # table. Each net's flops in a tile follow a serpentine over its bands,
+    # and the nets in a tile are taken in the same order of their centres.
+    set tile [expr {4 * $band}]
+    set members {}
     dict for {name inst} $flops {
         if {$name in $carried} {
             continue
@@ -130,14 +140,36 @@ proc scan_stitch_chains {in_port out_port band_height buffer_cell} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set row [expr {$y / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $name]
+        set clock [[$inst findITerm CLK] getNet]
+        set clock [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+        set tile_row    [expr {$y / $tile}]
+        set tile_column [expr {$x / $tile}]
+        dict lappend members [list $tile_row $tile_column $clock] \
+            [list $row [expr {$row % 2 ? -$x : $x}] $name $x $y]
+    }
+    set groups {}
+    dict for {key entries} $members {
+        lassign $key tile_row tile_column
+        set sum_x 0
+        set sum_y 0
+        foreach entry $entries {
+            incr sum_x [lindex $entry 3]
+            incr sum_y [lindex $entry 4]
+        }
+        set x   [expr {$sum_x / [llength $entries]}]
+        set row [expr {$sum_y / [llength $entries] / $band}]
+        lappend groups [list $tile_row [expr {$tile_row % 2 ? -$tile_column : $tile_column}] \
+            [expr {$row % 2 ? -$x : $x}] $key]
     }
     set order {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        set name [lindex $entry 2]
-        lappend order $name
-        if {[dict exists $follower $name]} {
-            lappend order [dict get $follower $name]
+    foreach group [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $groups]]] {
+        set entries [dict get $members [lindex $group 3]]
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {
+            set name [lindex $entry 2]
+            lappend order $name
+            if {[dict exists $follower $name]} {
+                lappend order [dict get $follower $name]
+            }
         }
     }
 

@@ -5,6 +5,7 @@
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_SCRIPTS := $(TOP_ROOT)/flow/corwen_ca
 BANK_VIEWS  ?= $(TOP_ROOT)/build/corwen_ca/abstract
+BANK_GDS    ?= $(TOP_ROOT)/build/corwen_bank/results/6_final.gds
 
 # ==============================================================================
 # Design
@@ -42,6 +43,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_FAST_LIB)
 
+# The typical corner serves only the hand-off views.
+BANK_TYPICAL_LIB := $(firstword $(wildcard $(BANK_VIEWS)/corwen_bank_typical.lib $(BANK_VIEWS)/corwen_bank_typ.lib))
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_TYPICAL_LIB)
+
 # ==============================================================================
 # Synthesis
 # ==============================================================================
@@ -69,9 +74,11 @@ export DONT_USE_CELLS
 # Floorplan
 # ==============================================================================
 
-# Die of two partition rows and the spine, with 2.16 um to the core.
-export DIE_AREA  = 0 0 272.16 228.96
-export CORE_AREA = 2.16 2.16 270.00 226.80
+# Die of two partition rows and a 77.76 um spine (288 rows), with 2.16 um
+# to the core. The spine was first 51.84 um, which left 2.5 um above and
+# below the buffer SRAMs for all east-west routing on M2 to M4.
+export DIE_AREA  = 0 0 272.16 254.88
+export CORE_AREA = 2.16 2.16 270.00 252.72
 
 # Routing channel between partitions, and the data path between the pin
 # edges of the two buffer SRAMs.
@@ -85,6 +92,11 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL        = $(TOP_SCRIPTS)/pdn_post.tcl
+
+export POST_FLOORPLAN_TCL  = $(TOP_SCRIPTS)/scan_flops.tcl
+
+# Clock wires estimated on M5, as in the partition
+export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/common/asap7_rc.tcl
 
 # ==============================================================================
 # Routing layers
@@ -104,3 +116,30 @@ export PRE_GLOBAL_ROUTE_TCL  = $(TOP_SCRIPTS)/routing.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/scan_chains.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# A BUFx12 tree from the domain clock gates, estimated on M5. The buffer
+# SRAMs' clock pins leave the net before CTS and join the register tree
+# after it, where the SDC is read again and timing repaired.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL            = $(TOP_SCRIPTS)/sram_clocks.tcl
+export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS    = 1
+export TOP_SDC                = $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
+# ==============================================================================
+# Routing and finishing
+# ==============================================================================
+
+export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/fill.tcl
+
+# The fake SRAMs have no layout. The partition's own GDS is merged in.
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(wildcard $(BANK_GDS))

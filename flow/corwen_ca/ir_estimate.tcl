@@ -16,17 +16,18 @@ set supply    0.7
 set limit_pct 2.0
 
 # About 100 mW in all. The SRAMs draw the specification's figures; the rest
-# is logic, shared by planned cell count, with the three idle banks at half
-# activity since every request of the storm goes to bank 0.
+# is logic, shared by synthesized cell count (top 35,455, partition 24,145),
+# with the three idle banks at half activity since every request of the
+# storm goes to bank 0.
 set storm_mw 100.0
 set sram_mw  {fakeram7_256x34 1.5 fakeregfile_64x64 1.2 fakeram7_64x256 3.0}
 set bank_srams {fakeram7_256x34 8 fakeregfile_64x64 1}
 set logic_cells {
-    top     17000 1.0
-    u_bank0 26000 1.0
-    u_bank1 26000 0.5
-    u_bank2 26000 0.5
-    u_bank3 26000 0.5
+    top     35455 1.0
+    u_bank0 24145 1.0
+    u_bank1 24145 0.5
+    u_bank2 24145 0.5
+    u_bank3 24145 0.5
 }
 
 # Bumps: VDD and VSS alternate on a 50 um checkerboard, each fed over its pad

@@ -25,11 +25,12 @@ mkdir -p "$views"
 own=""
 if [[ -f $bank/corwen_bank_slow.lib && -f $bank/corwen_bank_fast.lib ]]; then
     own="corwen_bank_slow.lib corwen_bank_fast.lib"
+    [[ -f $bank/corwen_bank_typical.lib ]] && own="$own corwen_bank_typical.lib"
 elif [[ -f $bank/corwen_bank_typ.lib ]]; then
     own="corwen_bank_typ.lib"
 fi
 if [[ -f $bank/corwen_bank.lef && -n $own ]]; then
-    for file in corwen_bank_slow.lib corwen_bank_fast.lib corwen_bank_typ.lib; do
+    for file in corwen_bank_slow.lib corwen_bank_fast.lib corwen_bank_typical.lib corwen_bank_typ.lib; do
         [[ " $own " == *" $file "* ]] || rm -f "$views/$file"
     done
     for file in corwen_bank.lef $own; do

@@ -35,7 +35,7 @@ proc microns {dbu} {
 # input that belongs to a partition, of each level
 set levels {
     corwen_bank {outline {129.6 86.4}    gates {}                                  partitions_from {}}
-    corwen_ca   {outline {272.16 228.96} gates {^u_cg_(top|bank[0-3])[./]u_icg$} partitions_from 16}
+    corwen_ca   {outline {272.16 254.88} gates {^u_cg_(top|bank[0-3])[./]u_icg$} partitions_from 16}
 }
 
 if {![info exists ::env(LEVEL)] || ![dict exists $levels $::env(LEVEL)]} {
