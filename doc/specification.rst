@@ -585,8 +585,9 @@ Pins of the top
 The network ports (783 pins) are on the north edge, the L2 ports (678 pins) on the south edge and
 the ring, clock, reset and test ports (200 pins) on the west edge. The north and south pins are
 on M7, which offers 4,252 tracks at 0.064 um across the die, about one pin in five tracks. The
-pins of net_din and net_dout are spread across the middle of the north edge above the data path,
-and the L2 data pins likewise on the south edge. The west pins lie within the spine's 77.76 um
+network pins are spread over the middle 200 um of the north edge, and the L2 pins likewise on the
+south edge, about two pins in five tracks. Over the buffer SRAMs alone (110 um) they took nearly
+every M7 track above the partitions, and global routing overflowed there. The west pins lie within the spine's 77.76 um
 span on M4 and M6, the horizontal layers.
 
 Routing layers and power

@@ -85,6 +85,9 @@ export CORE_AREA = 2.16 2.16 270.00 252.72
 export PARTITION_CHANNEL = 8.64
 export BUFFER_GAP        = 43.2
 
+# Width over which the north and south ports are spread, centred on the die
+export PIN_SPAN          = 200
+
 export FOOTPRINT_TCL       = $(TOP_SCRIPTS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO    = 2 2

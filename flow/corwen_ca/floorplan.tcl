@@ -65,26 +65,28 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 set partition_height [expr {[[[ord::get_db] findMaster corwen_bank] getHeight] / double($dbu)}]
-set buffer_width     [expr {[[[ord::get_db] findMaster fakeram7_64x256] getWidth] / double($dbu)}]
 
 set core_left   [expr {[$core xMin] / double($dbu)}]
 set core_right  [expr {[$core xMax] / double($dbu)}]
 set spine_low   [expr {[$core yMin] / double($dbu) + $partition_height}]
 set spine_high  [expr {[$core yMax] / double($dbu) - $partition_height}]
 set middle      [expr {($core_left + $core_right) / 2}]
-set buffer_span [expr {$::env(BUFFER_GAP) / 2 + $buffer_width}]
+set pin_span    [expr {$::env(PIN_SPAN) / 2}]
 
 # ==============================================================================
 # Network ports, north, over the forward buffer
 # ==============================================================================
 
-# Only M7 crosses the north partitions to the spine.
+# Only M7 crosses the north partitions to the spine. Over the buffer SRAMs
+# alone (110 um) the pins took 7.8 tracks in 10 and global routing
+# overflowed at the pin edges and over the partitions, so the ports are
+# spread over PIN_SPAN and turn toward the buffer in the spine.
 spread_pins north M7 {
     snoop_req_valid snoop_req snoop_rsp
     net_req_valid net_req net_req_credit
     net_din_valid net_din net_din_credit
     net_dout_valid net_dout net_dout_credit
-} [expr {$middle - $buffer_span}] [expr {$middle + $buffer_span}]
+} [expr {$middle - $pin_span}] [expr {$middle + $pin_span}]
 
 # ==============================================================================
 # L2 ports, south, under the forward buffer
@@ -94,7 +96,7 @@ spread_pins south M7 {
     l2_req_valid l2_req l2_req_ready
     l2_din_valid l2_din l2_din_ready
     l2_dout_valid l2_dout l2_dout_ready
-} [expr {$middle - $buffer_span}] [expr {$middle + $buffer_span}]
+} [expr {$middle - $pin_span}] [expr {$middle + $pin_span}]
 
 # ==============================================================================
 # Ring, clocks, resets and test, west, within the spine

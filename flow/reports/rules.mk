@@ -97,3 +97,49 @@ flat-timing-bad:
 	    || { echo "flat-timing-bad: no failing setup count"; tail -5 $(FLAT_BAD)/func.log; exit 1; }
 	@grep '^func    setup' $(FLAT_BAD)/func.log
 	@echo "flat_timing.tcl fails on the late clock"
+
+# ============================================================================
+# Clock tree insertion delay and skew
+# ============================================================================
+
+# Each corner in a session of its own. The database and parasitics default
+# to the final layout and the sign-off extraction.
+CLOCK_BANK_ODB  ?= $(BANK_BUILD)/results/6_final.odb
+CLOCK_TOP_ODB   ?= $(TOP_RESULTS)/6_final.odb
+CLOCK_BANK_SPEF ?= $(BANK_SIGNOFF)/parasitics
+CLOCK_TOP_SPEF  ?= build/signoff/full_ca/parasitics
+
+.PHONY: clock-tree-bank clock-tree-top clock-tree-bad
+
+CLOCK_BANK_SDC ?= constraints/corwen_bank.sdc
+
+clock-tree-bank:
+	@mkdir -p $(REPORTS_BUILD)
+	@for corner in slow:SS fast:FF; do \
+	    spef=$(CLOCK_BANK_SPEF)/$${corner##*:}.spef; test -f $$spef || spef=""; \
+	    $(BANK_ORFS) CLOCK_ODB=$(abspath $(CLOCK_BANK_ODB)) CLOCK_SDC=$(abspath $(CLOCK_BANK_SDC)) \
+	        CLOCK_CORNER=$${corner%%:*} CLOCK_SPEF=$$( [ -n "$$spef" ] && readlink -f $$spef ) \
+	        RUN_SCRIPT=$(CURDIR)/flow/reports/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$${corner%%:*} run \
+	        > $(REPORTS_BUILD)/clock_tree_bank_$${corner%%:*}.log 2>&1 || { tail -5 $(REPORTS_BUILD)/clock_tree_bank_$${corner%%:*}.log; exit 1; }; \
+	    sed -n '/^Clock tree of/,$$p' $(REPORTS_BUILD)/clock_tree_bank_$${corner%%:*}.log | grep -v '^\[' ; \
+	done
+
+clock-tree-top:
+	@mkdir -p $(REPORTS_BUILD)
+	@for corner in slow:SS fast:FF; do \
+	    spef=$(CLOCK_TOP_SPEF)/$${corner##*:}.spef; test -f $$spef || spef=""; \
+	    $(TOP_ORFS) CLOCK_ODB=$(abspath $(CLOCK_TOP_ODB)) CLOCK_SDC=$(CURDIR)/constraints/corwen_ca.sdc \
+	        CLOCK_CORNER=$${corner%%:*} CLOCK_SPEF=$$( [ -n "$$spef" ] && readlink -f $$spef ) \
+	        RUN_SCRIPT=$(CURDIR)/flow/reports/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$${corner%%:*} run \
+	        > $(REPORTS_BUILD)/clock_tree_top_$${corner%%:*}.log 2>&1 || { tail -5 $(REPORTS_BUILD)/clock_tree_top_$${corner%%:*}.log; exit 1; }; \
+	    sed -n '/^Clock tree of/,$$p' $(REPORTS_BUILD)/clock_tree_top_$${corner%%:*}.log | grep -v '^\[' ; \
+	done
+
+# Constraints with no clock must fail the report
+clock-tree-bad:
+	@if $(MAKE) --no-print-directory clock-tree-bank CLOCK_BANK_SDC=tests/cases/corwen_bank_no_clock.sdc \
+	    CLOCK_BANK_ODB=$(CLOCK_BANK_ODB) > $(REPORTS_BUILD)/clock_tree_bad.log 2>&1; then \
+	    echo "clock-tree-bad: the report passed constraints with no clock"; exit 1; fi
+	@grep -q "CLOCK ERROR: no register reached by a clock" $(REPORTS_BUILD)/clock_tree_bad.log || \
+	    { echo "clock-tree-bad: failed, but not for the missing clock"; tail -5 $(REPORTS_BUILD)/clock_tree_bad.log; exit 1; }
+	@echo "clock_tree.tcl fails on constraints with no clock"
