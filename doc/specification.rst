@@ -586,8 +586,8 @@ The network ports (783 pins) are on the north edge, the L2 ports (678 pins) on t
 the ring, clock, reset and test ports (200 pins) on the west edge. The north and south pins are
 on M7, which offers 4,252 tracks at 0.064 um across the die, about one pin in five tracks. The
 network pins are spread over the middle 200 um of the north edge, and the L2 pins likewise on the
-south edge, about two pins in five tracks. Over the buffer SRAMs alone (110 um) they took nearly
-every M7 track above the partitions, and global routing overflowed there. The west pins lie within the spine's 77.76 um
+south edge, about one pin in four tracks. Over the buffer SRAMs alone (110 um) they would take
+every other M7 track above the partitions. The west pins lie within the spine's 77.76 um
 span on M4 and M6, the horizontal layers.
 
 Routing layers and power

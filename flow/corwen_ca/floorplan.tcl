@@ -51,7 +51,7 @@ proc spread_pins {side layer_name buses low high} {
             east  { set location [list [expr {[$die xMax] / double($dbu)}] $along]; set size [list $length $width] }
         }
         place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size \
-            -force_to_die_boundary -placed_status
+            -force_to_die_boundary
         incr first $pitch
     }
 }
@@ -78,9 +78,10 @@ set pin_span    [expr {$::env(PIN_SPAN) / 2}]
 # ==============================================================================
 
 # Only M7 crosses the north partitions to the spine. Over the buffer SRAMs
-# alone (110 um) the pins took 7.8 tracks in 10 and global routing
-# overflowed at the pin edges and over the partitions, so the ports are
-# spread over PIN_SPAN and turn toward the buffer in the spine.
+# alone (110 um) the pins would take every other M7 track above the
+# partitions. Spread over PIN_SPAN they take about one in four, which leaves
+# M7 room for the spine's other north-south nets, and they turn toward the
+# buffer in the spine.
 spread_pins north M7 {
     snoop_req_valid snoop_req snoop_rsp
     net_req_valid net_req net_req_credit
@@ -114,15 +115,18 @@ spread_pins west M4 {
 # Check
 # ==============================================================================
 
+# The placement stage's pin placer moves every pin that is not FIRM or
+# FIXED. Pins placed with PLACED status were moved off M7 and the planned
+# edges, onto M4 and M5 all round the die.
 set loose {}
 foreach term [$block getBTerms] {
     if {[[$term getNet] getSigType] in {POWER GROUND}} continue
     set placed 0
     foreach pin [$term getBPins] {
-        if {[$pin getPlacementStatus] ni {NONE UNPLACED}} { set placed 1 }
+        if {[$pin getPlacementStatus] in {FIRM FIXED LOCKED}} { set placed 1 }
     }
     if {!$placed} { lappend loose [$term getName] }
 }
 if {[llength $loose]} {
-    error "floorplan.tcl: [llength $loose] ports have no place: [lrange $loose 0 9]"
+    error "floorplan.tcl: [llength $loose] ports are not fixed in place: [lrange $loose 0 9]"
 }
