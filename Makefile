@@ -315,6 +315,7 @@ test-clock-gen:
 
 include tests/reset_xcheck/rules.mk
 include flow/reports/rules.mk
+include tests/gatelevel/rules.mk
 
 # ============================================================================
 # Full sign-off
@@ -344,5 +345,8 @@ signoff-top: signoff-bank
 
 signoff-scripts: signoff-top
 	$(MAKE) --no-print-directory stats-bank stats-top stats-bad
+	$(MAKE) --no-print-directory clock-tree-bank clock-tree-top clock-tree-bad
 	$(MAKE) --no-print-directory flat-timing flat-timing-bad
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-netlist reset-xcheck-bad
+	$(MAKE) --no-print-directory scan-flush-bank scan-flush-top scan-flush-bank-bad scan-flush-top-bad
+	$(MAKE) --no-print-directory mbist-netlist mbist-netlist-bad

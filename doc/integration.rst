@@ -59,7 +59,10 @@ Test setup
 Scan
 ----
 
-test_mode is 1 in both test modes and is set before the first shift. clk runs at 1.0 GHz and the
+test_mode is 1 in both test modes and is set before the first shift. The shift clock generator
+has no reset, so after power-up scan_en must be held low for at least 8 clk cycles, with clk
+running, before the first shift. Its one-hot ring is loaded then. A ring that powers up with
+more than one enable set shifts those domains together until it is loaded. clk runs at 1.0 GHz and the
 block makes one 200 MHz shift clock for each of its five domains, staggered 1 ns apart to spread
 the shift current. The 80 chains and their timing are given in the following table.
 

@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_flush.py : scan shift simulation of a netlist, against its database
+# ============================================================================
+
+import argparse
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", action="append", required=True, help="gate-level Verilog, the top's first")
+parser.add_argument("--top", required=True, help="module under test")
+parser.add_argument("--clock", default="clk", help="clock port of the top")
+parser.add_argument("--cycles-per-shift", type=int, default=1)
+parser.add_argument("--max-length", type=int, help="longest chain searched for; default twice the database's longest")
+parser.add_argument("--setup-cycles", type=int, default=20, help="clock cycles with scan_en low before the first shift")
+parser.add_argument("--cells", required=True, help="cell models")
+parser.add_argument("--model", action="append", default=[], help="SRAM models")
+parser.add_argument("--chains", required=True, help="chains traced in the top's database")
+parser.add_argument("--block-chains", help="chains traced in the database of a block that the top's chains pass")
+parser.add_argument("--out", required=True, help="work folder")
+parser.add_argument("--threads", type=int, default=2)
+args = parser.parse_args()
+
+here = pathlib.Path(__file__).resolve().parent
+work = pathlib.Path(args.out)
+work.mkdir(parents=True, exist_ok=True)
+
+
+def fail(message):
+    print(f"SCAN FLUSH FAIL: {message}")
+    sys.exit(1)
+
+
+for source in args.netlist + args.model + [args.cells, args.chains] + ([args.block_chains] if args.block_chains else []):
+    if not pathlib.Path(source).is_file():
+        fail(f"missing input {source}")
+
+# ============================================================================
+# Database chains
+# ============================================================================
+
+
+def read_chains(path):
+    table = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = re.match(r"chain (\d+) end (\S+) flops (\d+) inversions (\d+) through (\S+)", line)
+        if match:
+            chain, end, flops, inversions, through = match.groups()
+            table[int(chain)] = (end, int(flops), int(inversions), [] if through == "-" else through.split(","))
+    if not table:
+        fail(f"no chains in {path}")
+    return table
+
+
+database = read_chains(args.chains)
+blocks = read_chains(args.block_chains) if args.block_chains else {}
+
+# A chain that passes a block adds the block's own chain, by its pin index
+expected = {}
+for chain, (end, flops, inversions, through) in database.items():
+    for step in through:
+        inner = int(step.split(":")[1])
+        if inner not in blocks:
+            fail(f"chain {chain} passes {step}, but no block chain {inner} was given")
+        inner_end, inner_flops, inner_inversions, _ = blocks[inner]
+        if inner_end != f"scan_out[{inner}]":
+            end = f"{step} ends at {inner_end}"
+        flops += inner_flops
+        inversions += inner_inversions
+    expected[chain] = (end, flops, inversions)
+max_length = args.max_length or max(64, 2 * max(flops for _, flops, _ in expected.values()))
+
+# ============================================================================
+# Design under test
+# ============================================================================
+
+# Ports of the top module, from its own declarations in the netlist
+ports = {}
+for source in args.netlist:
+    text = pathlib.Path(source).read_text()
+    match = re.search(rf"^\s*module\s+\\?{re.escape(args.top)}\s*\(.*?\);(.*?)^\s*endmodule", text, re.M | re.S)
+    if match:
+        for direction, width, name in re.findall(
+                r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[\s*\d+\s*:\s*\d+\s*\]\s*)?([\w\\$\[\]]+)\s*;",
+                match.group(1), re.M):
+            ports[name.strip()] = (direction, width.replace(" ", ""))
+        break
+else:
+    fail(f"no module {args.top} in {' '.join(args.netlist)}")
+
+for name in (args.clock, "test_mode", "scan_en", "scan_in", "scan_out"):
+    if name not in ports:
+        fail(f"{args.top} has no port {name}")
+chains = int(re.match(r"\[(\d+):0\]", ports["scan_in"][1]).group(1)) + 1 if ports["scan_in"][1] else 1
+if ports["scan_out"][1] != ports["scan_in"][1]:
+    fail(f"scan_in is {ports['scan_in'][1] or 'one bit'} but scan_out is {ports['scan_out'][1] or 'one bit'}")
+
+driven = {args.clock: "clk", "test_mode": "test_mode", "scan_en": "scan_en", "scan_in": "scan_in", "scan_out": "scan_out"}
+connections = []
+for name, (direction, _) in ports.items():
+    if name in driven:
+        connections.append(f"    .{name} ({driven[name]})")
+    elif direction == "input":
+        connections.append(f"    .{name} ('0)")
+    else:
+        connections.append(f"    .{name} ()")
+(work / "scan_flush_dut.svh").write_text(
+    "// Generated by tests/gatelevel/scan_flush.py\n"
+    f"  {args.top} dut (\n" + ",\n".join(connections) + "\n  );\n")
+
+# ============================================================================
+# Build and run
+# ============================================================================
+
+# The C++ is built without optimization, because the build takes minutes
+# and the run is short either way.
+started = time.time()
+build = subprocess.run(
+    ["verilator", "--binary", "--timing", "-j", str(args.threads), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+     "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+     "--top-module", "scan_flush_tb", f"-GCHAINS={chains}", "-I" + str(work), "-Mdir", str(work / "obj"),
+     args.cells, *args.model, *args.netlist, str(here / "scan_flush_tb.sv")],
+    capture_output=True, text=True)
+(work / "build.log").write_text(build.stdout + build.stderr)
+if build.returncode != 0:
+    fail(f"Verilator build failed, see {work / 'build.log'}")
+built = time.time()
+
+command = [str(work / "obj" / "Vscan_flush_tb"), f"+cycles_per_shift={args.cycles_per_shift}",
+           f"+max_length={max_length}", f"+setup_cycles={args.setup_cycles}"]
+run = subprocess.run(command, capture_output=True, text=True)
+log = run.stdout + run.stderr
+(work / "run.log").write_text(" ".join(command) + "\n" + log)
+finished = time.time()
+print(f"scan_flush: {args.top}, {chains} chains, {' '.join(command[1:])}, "
+      f"build {built - started:.0f} s, run {finished - built:.1f} s")
+
+lines = log.splitlines()
+for line in lines:
+    if line.startswith("SCAN FLUSH FAIL "):
+        print(line)
+if "SCAN FLUSH PASS" not in lines and "SCAN FLUSH FAIL" not in lines:
+    fail(f"the simulation gave no verdict, see {work / 'run.log'}")
+simulated = run.returncode == 0 and "SCAN FLUSH PASS" in lines
+measured = {int(c): (int(length), int(inversion))
+            for c, length, inversion in re.findall(r"^chain (\d+) length (\d+) inversion (\d+)", log, re.M)}
+
+# ============================================================================
+# Comparison
+# ============================================================================
+
+agreed = True
+rows = []
+if len(database) != chains:
+    print(f"database has {len(database)} chains, the netlist {chains}")
+    agreed = False
+for chain in range(chains):
+    end, flops, inversions = expected.get(chain, ("missing", 0, 0))
+    length, inversion = measured.get(chain, (None, None))
+    same = end == f"scan_out[{chain}]" and length == flops and inversion == inversions % 2
+    agreed &= same
+    rows.append(f"{chain:>5}  {length if length else '-':>9}  {inversion if length else '-':>10}"
+                f"  {flops:>8}  {inversions % 2:>9}  {end:<14}  {'yes' if same else 'NO'}")
+
+print(f"{'chain':>5}  {'sim flops':>9}  {'sim invert':>10}  {'db flops':>8}  {'db invert':>9}  {'db end':<14}  agree")
+print("\n".join(rows))
+lengths = [length for length, _ in measured.values()]
+if lengths:
+    print(f"measured lengths {min(lengths)} to {max(lengths)} flops")
+
+if not simulated:
+    fail(f"{args.top}: shift simulation failed, see {work / 'run.log'}")
+if not agreed:
+    fail(f"{args.top}: simulated chains differ from the database {args.chains}")
+print(f"SCAN FLUSH PASS: {args.top}, {chains} chains")
