@@ -31,21 +31,26 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R10 | corwen_bank| global route (5)     | +15.0   | 0        | +15.0     | 0        | n/a | 62.4% utilisation  | 0cc64c9|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
-| R11 | corwen_ca  | placement            | n/a     | n/a      | n/a       | n/a      | n/a | 6,790 um2, 38%     |        |
+| R11 | corwen_ca  | placement            | n/a     | n/a      | n/a       | n/a      | n/a | 6,790 um2, 38%     | e9c34d1|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
-| R12 | corwen_bank| global route (5)     | +11.3   | 0        | +14.9     | 0        | n/a | 2,879 hold buffers |        |
+| R12 | corwen_bank| global route (5)     | +11.3   | 0        | +14.9     | 0        | n/a | 2,879 hold buffers | e9c34d1|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R13 | corwen_ca  | global route (6)     | +10.7   | 0        | +14.9     | 12,663   | n/a | 5,574 hold buffers | 9a49aa9|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
 (-1,100 ps) are not judged. (3) Estimate, VDD, snoop-storm power at 1.0 times, limit 2.0%.
 (4) All paths, with the partition read from a view of its post-clock-tree database; one
-failing endpoint. (5) Global-route parasitics, propagated clocks; estimate.
+failing endpoint. (5) Global-route parasitics, propagated clocks; estimate. (6) Timing from
+the clock tree's repair with placement parasitics; overflow in congested gcells after five
+extra iterations, not finished.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
 flow/corwen_ca/layout_image.py (corwen_bank_place.png at commit 3c0b274,
-corwen_ca_place.png at commit 65ab7ab), and the small copy by ImageMagick.
+corwen_ca_place.png at commit 9a49aa9, with the ports on M7), and the small copy by
+ImageMagick.
 
 .. include:: r01_bank_size.rst
 .. include:: r02_bank_counters.rst
@@ -58,3 +63,4 @@ corwen_ca_place.png at commit 65ab7ab), and the small copy by ImageMagick.
 .. include:: r10_bank_route.rst
 .. include:: r11_top_spine.rst
 .. include:: r12_scan_order.rst
+.. include:: r13_top_tree.rst

@@ -10,11 +10,11 @@ with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
 ![Placed top level: four partitions around the spine with the two buffer SRAMs](runs/corwen_ca_place_small.png)
 
-The design is **not signed off**. Both levels are placed at full size and meet the
-trial-netlist goal of placed timing within 5% of the period; the partition has been
-through its clock tree and global routing, and detailed routing of either level is not
-finished. Each figure below
-names the run record (runs/index.rst) and the commit it comes from.
+The design is **not signed off**. Both levels are placed and clock-tree built at full
+size. The partition has no global-route overflow and its detailed routing had not
+converged when these figures were taken; the top's global route overflows over the
+partitions, where it has only M7. Neither level has a GDS or a full sign-off run yet.
+Each figure below names the run record (runs/index.rst) and the commit it comes from.
 
 ## Targets and results
 
@@ -23,54 +23,64 @@ following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | +131.1 ps placed (ideal clocks); +15.0 ps at global route with no overflow, hold +15.0 ps at the fast corner (estimates) | runs R03 (commit 3c0b274), R10 (commit 0cc64c9) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | -15.7 ps placed, one endpoint, partition read from its post-clock-tree view (was -1,121 ps) | run R09 (commit 65ab7ab) |
-| Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss` (commit 65ab7ab) |
-| Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` (commit 65ab7ab) |
-| SLVT share | at most 32% of cells | 0% in the placed partition | run R03 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times storm power | top 1.14% (estimate, grid only); partition not run | run R06 |
-| Scan chains | at most 16 per level, lengths within 10% | partition 16 chains of 332 to 333 flops; top not stitched yet | run R03 |
-| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes in RTL simulation (`test=mbist`), with an injected fault found; final netlist not run | bench (commit 65ab7ab) |
-| Mutants | 26 of 30, 14 of 20 in control | partition draw 28 of 30 and 20 of 20; top draw 29 of 30 (one proved equivalent) and 18 of 20 | `make ci` (commit 4942f24) |
-| Cells | about 26,000 per partition, 17,000 top | partition 24,145 at 64 entries; top 35,455, about twice the estimate | runs R01, R09 |
+| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | +11.3 ps at global route with no overflow; hold +14.9 ps at the fast corner (estimates) | run R12 (commit e9c34d1) |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | +10.7 ps after the clock tree, hold +14.9 ps fast (placement parasitics, partition from its post-clock-tree view) | run R13 (commit 9a49aa9) |
+| Clock insertion, partition and top | top balanced to the partition | partition 271.8 ps mean (80 ps wide); top registers 812.4 ps mean (210 ps wide), partition registers 51 ps before the top's mean | `make clock-tree-bank`, `clock-tree-top`, run R13 |
+| Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss` (commit 5132d81) |
+| Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` |
+| SLVT share | at most 32% of cells | 0% in the partition (ASAP7_USE_VT has no SLVT) | `make stats-bank` on the clock tree's database |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times storm power | top 1.71% (estimate, grid only, new die); partition not run | runs R06, R11 |
+| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 332 to 333 flops; top 16 of 677 to 678 flops; all 80 flushed in gate-level simulation of the placed netlists | runs R12, R13, `make scan-flush-top` |
+| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on the placed and synthesized netlists (about 160,000 cells); final netlists not run | `make mbist-netlist` |
+| Four-state reset | no control output unknown after reset | passes on the RTL and the synthesized netlists | `make reset-xcheck`, `reset-xcheck-netlist` |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.84%, no exclusions | `make ci` (commit 0f897de) |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (29 with its pin bench) and 20 of 20; top 29 of 30 and 20 of 20 | `make ci` (commit 0f897de) |
+| Cells | about 26,000 per partition, 17,000 top | partition 24,145 at 64 entries; top 35,471, about twice the estimate (size limit 51,000) | runs R01, R11 |
 | Sign-off | SIGNOFF PASS at both levels, all modes | not run in full | |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents (doc/), the two Murphi models
 (`make model`), the RTL of both levels at full size, the self-checking bench with twelve
-runs passing at both levels, the constraints of both levels in the three modes, the
-partition flow through placement with its floorplan check, and the top flow through
-placement.
+runs and a partition-pin bench, coverage and mutants in CI, the constraints of both
+levels in the three modes, the four-state reset check, both levels' flows through the
+clock tree, the floorplan check of the partition, and the project's own checks (chain
+trace and flush, memory BIST on netlists, design statistics, clock tree report, flat
+timing), each failing on its bad input.
 
 Open:
-- Routing, GDS and the full sign-off run of both levels, the hand-off views, the scan
-  chains of the top, the flat timing, the IR runs, the four-state reset simulation, the
-  scan flush and the final-netlist BIST simulation.
-- The top's spine: a trial global route of the placed top gave 167,866 overflow on M2
-  to M4, with the top's logic at about twice its estimate. The spine or the top's logic
-  must change before the top routes.
-- Top-to-partition reset and scan inputs, which fail by 153 and 199 ps once the top's
-  tree is balanced to the partition's insertion delay (run R09).
+- Detailed routing of the partition, which converges slowly (26,418 violations after the
+  first pass, about 9,200 in the third), and with it the GDS, the views and the full
+  sign-off run of both levels.
+- The top's global route: 12,663 congested gcells with the network and L2 ports on M7,
+  most of them vertical over the partitions (run R13).
+- The spread of register clock arrivals (partition 80 ps, top 210 ps) against sign-off's
+  30 ps window for registers on port paths.
 - Partition port registers more than 10 um from their pins on several interfaces.
-- PENDING_ENTRIES is 64: with 256 entries the miss run is limited by the l2_dout port,
-  not by the entries.
+- The static IR runs of both levels in the storm and shift workloads, flat timing, the
+  final-netlist scan flush and memory BIST: their scripts exist and run on the final
+  databases, which do not exist yet.
+- The shift clock generator has no reset; after power-up scan_en must be low for 8 clk
+  cycles before the first shift (Corwen-CA Integration Notes, Test setup).
+- RTL freeze is not declared.
 
 ## Using the repository
 
 The sign-off tool `signoff` is required (`signoff help`), with the tools of the ASAP7
-OpenROAD flow scripts (OpenROAD, Yosys, Verilator, KLayout). `build/` holds every result
+OpenROAD flow scripts (OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout). `build/` holds every result
 and may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants at both levels, the partition flow to global placement with its floorplan check and early sign-off run, the top's early sign-off run, the clock generator's capture check |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the partition flow to global placement with its floorplan check and early sign-off run, the top's early sign-off run, the clock generator's capture check, the four-state reset check |
 | `make bench` | the bench at both levels |
 | `make model` | the Murphi protocol and pipeline models (rumur) |
-| `make bank-place`, `make check-floorplan-bank` | the partition through placement and its floorplan check |
-| `make bank-cts`, `make bank-route`, `make bank-gds`, `make bank-views` | the partition's later stages and hand-off views (clock tree and global route run so far) |
-| `make test-clock-gen` | capture pulses and shift stagger of the clock generator |
-| `make top-synth`, `make top-place`, `make ir-estimate` | the top through placement and its early IR estimate |
+| `make bank-place`, `bank-cts`, `bank-route`, `bank-gds`, `bank-views` | the partition's stages and hand-off views |
+| `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-gds`, `top-views` | the top's stages and hand-off views |
+| `make signoff` | both levels from a clean checkout, the sign-off command on each, the views and the project's own checks (hours) |
+| `make stats-bank`, `stats-top`, `clock-tree-bank`, `clock-tree-top`, `flat-timing` | SLVT share, utilization and scan chains; clock insertion and skew; flat timing in sta |
+| `make scan-flush-bank`, `scan-flush-top`, `mbist-netlist`, `reset-xcheck-netlist` | gate-level scan flush, memory BIST through the ring and four-state reset on the netlists |
+| `make check-floorplan-bank`, `ir-estimate`, `test-clock-gen` | the partition's floorplan check, the early top IR estimate, the clock generator's capture check |
 
 ## Layout
 
@@ -85,4 +95,4 @@ and may be a link to a cache folder.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | bad inputs that the floorplan check must reject |
+| `tests/` | the project's own checks (reset, gate-level) and, in `tests/cases/`, the bad inputs each must reject |
