@@ -37,6 +37,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R13 | corwen_ca  | global route (6)     | +10.7   | 0        | +14.9     | 12,663   | n/a | 5,574 hold buffers | 9a49aa9|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R14 | corwen_bank| detailed route (7)   | n/a     | n/a      | n/a       | 0        | (7) | 3,892 violations   | e9c34d1|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -44,7 +46,8 @@ from an early abstract of its placed database, which carries no real arcs, so th
 (4) All paths, with the partition read from a view of its post-clock-tree database; one
 failing endpoint. (5) Global-route parasitics, propagated clocks; estimate. (6) Timing from
 the clock tree's repair with placement parasitics; overflow in congested gcells after five
-extra iterations, not finished.
+extra iterations, not finished. (7) Not finished; the router's own count of violations
+after its fourth pass (pass 3).
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -64,3 +67,4 @@ ImageMagick.
 .. include:: r11_top_spine.rst
 .. include:: r12_scan_order.rst
 .. include:: r13_top_tree.rst
+.. include:: r14_bank_detail_route.rst

@@ -28,13 +28,13 @@ parasitics in mode ``func``, are given in the following table. The partition's o
 insertion (R12's database, ``make clock-tree-bank``) is 271.8 ps slow and 155.5 ps fast,
 so its registers arrive 51 ps (slow) and 23 ps (fast) before the top's mean.
 
-==========================  ==========  ===============  ===============
-Group                       Pins        Slow mean (ps)   Fast mean (ps)
-==========================  ==========  ===============  ===============
-Top registers on clk        10,509      812.4 (210 wide) 435.1 (149 wide)
-Top registers on ring_clk   352         186.2            96.2
-Partition clk pins          4           488.9            257.1
-==========================  ==========  ===============  ===============
+==========================  ==========  ==================  ==================
+Group                       Pins        Slow mean (ps)      Fast mean (ps)
+==========================  ==========  ==================  ==================
+Top registers on clk        10,509      812.4 (210 wide)    435.1 (149 wide)
+Top registers on ring_clk   352         186.2               96.2
+Partition clk pins          4           488.9               257.1
+==========================  ==========  ==================  ==================
 
 After the tree's repair (5,574 hold buffers) the flow's timer gave setup +10.7 ps and hold
 +14.6 ps at the slow corner, and hold +14.9 ps at the fast one. The spread of the top's
