@@ -18,10 +18,11 @@ Protocol models. The testbench runs in the table, and test=parity, pass under th
 check of both levels (``signoff run --only lock,design,bench`` on signoff/corwen_ca.toml and on
 signoff/corwen_bank.toml) on commit 49a2c66. test=random was run with +seed=1 only. Each model
 counterexample is replayed as a directed sequence in test=probe, test=landing or test=fwdcap.
-The clock generator testbench (``make test-clock-gen``), ``make check-floorplan-bank`` and
-``make ir-estimate`` have also run. The four-state reset simulation, ``make scan-flush``, the
-check of the top's scan chains and the IR checks of the sign-off runs have not run. The findings
-are given in the following table.
+The clock generator testbench (``make test-clock-gen``), ``make check-floorplan-bank``,
+``make ir-estimate``, the four-state reset simulation (``make reset-xcheck``) and the scan flush
+of the placed netlists of both levels (``make scan-flush-bank``, ``make scan-flush-top``) have
+also run. The scan flush of the final netlists and the IR checks of the sign-off runs have not
+run. The findings are given in the following table.
 
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | ID   | Failing case                                   | Severity | Fix                                          | Covered by                     | Status                                   |
@@ -138,7 +139,7 @@ are given in the following table.
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R6   | With five staggered gates, a capture begun     | medium   | The capture controller closes all five gates | test=shift, make               | test=shift passed. make test-clock-gen   |
 |      | while the one-hot ring is mid-rotation gives   |          | when the synchronized scan_en falls, opens   | test-clock-gen, make           | passed. Every capture closes all five    |
-|      | the domains their launch and capture pulses at |          | them together for two clk cycles after 4     | scan-flush                     | gates for at least four cycles, opens    |
+|      | the domains their launch and capture pulses at |          | them together for two clk cycles after 4     | scan-flush-top                 | gates for at least four cycles, opens    |
 |      | different times, so paths between domains are  |          | cycles, and restarts shift with the top's    |                                | them together for exactly two cycles and |
 |      | not tested at 1 ns.                            |          | phase.                                       |                                | keeps them closed until shift resumes    |
 |      |                                                |          |                                              |                                | with the top's phase first. A copy with  |

@@ -23,25 +23,34 @@ crossing's bound and its hold in the flow's mode, where both clocks reach it, an
 could meet neither (setup -220 ps, hold -100 ps). The flow now times the scan inputs
 against ``clk`` alone, as sign-off's ``func`` holds them at 0.
 
-The clock figures, from ``make clock-tree-top`` on the tree's database with placement
-parasitics in mode ``func``, are given in the following table. The partition's own
-insertion (R12's database, ``make clock-tree-bank``) is 271.8 ps slow and 155.5 ps fast,
-so its registers arrive 51 ps (slow) and 23 ps (fast) before the top's mean.
+The clock figures, from ``make clock-tree-top`` on the tree's database with the ports in
+place (commit afe886b) and placement parasitics in mode ``func``, are given in the
+following table. The partition's own insertion (R12's database, ``make clock-tree-bank``)
+is 271.8 ps slow and 155.5 ps fast, so its registers arrive 57 ps (slow) and 22 ps (fast)
+before the top's mean.
 
 ==========================  ==========  ==================  ==================
 Group                       Pins        Slow mean (ps)      Fast mean (ps)
 ==========================  ==========  ==================  ==================
-Top registers on clk        10,509      812.4 (210 wide)    435.1 (149 wide)
-Top registers on ring_clk   352         186.2               96.2
-Partition clk pins          4           488.9               257.1
+Top registers on clk        10,509      805.7 (208 wide)    430.6 (140 wide)
+Top registers on ring_clk   352         181.6               94.0
+Partition clk pins          4           477.3               253.1
 ==========================  ==========  ==================  ==================
 
-After the tree's repair (5,574 hold buffers) the flow's timer gave setup +10.7 ps and hold
-+14.6 ps at the slow corner, and hold +14.9 ps at the fast one. The spread of the top's
-register arrivals, 210 ps, is far wider than sign-off's 30 ps window for registers on
-port paths, so the clocks check is expected to fail at the top until the tree is built
-for it.
+The tree's repair inserted 8,508 hold buffers and left setup +10.6 ps and hold +15.3 ps
+at the slow corner, and hold +15.0 ps at the fast one, in the flow's timer. The spread of
+the top's register arrivals, 208 ps, is far wider than sign-off's 30 ps window for
+registers on port paths, so the clocks check is expected to fail at the top until the
+tree is built for it.
 
 With the ports on M7, global routing reported 12,663 congested gcells after five extra
-iterations, 10,000 of them vertical with a capacity of 0 over the partitions, where the
-top has only M7. The top was not routed.
+iterations. The report lists at most 10,000 of a kind, and all 10,000 vertical ones had a
+capacity of 0 over the partitions, where the top has only M7, with the port nets that
+cross them as their sources. The power grid's M6 to M8 via stacks stand on a 5.4 um grid
+there with 0.27 um M7 pads, so the ports were then kept 0.6 um clear of that grid (commit
+afe886b): 10,728 congested gcells after five extra iterations, 8,461 after twenty and
+14,981 after twenty-five, again with capacity 0 over the partitions. Removing the region
+adjustment that closed M2 to M6 over the partitions left the count at 10,728, so that
+was not the cause either, and the change was not kept. What takes M7's capacity over the
+partitions in the global router is not found yet, and the top was not routed. Excerpt:
+r13_top_excerpt.txt.

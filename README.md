@@ -24,8 +24,8 @@ following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | +11.3 ps at global route with no overflow; hold +14.9 ps at the fast corner (estimates) | run R12 (commit e9c34d1) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | +10.7 ps after the clock tree, hold +14.9 ps fast (placement parasitics, partition from its post-clock-tree view) | run R13 (commit 9a49aa9) |
-| Clock insertion, partition and top | top balanced to the partition | partition 271.8 ps mean (80 ps wide); top registers 812.4 ps mean (210 ps wide), partition registers 51 ps before the top's mean | `make clock-tree-bank`, `clock-tree-top`, run R13 |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | +10.6 ps after the clock tree, hold +15.0 ps fast (placement parasitics, partition from its post-clock-tree view) | run R13 (commit afe886b) |
+| Clock insertion, partition and top | top balanced to the partition | partition 271.8 ps mean (80 ps wide); top registers 805.7 ps mean (208 ps wide), partition registers 57 ps before the top's mean (slow corner) | `make clock-tree-bank`, `clock-tree-top`, run R13 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss` (commit 5132d81) |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` |
 | SLVT share | at most 32% of cells | 0% in the partition (ASAP7_USE_VT has no SLVT) | `make stats-bank` on the clock tree's database |
@@ -52,9 +52,10 @@ Open:
 - Detailed routing of the partition, which converges slowly (26,418 violations after the
   first pass, about 9,200 in the third), and with it the GDS, the views and the full
   sign-off run of both levels.
-- The top's global route: 12,663 congested gcells with the network and L2 ports on M7,
-  most of them vertical over the partitions (run R13).
-- The spread of register clock arrivals (partition 80 ps, top 210 ps) against sign-off's
+- The top's global route: 8,461 to 14,981 congested gcells with the network and L2 ports
+  on M7, the vertical ones with no capacity over the partitions, cause not yet found
+  (run R13).
+- The spread of register clock arrivals (partition 80 ps, top 208 ps) against sign-off's
   30 ps window for registers on port paths.
 - Partition port registers more than 10 um from their pins on several interfaces.
 - The static IR runs of both levels in the storm and shift workloads, flat timing, the
