@@ -102,11 +102,13 @@ run. The findings are given in the following table.
 |      |                                                |          |                                              |                                | to 1.58%. The sign-off IR checks have    |
 |      |                                                |          |                                              |                                | not run.                                 |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
-| F11  | A ring-domain chain on the 10 ns ring_clk      | medium   | In test mode a static clock mux clocks the   | make check-floorplan-bank and  | Partly checked. make                     |
-|      | takes 1.8 times as long to load as the top's   |          | ring-domain flops from the top's domain      | the top's floorplan check      | check-floorplan-bank passed with 16      |
-|      | other chains, or must be 50% shorter to keep   |          | clock, and they are stitched into the top's  | (chain count and lengths),     | chains of 332 to 333 flops in the bank.  |
-|      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  | make scan-flush                | The top's chains and the scan flush      |
-|      | clock outside the stagger.                     |          | in func only.                                |                                | simulation have not run.                 |
+| F11  | A ring-domain chain on the 10 ns ring_clk      | medium   | In test mode a static clock mux clocks the   | make check-floorplan-bank,     | make check-floorplan-bank passed with 16 |
+|      | takes 1.8 times as long to load as the top's   |          | ring-domain flops from the top's domain      | make stats-top, make           | chains of 332 to 333 flops. The top's 16 |
+|      | other chains, or must be 50% shorter to keep   |          | clock, and they are stitched into the top's  | scan-flush-top                 | chains of 677 to 678 flops hold the      |
+|      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  |                                | ring-domain flops, and make              |
+|      | clock outside the stagger.                     |          | in func only.                                |                                | scan-flush-top passed on the clock-tree  |
+|      |                                                |          |                                              |                                | netlists of both levels (80 chains).     |
+|      |                                                |          |                                              |                                | Final netlists not run.                  |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R1   | A request that hits an entry after its landing | high     | The landing step marks the entry LANDED. A   | test=landing, model/pipeline.m | pipeline passed. test=landing passed     |
 |      | step has granted the fill could still ask for  |          | later hit becomes a deferred probe released  |                                | with a landing in every cycle around the |
@@ -144,7 +146,10 @@ run. The findings are given in the following table.
 |      | not tested at 1 ns.                            |          | phase.                                       |                                | keeps them closed until shift resumes    |
 |      |                                                |          |                                              |                                | with the top's phase first. A copy with  |
 |      |                                                |          |                                              |                                | three capture pulses fails it. make      |
-|      |                                                |          |                                              |                                | scan-flush has not run.                  |
+|      |                                                |          |                                              |                                | scan-flush-top shifts all 80 chains      |
+|      |                                                |          |                                              |                                | through the five staggered domains on    |
+|      |                                                |          |                                              |                                | the netlists. Capture on the netlist has |
+|      |                                                |          |                                              |                                | not run.                                 |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R7   | The top synthesized to 35,455 cells, about     | high     | The spine is 77.76 um (288 rows) and the die | runs R11 and R13, make         | Placed top cells take 38% of the spine.  |
 |      | twice the plan's 17,000. In the plan's 51.84   |          | 272.16 x 254.88 um. The partition outline    | ir-estimate                    | IR estimate 1.71% against the top's 2.0% |
