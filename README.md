@@ -31,7 +31,7 @@ following table.
 | SLVT share | at most 32% of cells | 0% in the partition (ASAP7_USE_VT has no SLVT) | `make stats-bank` on the clock tree's database |
 | Static IR drop | 2.0% top, 0.4% partition, at 1.0 times storm power | top 1.71% (estimate, grid only, new die); partition not run | runs R06, R11 |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 332 to 333 flops; top 16 of 677 to 678 flops; all 80 flushed in gate-level simulation of both levels' clock-tree netlists | runs R12, R13, `make scan-flush-bank`, `scan-flush-top` (commit afe886b) |
-| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on the placed and synthesized netlists (about 160,000 cells); final netlists not run | `make mbist-netlist` |
+| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on both levels' clock-tree netlists (166,476 cells, 38 macros, three BIST passes); final netlists not run | `make mbist-netlist` (commit afe886b) |
 | Four-state reset | no control output unknown after reset | passes on the RTL and the synthesized netlists | `make reset-xcheck`, `reset-xcheck-netlist` |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.84%, no exclusions | `make ci` (commit 0f897de) |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (29 with its pin bench) and 20 of 20; top 29 of 30 and 20 of 20 | `make ci` (commit 0f897de) |
