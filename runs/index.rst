@@ -37,7 +37,7 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R13 | corwen_ca  | global route (6)     | +10.6   | 0        | +15.0     | 10,728   | n/a | 8,508 hold buffers | afe886b|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
-| R14 | corwen_bank| detailed route (7)   | n/a     | n/a      | n/a       | 0        | (7) | 2,530 violations   | e9c34d1|
+| R14 | corwen_bank| detailed route (7)   | n/a     | n/a      | n/a       | 0        | (7) | 1,739 violations   | e9c34d1|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
@@ -47,7 +47,7 @@ from an early abstract of its placed database, which carries no real arcs, so th
 failing endpoint. (5) Global-route parasitics, propagated clocks; estimate. (6) Timing from
 the clock tree's repair with placement parasitics; overflow in congested gcells after five
 extra iterations, not finished. (7) Not finished; the router's own count of violations
-after its fifth pass (pass 4).
+after its sixth pass (pass 5).
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and

@@ -13,10 +13,11 @@ Pass      Violations        Time (minutes)
 2         9,425             33.7
 3         3,892             34.9
 4         2,530             25.1
-5         2,329 at 50%      not finished
+5         1,739             about 20
+6         1,444 at 70%      not finished
 ========  ================  ==============
 
-The route was stopped in pass 5, so no routed database, GDS or sign-off run of the
+The route was stopped in pass 6, so no routed database, GDS or sign-off run of the
 partition exists yet. At about 25 to 35 minutes a pass and a third fewer violations a
 pass, it needs several more passes.
 

@@ -50,8 +50,8 @@ timing), each failing on its bad input.
 
 Open:
 - Detailed routing of the partition, which converges slowly (26,418 violations after the
-  first pass, about 9,200 in the third), and with it the GDS, the views and the full
-  sign-off run of both levels.
+  first pass, 1,739 after the sixth, run R14), and with it the GDS, the views and the
+  full sign-off run of both levels.
 - The top's global route: 8,461 to 14,981 congested gcells with the network and L2 ports
   on M7, the vertical ones with no capacity over the partitions, cause not yet found
   (run R13).
