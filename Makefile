@@ -316,6 +316,7 @@ test-clock-gen:
 include tests/reset_xcheck/rules.mk
 include flow/reports/rules.mk
 include tests/gatelevel/rules.mk
+include flow/ir/rules.mk
 
 # ============================================================================
 # Full sign-off
@@ -350,3 +351,4 @@ signoff-scripts: signoff-top
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-netlist reset-xcheck-bad
 	$(MAKE) --no-print-directory scan-flush-bank scan-flush-top scan-flush-bank-bad scan-flush-top-bad
 	$(MAKE) --no-print-directory mbist-netlist mbist-netlist-bad
+	$(MAKE) --no-print-directory ir ir-bad

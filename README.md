@@ -29,7 +29,7 @@ following table.
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss` (commit 5132d81) |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` |
 | SLVT share | at most 32% of cells | 0% in the partition (ASAP7_USE_VT has no SLVT) | `make stats-bank` on the clock tree's database |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times storm power | top 1.71% (estimate, grid only, new die); partition not run | runs R06, R11 |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | storm: partition VDD 0.201% / VSS 0.263%, top 1.595% / 1.401%; shift: partition 0.157% / 0.146%, top 0.658% / 0.580% (clock-tree databases, placement parasitics, gate-level activity; estimates until routed) | `make ir` on the clock-tree databases of commits e9c34d1 (partition) and afe886b (top); run R11 for the early estimate |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 332 to 333 flops; top 16 of 677 to 678 flops; all 80 flushed in gate-level simulation of both levels' clock-tree netlists | runs R12, R13, `make scan-flush-bank`, `scan-flush-top` (commit afe886b) |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on both levels' clock-tree netlists (166,476 cells, 38 macros, three BIST passes); final netlists not run | `make mbist-netlist` (commit afe886b) |
 | Four-state reset | no control output unknown after reset | passes on the RTL and the synthesized netlists | `make reset-xcheck`, `reset-xcheck-netlist` |
@@ -58,9 +58,9 @@ Open:
 - The spread of register clock arrivals (partition 80 ps, top 208 ps) against sign-off's
   30 ps window for registers on port paths.
 - Partition port registers more than 10 um from their pins on several interfaces.
-- The static IR runs of both levels in the storm and shift workloads, flat timing, the
-  final-netlist scan flush and memory BIST: their scripts exist and run on the final
-  databases, which do not exist yet.
+- Static IR on the routed databases, flat timing, the final-netlist scan flush and memory
+  BIST: their scripts run on the final databases, which do not exist yet. The top's storm
+  drop (1.595% at 1.0 times against 2.0%) leaves little margin.
 - The shift clock generator has no reset; after power-up scan_en must be low for 8 clk
   cycles before the first shift (Corwen-CA Integration Notes, Test setup).
 - RTL freeze is not declared.
@@ -81,6 +81,7 @@ and may be a link to a cache folder.
 | `make signoff` | both levels from a clean checkout, the sign-off command on each, the views and the project's own checks (hours) |
 | `make stats-bank`, `stats-top`, `clock-tree-bank`, `clock-tree-top`, `flat-timing` | SLVT share, utilization and scan chains; clock insertion and skew; flat timing in sta |
 | `make scan-flush-bank`, `scan-flush-top`, `mbist-netlist`, `reset-xcheck-netlist` | gate-level scan flush, memory BIST through the ring and four-state reset on the netlists |
+| `make ir`, `ir-bad` | static IR of both levels in the storm and shift workloads, from gate-level activity |
 | `make check-floorplan-bank`, `ir-estimate`, `test-clock-gen` | the partition's floorplan check, the early top IR estimate, the clock generator's capture check |
 
 ## Layout
