@@ -172,10 +172,18 @@ top-synth:
 	    $(TOP_BUILD)/reports/synth_stat.txt
 
 # The partition's own abstract, else an early one from its latest database,
-# else an outline from its RTL ports
+# else an outline from its RTL ports. The top's flow reads a copy without the
+# M6 obstruction, which its routing script puts back as a routing blockage.
 top-abstract:
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	    flow/corwen_ca/partition_views.sh $(CURDIR) $(TOP_BANK_RESULTS) $(TOP_VIEWS)
+	@awk '/^  OBS/ { obstruction = 1 } \
+	     obstruction && /^    LAYER/ { skip = ($$2 == "M6") } \
+	     /^  END/ { obstruction = 0; skip = 0 } \
+	     !skip' $(TOP_VIEWS)/corwen_bank.lef > $(TOP_VIEWS)/corwen_bank_top.lef.new
+	@cmp -s $(TOP_VIEWS)/corwen_bank_top.lef.new $(TOP_VIEWS)/corwen_bank_top.lef && \
+	    rm $(TOP_VIEWS)/corwen_bank_top.lef.new || \
+	    mv $(TOP_VIEWS)/corwen_bank_top.lef.new $(TOP_VIEWS)/corwen_bank_top.lef
 	@cat $(TOP_VIEWS)/SOURCE
 
 top-floorplan: top-abstract

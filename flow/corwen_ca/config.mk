@@ -19,8 +19,9 @@ export VERILOG_FILES = $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
 export SDC_FILE      = $(TOP_ROOT)/constraints/corwen_ca.sdc
 export SIGNOFF_MODE  = flow
 
+# The partition's abstract without its M6 obstruction (routing.tcl)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-                         $(BANK_VIEWS)/corwen_bank.lef
+                         $(BANK_VIEWS)/corwen_bank_top.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # The partition's own SRAM wrappers are read with the rest of the RTL, so
