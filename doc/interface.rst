@@ -492,7 +492,7 @@ The outcomes of traffic around a reset of one clock domain are given in the foll
 ========================================  ========================================
 Case                                      Outcome
 ========================================  ========================================
-Core reset alone, mid-traffic             l2_req_ready, l2_din_ready and net_din_credit are 0 from the first cycle rst_n is low. The other outputs go idle when the synchronized reset takes effect, so responses to requests of the last 8 cycles may be lost. All entries, queues, buffer lines and credits are dropped.
+Core reset alone, mid-traffic             l2_req_ready, l2_din_ready and net_din_credit are 0 from the first cycle rst_n is low. The other outputs go idle when the synchronized reset takes effect, from the fifth cycle after rst_n falls (two synchronizer stages, the reset distribution register and the output register), so responses to requests of the last 8 cycles may be lost. All entries, queues, buffer lines and credits are dropped.
 Traffic during a reset or the init sweep  a fence violation. snoop_rsp stays 0 and no transfer is accepted.
 First L2 request after a core reset       accepted in the first cycle l2_req_ready is high after the init sweep
 First snoop after a core reset            allowed 4 cycles after l2_req_ready rises, answered normally in its slot

@@ -30,14 +30,37 @@ package corwen_sram_fault_pkg;
   // --------------------------------------------------------------------------
   // Instance selection
   // --------------------------------------------------------------------------
+  // A flattened netlist renames the instances inside it (u_tag_array
+  // becomes u_u_tag_array), so the first scope of fault_path is found on
+  // its own and the rest must end the instance path.
   function automatic bit fault_selects(string instance_path);
-    int path_length;
-    int suffix_length;
+    int    dot;
+    string scope;
+    string rest;
     if (!fault_active) return 1'b0;
-    path_length   = instance_path.len();
-    suffix_length = fault_path.len();
-    if (suffix_length == 0 || suffix_length > path_length) return 1'b0;
-    return instance_path.substr(path_length - suffix_length, path_length - 1) == fault_path;
+    dot = -1;
+    for (int i = 0; i < fault_path.len(); i++) begin
+      if (fault_path[i] == ".") begin
+        dot = i;
+        break;
+      end
+    end
+    if (dot <= 0) return ends_with(instance_path, fault_path);
+    scope = {fault_path.substr(0, dot - 1), "."};
+    rest  = fault_path.substr(dot + 1, fault_path.len() - 1);
+    return ends_with(instance_path, rest) && contains(instance_path, scope);
+  endfunction
+
+  function automatic bit ends_with(string text, string suffix);
+    if (suffix.len() == 0 || suffix.len() > text.len()) return 1'b0;
+    return text.substr(text.len() - suffix.len(), text.len() - 1) == suffix;
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // --------------------------------------------------------------------------

@@ -22,6 +22,11 @@ package corwen_tb_checks_pkg;
     int     slots_checked     = 0;
     int     slots_nonzero     = 0;
 
+    // rst_n reaches an output register through two synchronizer stages and
+    // the reset distribution register, so outputs are idle from the fifth
+    // cycle after it falls.
+    localparam int RESET_SETTLE = 5;
+
     function new(corwen_tb_network network);
       this.network = network;
     endfunction
@@ -58,7 +63,7 @@ package corwen_tb_checks_pkg;
         if (o.l2_req_ready)   fail("l2_req_ready high while rst_n is low");
         if (o.l2_din_ready)   fail("l2_din_ready high while rst_n is low");
         if (o.net_din_credit) fail("net_din_credit pulse while rst_n is low");
-        if (cycle - fall_cycle >= 4) begin
+        if (cycle - fall_cycle >= RESET_SETTLE) begin
           if (o.net_req_valid)  fail("net_req_valid high while the agent is in reset");
           if (o.net_dout_valid) fail("net_dout_valid high while the agent is in reset");
           if (o.l2_dout_valid)  fail("l2_dout_valid high while the agent is in reset");
@@ -88,7 +93,7 @@ package corwen_tb_checks_pkg;
 
     function void step(core_outputs_t o, core_inputs_t i, bit rst_n_now, bit waiting);
       bit settled;
-      settled = rst_n_now || cycle - fall_cycle >= 4;
+      settled = rst_n_now || cycle - fall_cycle >= RESET_SETTLE;
       check_response(o.snoop_rsp, settled);
       check_reset(o, rst_n_now);
       check_progress(o, i, waiting);
