@@ -2,9 +2,11 @@
 # routing.tcl : global route capacity of the bank
 # ============================================================================
 
-# The platform takes a quarter off every layer. With the payload SRAM out
-# of the centre, global routing held about 70 gcells of overflow over the
-# pending table for three rounds of 30 iterations, a few tracks each. The
-# derate is lowered to 0.15 so that the global router spreads the table's
-# fan-out and leaves the last tracks to the detailed router.
-set_global_routing_layer_adjustment M2-M6 0.15
+# Cell pins and their access take much of M2 and M3, so the global router
+# gets fewer tracks there than above. With 0.15 on every layer it used M5
+# at 20% and left the pending table's fan-out to crowd M2 to M4, where the
+# detailed router needed six passes to reach 1,700 violations.
+set_global_routing_layer_adjustment M2    0.40
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4    0.20
+set_global_routing_layer_adjustment M5-M6 0.10
