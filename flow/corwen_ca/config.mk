@@ -144,6 +144,13 @@ export HOLD_SLACK_MARGIN      = 15
 
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/fill.tcl
 
+# No repair at global route. In the flow's mode scan_en is free, so scan
+# inputs are timed at 1 ns, and repair spent 26 minutes on them (-133 ps
+# at a chain link, where shift runs at 5 ns). Its buffers then left the
+# incremental global route congested (GRT-0116). Timing is repaired after
+# the tree and judged by sign-off in each mode.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # The fake SRAMs have no layout. The partition's own GDS is merged in.
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS  = $(wildcard $(BANK_GDS))
