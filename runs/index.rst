@@ -39,6 +39,10 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R14 | corwen_bank| detailed route (7)   | n/a     | n/a      | n/a       | 0        | (7) | 1,739 violations   | e9c34d1|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R15 | corwen_ca  | global route (9)     | +8.6    | 0        | +14.2     | 0        | n/a | 6,715 hold buffers | 189bc71|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R17 | corwen_bank| gate-level bench (8) | n/a     | n/a      | n/a       | n/a      | n/a | 12 of 12 runs      | f5d2532|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -47,7 +51,9 @@ from an early abstract of its placed database, which carries no real arcs, so th
 failing endpoint. (5) Global-route parasitics, propagated clocks; estimate. (6) Timing from
 the clock tree's repair with placement parasitics; overflow in congested gcells after five
 extra iterations, not finished. (7) Not finished; the router's own count of violations
-after its sixth pass (pass 5).
+after its sixth pass (pass 5). (8) Sign-off's gatesim on the synthesized netlist, every
+run from three random starts and from all ones. (9) Timing from the clock tree's repair
+with placement parasitics; no repair at global route.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -68,3 +74,6 @@ ImageMagick.
 .. include:: r12_scan_order.rst
 .. include:: r13_top_tree.rst
 .. include:: r14_bank_detail_route.rst
+.. include:: r15_top_m7.rst
+.. include:: r16_bank_route.rst
+.. include:: r17_gatesim_starts.rst

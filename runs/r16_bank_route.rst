@@ -1,0 +1,36 @@
+R16 Partition detailed route with tighter M2 and M3
+===================================================
+
+R14's detailed route left its violations in one place. The sixth pass's report
+(5_route_drc.rpt) put 1,566 of its 1,739 within x = 30 to 70 um, y = 25 to 42 um,
+where the pending table's comparators and the address fan-out sit below the middle tag
+pairs, with up to 2.3 pins per um2 and a local cell density of 73 to 87%. Most were
+end-of-line keep-out, spacing and shorts on M2 to M4. The global router, with 0.15 taken
+off every layer, had used M2 and M3 at 51 to 52% and M5 at only 20%, so it had planned
+more wires on the lower layers over the table than the detailed router could place
+among the cells' pins.
+
+The adjustments were set per layer from R12's clock-tree database, judged at global
+route in three scratch runs: 0.40 on M2, 0.30 on M3, 0.20 on M4 and 0.10 on M5 and M6
+(commit a13584d) ended with no overflow, as did 0.30 on M2 and M3 with 0.15 above, while
+0.50 on M2 was still iterating on overflow after 16 extra iterations. Decap and filler
+cells placed before the router made no difference to its first pass (19,056 violations
+with them, 19,092 without), so they stay.
+
+============================  =====================  =====================
+Detailed route pass           R14 (0.15 everywhere)  R16 (0.40 to 0.10)
+============================  =====================  =====================
+0                             26,418                 19,056
+1                             10,164                 5,256
+2                             9,425                  5,152
+3                             3,892                  987
+4                             2,530                  358
+============================  =====================  =====================
+
+Each pass took 15 to 36 minutes on seven threads, with up to 14 GB of memory. Global
+route reported setup +10.0 ps at the slow corner after its repair (global-route
+parasitics).
+
+A scratch placement at a density of 0.60 in place of 0.66, with these adjustments, gave
+the same timing after the tree (setup +14.8 ps, hold +27.9 ps slow and +14.8 ps fast,
+2,976 hold buffers) but overflowed at global route, and was stopped.
