@@ -41,6 +41,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R15 | corwen_ca  | global route (9)     | +8.6    | 0        | +14.2     | 0        | n/a | 6,715 hold buffers | 189bc71|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R16 | corwen_bank| detailed route (10)  | +10.0   | 0        | n/a       | 0        | 18  | 2,879 hold buffers | a13584d|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R17 | corwen_bank| gate-level bench (8) | n/a     | n/a      | n/a       | n/a      | n/a | 12 of 12 runs      | f5d2532|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
@@ -53,7 +55,8 @@ the clock tree's repair with placement parasitics; overflow in congested gcells 
 extra iterations, not finished. (7) Not finished; the router's own count of violations
 after its sixth pass (pass 5). (8) Sign-off's gatesim on the synthesized netlist, every
 run from three random starts and from all ones. (9) Timing from the clock tree's repair
-with placement parasitics; no repair at global route.
+with placement parasitics; no repair at global route. (10) Timing at global route
+(global-route parasitics); the router's own count after its twelfth pass (pass 11), still running.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and

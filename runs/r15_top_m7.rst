@@ -47,3 +47,9 @@ Shift runs at 5 ns, and sign-off times the scan inputs in mode ``shift`` against
 shift clocks, so the top now skips the repair at global route
 (``SKIP_INCREMENTAL_REPAIR``). Timing is repaired after the tree and judged by sign-off
 in each mode.
+
+Without that repair the global route ended with no overflow after 38 minutes (M7 at
+17% of its tracks, M2 to M6 at 25 to 34%). The detailed router's first pass, on six
+threads, ended with 26,757 violations after 54 minutes and 23 GB of memory (114,342
+components with fill, 52,677 nets). The run was stopped there to leave the machine to
+the partition, so the top has no routed database yet.

@@ -17,17 +17,31 @@ route in three scratch runs: 0.40 on M2, 0.30 on M3, 0.20 on M4 and 0.10 on M5 a
 cells placed before the router made no difference to its first pass (19,056 violations
 with them, 19,092 without), so they stay.
 
-============================  =====================  =====================
-Detailed route pass           R14 (0.15 everywhere)  R16 (0.40 to 0.10)
-============================  =====================  =====================
-0                             26,418                 19,056
-1                             10,164                 5,256
-2                             9,425                  5,152
-3                             3,892                  987
-4                             2,530                  358
-============================  =====================  =====================
+============================  =====================  =====================  ==============
+Detailed route pass           R14 (0.15 everywhere)  R16 (0.40 to 0.10)     R16 minutes
+============================  =====================  =====================  ==============
+0                             26,418                 19,056                 25.8
+1                             10,164                 5,256                  36.0
+2                             9,425                  5,152                  34.5
+3                             3,892                  987                    26.6
+4                             2,530                  358                    15.6
+5                             1,739                  177                    12.3
+6                             stopped                120                    10.8
+7                             not run                57                     9.2
+8                             not run                39                     26.5
+9                             not run                39                     24.4
+10                            not run                18                     16.0
+11                            not run                18                     7.5
+============================  =====================  =====================  ==============
 
-Each pass took 15 to 36 minutes on seven threads, with up to 14 GB of memory. Global
+The passes ran on seven threads with up to 14 GB of memory. The last violations stay in
+the pending table, at x = 23 to 64 um and y = 22 to 43 um. The report after pass 10
+(5_route_drc.rpt-10.rpt) lists 18: M3 and M4 spacing and shorts between the power
+straps (VDD, VSS) and the trees of the entries' gated address clocks
+(``clknet_*_u_pending.g_entry[*].address_clk``), which run on M4 and up with double
+spacing, two cut-spacing misses on V4, and one knot of two signal nets on M2 and M3.
+The router was in its thirteenth pass when this record was written, so no routed
+database of the partition exists yet. Global
 route reported setup +10.0 ps at the slow corner after its repair (global-route
 parasitics).
 

@@ -11,10 +11,10 @@ with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 ![Placed top level: four partitions around the spine with the two buffer SRAMs](runs/corwen_ca_place_small.png)
 
 The design is **not signed off**. Both levels are placed and clock-tree built at full
-size. The partition has no global-route overflow and its detailed routing had not
-converged when these figures were taken; the top's global route overflows over the
-partitions, where it has only M7. Neither level has a GDS or a full sign-off run yet.
-Each figure below names the run record (runs/index.rst) and the commit it comes from.
+size, and both route globally with no overflow. The partition's detailed routing
+converges slowly (18 violations after its twelfth pass, run R16); the top's had run one
+pass (run R15). Neither level has a GDS or a full sign-off run yet. Each figure below names
+the run record (runs/index.rst) and the commit it comes from.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | +11.3 ps at global route with no overflow; hold +14.9 ps at the fast corner (estimates) | run R12 (commit e9c34d1) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | +10.6 ps after the clock tree, hold +15.0 ps fast (placement parasitics, partition from its post-clock-tree view) | run R13 (commit afe886b) |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | +8.6 ps after the clock tree, hold +14.2 ps slow and +15.0 ps fast (placement parasitics, partition from its post-clock-tree view); global route with no overflow | run R15 (commit 189bc71) |
 | Clock insertion, partition and top | top balanced to the partition | partition 271.8 ps mean (80 ps wide); top registers 805.7 ps mean (208 ps wide), partition registers 57 ps before the top's mean (slow corner) | `make clock-tree-bank`, `clock-tree-top`, run R13 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss` (commit 5132d81) |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` |
@@ -33,6 +33,7 @@ following table.
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 332 to 333 flops; top 16 of 677 to 678 flops; all 80 flushed in gate-level simulation of both levels' clock-tree netlists | runs R12, R13, `make scan-flush-bank`, `scan-flush-top` (commit afe886b) |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on both levels' clock-tree netlists (166,476 cells, 38 macros, three BIST passes); final netlists not run | `make mbist-netlist` (commit afe886b) |
 | Four-state reset | no control output unknown after reset | passes on the RTL and the synthesized netlists | `make reset-xcheck`, `reset-xcheck-netlist` |
+| Bench on netlists | every run passes from random starts and all ones | partition's synthesized netlist: 12 of 12 runs (after two bench faults were fixed); final netlists not run | sign-off gatesim, run R17 (commit f5d2532) |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.84%, no exclusions | `make ci` (commit 0f897de) |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (29 with its pin bench) and 20 of 20; top 29 of 30 and 20 of 20 | `make ci` (commit 0f897de) |
 | Cells | about 26,000 per partition, 17,000 top | partition 24,145 at 64 entries; top 35,471, about twice the estimate (size limit 51,000) | runs R01, R11 |
@@ -49,12 +50,14 @@ trace and flush, memory BIST on netlists, design statistics, clock tree report, 
 timing), each failing on its bad input.
 
 Open:
-- Detailed routing of the partition, which converges slowly (26,418 violations after the
-  first pass, 1,739 after the sixth, run R14), and with it the GDS, the views and the
-  full sign-off run of both levels.
-- The top's global route: 8,461 to 14,981 congested gcells with the network and L2 ports
-  on M7, the vertical ones with no capacity over the partitions, cause not yet found
-  (run R13).
+- Detailed routing of the partition, which converges slowly in the pending table
+  (19,056 violations after the first pass, 18 after the twelfth, 8 to 36 minutes a pass,
+  run R16): the last ones are the entries' gated clock trees against the power straps.
+  With it the GDS, the views and the full sign-off run of both levels are open.
+- Detailed routing of the top: 26,757 violations after its first pass (54 minutes, run
+  R15), not continued.
+- Timing repair at the top's global route is off: it chased scan-input paths that the
+  flow's mode times at 1 ns (run R15).
 - The spread of register clock arrivals (partition 80 ps, top 208 ps) against sign-off's
   30 ps window for registers on port paths.
 - Partition port registers more than 10 um from their pins on several interfaces.
