@@ -47,4 +47,13 @@ parasitics).
 
 A scratch placement at a density of 0.60 in place of 0.66, with these adjustments, gave
 the same timing after the tree (setup +14.8 ps, hold +27.9 ps slow and +14.8 ps fast,
-2,976 hold buffers) but overflowed at global route, and was stopped.
+2,976 hold buffers), but its global route was still removing overflow after 26 extra
+iterations when it was stopped.
+
+A second scratch run padded the pending table's 3,255 named cells (its flops and the
+cells that kept the table's name) by one site on each side in detailed placement, with
+the same adjustments. Its tree gave setup +15.9 ps and hold +28.3 ps (slow) and
++14.5 ps (fast) with 2,842 hold buffers, global route had no overflow, and the detailed
+router's first pass ended with 17,938 violations in 26.0 minutes, against 19,056 in
+25.8. That run was stopped after its first pass. Since the comparators that ABC built
+keep no hierarchical name, the padding missed most of the table's logic.
