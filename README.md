@@ -66,6 +66,8 @@ Open:
   drop (1.595% at 1.0 times against 2.0%) leaves little margin.
 - The shift clock generator has no reset; after power-up scan_en must be low for 8 clk
   cycles before the first shift (Corwen-CA Integration Notes, Test setup).
+- `make signoff` stops after a level's sign-off run fails, before its views, until that
+  level's misses stand in signoff/pending (none is listed yet, as no full run exists).
 - RTL freeze is not declared.
 
 ## Using the repository
