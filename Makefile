@@ -85,9 +85,10 @@ BANK_BACKEND = $(BANK_ORFS) SKIP_REPORT_METRICS=1
 
 bank-cts bank-gds bank bank-views: NUM_CORES := 8
 
-# Routing runs on eight threads, so that the top's routing (six) can run
-# beside it. The detailed router's result depends on its thread count.
-bank-route: NUM_CORES := 8
+# Routing runs on ten threads, so that the top's finishing and sign-off
+# (four) can run beside it. The detailed router's result depends on its
+# thread count.
+bank-route: NUM_CORES := 10
 
 bank-cts: bank-inputs
 	$(BANK_BACKEND) cts

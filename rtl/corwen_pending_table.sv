@@ -375,6 +375,10 @@ module corwen_pending_table
   assign step_legal    = step_ordered & (step_land ? ~step_landed : step_landed);
   assign landing_error = step_valid & step_land & ~step_legal;
 
+  // The snoop pipeline keeps the same step stages for its payload read. Each
+  // copy stays beside the logic that it feeds: keep stops synthesis from
+  // merging them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
@@ -395,6 +399,7 @@ module corwen_pending_table
     assign stage1_onehot[e] = (stage1_entry == e[ENTRY_W-1:0]);
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     stage_land    <= {stage_land[0], step_land};
     stage_ok      <= {stage_ok[0], step_legal};

@@ -486,6 +486,9 @@ module corwen_snoop_pipe
   logic [LINE_W-1:0]  stage1_line;
   logic [LINE_W-1:0]  stage2_line;
 
+  // The pending table keeps the same step stages for its decision: keep
+  // stops synthesis from merging the two copies.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
@@ -494,6 +497,7 @@ module corwen_snoop_pipe
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     stage_land   <= {stage_land[0], step_land};
     stage1_entry <= step_entry;

@@ -81,6 +81,13 @@ export PRE_GLOBAL_PLACE_TCL  = $(BANK_FLOW)/place_density.tcl
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/place_checks.tcl
 
+# Slew is repaired to 75% of the SDC's 0.2 ns, here and at global route. In
+# run R18 the incremental global route after repair lengthened nets again,
+# and 267 pins ended over 0.2 ns at sign-off's slow corner (worst 0.289 ns
+# at a clock gate's enable, driven by an INVx1; the flow's own estimate of
+# the routed database gave 0.291 ns there).
+export SLEW_MARGIN           = 25
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -97,8 +104,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC               = $(SDC_FILE)
 
 # Hold margin covers the step from estimated to extracted parasitics at
-# the fast corner, on top of the SRAMs' own 50 ps hold.
-export SETUP_SLACK_MARGIN     = 10
+# the fast corner, on top of the SRAMs' own 50 ps hold. Run R18 ended at
+# -2.3 ps of setup at sign-off with 10 ps of setup margin here, so the
+# margin is 20. The chain inputs get 40 ps more hold margin in cts.tcl.
+export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 15
 
 # ============================================================================
@@ -112,11 +121,11 @@ export PRE_DETAIL_ROUTE_TCL   = $(BANK_FLOW)/fill.tcl
 # Detailed routing
 # ============================================================================
 
-# The router's passes are bounded, so that a database is always written:
-# with the adjustments above it was at 18 violations after twelve passes
-# (four hours on seven threads), all in the pending table. What a bounded
-# run leaves is cleared by the scripted ECO stage on the routed database.
-export DETAILED_ROUTE_END_ITERATION = 16
+# The router's passes are bounded, so that a database is always written.
+# Run R18 (eight threads) was at 18 violations after passes 0 to 11 (3 h
+# 20 min), at 2 after pass 12 (a 59-minute pass over stubborn tiles), and
+# passes 13 to 16 (26 minutes) removed none, so the bound is pass 12.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # ============================================================================
 # ECO after detailed routing

@@ -108,6 +108,13 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# The chain inputs are repaired for hold against an arrival 40 ps earlier
+# than the SDC's. Their first flops sit behind gated branches that the
+# estimate puts early: in run R18 global route left scan_in[12] at +10.6 ps
+# and sign-off read -12.6 to -13.7 ps at every corner. This stays in the
+# flow's copy of the constraints; sign-off reads the SDC itself.
+set_input_delay {*}$outside -min -40 [get_ports scan_in*]
+
 estimate_parasitics -placement
 foreach corner {slow fast} {
     puts "Before repair, $corner: setup [format %.1f [sta::worst_slack -corner $corner -max]] ps, hold [format %.1f [sta::worst_slack -corner $corner -min]] ps"

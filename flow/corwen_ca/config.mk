@@ -156,6 +156,10 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # the tree and judged by sign-off in each mode.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Before the final database: scan port buffers of an older placement renamed
+# without brackets, and M8 and M9 given the extraction rules' resistance.
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/final_report_pre.tcl
+
 # The fake SRAMs have no layout. The partition's own GDS is merged in.
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS  = $(wildcard $(BANK_GDS))
