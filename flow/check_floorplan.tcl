@@ -310,7 +310,8 @@ for {set j 0} {[$block findBTerm "scan_in\[$j\]"] ne "NULL"} {incr j} {
             if {$name ne "scan_out\[$j\]"} {
                 lappend faults "chain $j ends on $name"
             }
-            if {[string match *stage1* $last]} {
+            # A synchronizer's first stage is its own module's stage1
+            if {[regexp {(^|\.)stage1(\$|$)} $last]} {
                 lappend faults "chain $j ends on the synchronizer stage $last"
             }
             break

@@ -65,8 +65,10 @@ proc scan_swap_flops {enable_port} {
 # Orders the scan flops by tile and clock net, and cuts the order into one
 # chain for each bit of in_port.
 # Chain j runs from in_port[j] to out_port[j]. A synchronizer's first stage
-# (an instance name holding stage1) is always followed by its own second
-# stage, so no chain ends on it and its output reaches no other flop.
+# (a register named stage1 in its own module, so that the flop's name has
+# .stage1 as its last part) is always followed by its own second stage, so
+# no chain ends on it and its output reaches no other flop. Other registers
+# may hold stage1 in their names (the pending table's stage1_entry).
 # Returns the chains as lists of instance names.
 proc scan_stitch_chains {in_port out_port band_height buffer_cell} {
     set block [ord::get_db_block]
@@ -85,7 +87,7 @@ proc scan_stitch_chains {in_port out_port band_height buffer_cell} {
     # the synchronous reset).
     set follower {}
     dict for {name inst} $flops {
-        if {![string match *stage1* $name]} {
+        if {![regexp {(^|\.)stage1(\$|$)} $name]} {
             continue
         }
         set nets [list [[$inst findITerm QN] getNet]]

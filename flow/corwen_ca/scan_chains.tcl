@@ -25,7 +25,8 @@ proc top_stitch_chains {in_port out_port count band_height buffer_cell} {
     # the synchronous reset).
     set follower {}
     dict for {name inst} $flops {
-        if {![string match *stage1* $name]} {
+        # A synchronizer's first stage is its own module's stage1
+        if {![regexp {(^|\.)stage1(\$|$)} $name]} {
             continue
         }
         set nets [list [[$inst findITerm QN] getNet]]
