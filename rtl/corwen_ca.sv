@@ -138,9 +138,21 @@ module corwen_ca
 
   logic [6:0] unit_rst_q;
 
-  always_ff @(posedge top_clk) begin
-    bank_rst_q <= {4{core_rst}};
-    unit_rst_q <= {7{core_rst}};
+  // Synthesis trims equal bits from one register (wreduce) and merges equal
+  // registers, which left one flop driving every reset. Each copy is a
+  // register of its own, kept.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_rst
+    (* keep *)
+    always_ff @(posedge top_clk) begin
+      bank_rst_q[bank] <= core_rst;
+    end
+  end
+
+  for (genvar unit = 0; unit < 7; unit++) begin : g_unit_rst
+    (* keep *)
+    always_ff @(posedge top_clk) begin
+      unit_rst_q[unit] <= core_rst;
+    end
   end
 
   // ==========================================================================
