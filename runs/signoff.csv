@@ -15,3 +15,21 @@ corwen_bank,setup_slack_ns,-0.002293
 corwen_bank,synth_cells,24136
 corwen_bank,timed_endpoints,34327
 corwen_bank,wire_length_um,285521
+corwen_ca,bench_miss_gbps,32
+corwen_ca,bench_shift_end_ns,2044
+corwen_ca,bench_shift_start_ns,1044
+corwen_ca,bench_storm_end_ns,3953
+corwen_ca,bench_storm_start_ns,953
+corwen_ca,cell_area_um2,7885.7
+corwen_ca,core_area_um2,67110
+corwen_ca,die_area_um2,69368.1
+corwen_ca,excepted_endpoints,227
+corwen_ca,exceptions,15
+corwen_ca,hold_slack_ns,-0.053077
+corwen_ca,max_delays_ns,3.8
+corwen_ca,period_ns,1
+corwen_ca,power_mw,14.761
+corwen_ca,setup_slack_ns,-0.283861
+corwen_ca,synth_cells,35465
+corwen_ca,timed_endpoints,71780
+corwen_ca,wire_length_um,659634
