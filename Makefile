@@ -151,13 +151,17 @@ bank-backend-reports:
 # ============================================================================
 
 TOP_BUILD        := $(CURDIR)/build/corwen_ca
+TOP_INPUTS       := $(TOP_BUILD)/inputs
+TOP_SOURCES      := $(wildcard rtl/*.sv) constraints/corwen_ca.sdc \
+                    $(wildcard flow/common/*.tcl) $(wildcard flow/corwen_ca/*)
 TOP_RESULTS      := $(TOP_BUILD)/results
 TOP_VIEWS        := $(TOP_BUILD)/abstract
 TOP_REPORTS      := $(CURDIR)/build/top_flow
 TOP_BANK_RESULTS ?= $(BANK_BUILD)/results
 
 TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(CURDIR)/flow/corwen_ca/config.mk \
+           DESIGN_CONFIG=$(TOP_INPUTS)/flow/corwen_ca/config.mk \
+           BANK_GDS=$(BANK_BUILD)/results/6_final.gds \
            FLOW_HOME=$(FLOW_HOME) \
            WORK_HOME=$(TOP_BUILD) \
            RESULTS_DIR=$(TOP_RESULTS) \
@@ -167,11 +171,20 @@ TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(NUM_CORES) \
            BANK_VIEWS=$(TOP_VIEWS)
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-report ir-estimate \
+.PHONY: top-inputs top-synth top-abstract top-floorplan top-place top-report ir-estimate \
         top-cts top-route top-gds top-views
 
+# As for the partition, ORFS reads copies of the sources that change only
+# when their content does, so that a new date alone redoes no stage.
+top-inputs:
+	@mkdir -p "$$(readlink -m build)" $(TOP_INPUTS)
+	@for source in $(TOP_SOURCES); do \
+	    mkdir -p $(TOP_INPUTS)/$$(dirname $$source); \
+	    cmp -s $$source $(TOP_INPUTS)/$$source || cp $$source $(TOP_INPUTS)/$$source; \
+	done
+
 # Synthesis leaves the partitions as black boxes, so it needs no view of them.
-top-synth:
+top-synth: top-inputs
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	@awk '$$NF == "cells" { cells = $$1 } END { if (cells == "") exit 1; print "corwen_ca cells: " cells }' \
 	    $(TOP_BUILD)/reports/synth_stat.txt
@@ -179,7 +192,7 @@ top-synth:
 # The partition's own abstract, else an early one from its latest database,
 # else an outline from its RTL ports. The top's flow reads a copy without the
 # M6 obstruction, which its routing script puts back as a routing blockage.
-top-abstract:
+top-abstract: top-inputs
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	    flow/corwen_ca/partition_views.sh $(CURDIR) $(TOP_BANK_RESULTS) $(TOP_VIEWS)
 	@awk '/^  OBS/ { obstruction = 1 } \
@@ -239,7 +252,7 @@ top-views: top-abstract
 	    test -s $(TOP_HANDOFF)/$$view || { echo "top-views: $$view was not written"; exit 1; }; \
 	done
 
-top-report:
+top-report: top-inputs
 	@mkdir -p $(TOP_REPORTS)
 	$(TOP_ORFS) TOP_REPORTS=$(TOP_REPORTS) RUN_SCRIPT=$(CURDIR)/flow/corwen_ca/report.tcl \
 	    RUN_LOG_NAME_STEM=top_report run

@@ -124,7 +124,7 @@ clock-tree-bank:
 	    sed -n '/^Clock tree of/,$$p' $(REPORTS_BUILD)/clock_tree_bank_$${corner%%:*}.log | grep -v '^\[' ; \
 	done
 
-clock-tree-top:
+clock-tree-top: top-inputs
 	@mkdir -p $(REPORTS_BUILD)
 	@for corner in slow:SS fast:FF; do \
 	    spef=$(CLOCK_TOP_SPEF)/$${corner##*:}.spef; test -f $$spef || spef=""; \
