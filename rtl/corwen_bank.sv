@@ -143,6 +143,7 @@ module corwen_bank
     snp_agent_q       <= snp_agent;
     snp_txn_q         <= snp_txn;
     snp_way_q         <= snp_way;
+    snp_addr_q        <= snp_addr;
     alloc_op_q        <= alloc_op;
     alloc_addr_q      <= alloc_addr;
     alloc_way_q       <= alloc_way;
@@ -157,17 +158,9 @@ module corwen_bank
   end
 
   // One match address copy per group of entries keeps each copy's fanout to
-  // its comparators short, and the snoop pipeline has a copy of its own.
-  // Synthesis merges registers that load the same value: keep tells it to
-  // leave every copy in place.
+  // its comparators short.
   (* keep *) logic [MATCH_COPIES-1:0][MATCH_W-1:0] match_addr_q;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    snp_addr_q <= snp_addr;
-  end
-
-  (* keep *)
   always_ff @(posedge clk) begin
     for (int c = 0; c < MATCH_COPIES; c++) begin
       match_addr_q[c] <= snp_addr;

@@ -115,12 +115,6 @@ export HOLD_SLACK_MARGIN      = 15
 # ============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL   = $(BANK_FLOW)/routing.tcl
-
-# With the RTL's kept register copies (commit 8f2df37), global route held at
-# about 150 units of horizontal overflow in a strip at x = 55 to 60 um across
-# the pending table through four rounds of 30 extra iterations (35 minutes),
-# one or two tracks over in each gcell. It is left to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL   = $(BANK_FLOW)/fill.tcl
 
 # ============================================================================

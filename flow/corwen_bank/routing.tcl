@@ -10,21 +10,3 @@ set_global_routing_layer_adjustment M2    0.40
 set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4    0.20
 set_global_routing_layer_adjustment M5-M6 0.10
-
-# The tree's double-spacing rule stays on the register tree's trunk only.
-# With it on every gated branch, global route held at about 150 units of
-# overflow across the pending table and took the rule off one gated root
-# net after each round of 30 iterations (GRT-0273, eight minutes a round).
-set block [ord::get_db_block]
-set released 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        continue
-    }
-    if {[$net getName] in {clk clk_regs clknet_0_clk clknet_0_clk_regs}} {
-        continue
-    }
-    $net setNonDefaultRule NULL
-    incr released
-}
-puts "Double-spacing rule taken off $released gated clock nets"
