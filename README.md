@@ -10,13 +10,14 @@ with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
 ![Placed top level: four partitions around the spine with the two buffer SRAMs](runs/corwen_ca_place_small.png)
 
-The design is **not signed off**. The partition is routed, has its first GDS and hand-off
-views, and has had its first full sign-off run (run R18, flow at commit b6edc2f): 17 checks
-pass, among them the bench, coverage, mutants, gatesim on the final netlist, equivalence,
-clocks and constraints, and each miss stands in signoff/pending. The top is placed and
-clock-tree built at full size, routes globally with no overflow, and had run two detailed
-passes (R18); it has no GDS or full sign-off run yet. Each figure below names the run record
-(runs/index.rst) and the commit it comes from.
+The design is **not signed off**. Both levels are routed and have a GDS, hand-off views
+and a full sign-off run: the partition in run R18 (flow at commit b6edc2f, 17 checks
+pass) and the top in run R21 (its routed database from R15 with the partition's R18
+views, 18 checks pass). Each miss stands in signoff/pending with its figure. Since those
+runs the RTL keeps the register copies that synthesis had merged, which failed the rtl
+check at both levels (commits 8f2df37 and a453be0), and the partition's flow has new
+margins; neither level has been rebuilt to GDS from that RTL. Each figure below names
+the run record (runs/index.rst) and the commit it comes from.
 
 ## Targets and results
 
@@ -26,65 +27,60 @@ following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup -2.3 ps at SS (one endpoint); hold -12.6 / -13.7 / -11.8 ps at SS / TT / FF on one chain's scan input, every mode | run R18 (commit b6edc2f) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | +8.6 ps after the clock tree, hold +14.2 ps slow and +15.0 ps fast (placement parasitics, partition from its post-clock-tree view); global route with no overflow | run R15 (commit 189bc71) |
-| Clock insertion, partition and top | top balanced to the partition | partition 275.5 ps mean at SS (239.1 to 350.1 ps) and 159.2 ps at FF, routed with sign-off parasitics, sign-off's clocks check passed; top registers 805.7 ps mean (208 ps wide), partition registers 57 ps before the top's mean (slow corner, placement) | `make clock-tree-bank` run R18; `clock-tree-top` run R13 |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off with the partition's views: setup -284 ps at SS (48 endpoints, request fan-out to the partitions), hold -53 ps at FF (up to 685 endpoints); flat timing across both netlists: setup -2.2 ps, hold -91.4 ps at FF | run R21 (top from R15, partition R18) |
+| Clock insertion, partition and top | top balanced to the partition | partition 275.5 ps mean at SS (239.1 to 350.1 ps) and 159.2 ps at FF, sign-off's clocks check passed; top registers 785.7 ps mean at SS (691.0 to 862.3 ps), partition clk pins 477.8 ps mean, each driven by its ICGx1 gate alone; the top's clocks check fails (port skew 80 ps, limit 50 ps) | `make clock-tree-bank` run R18; `clock-tree-top` run R21 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss` (commit 5132d81) |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` |
 | SLVT share | at most 32% of cells | 0% in the routed partition (ASAP7_USE_VT has no SLVT) | `make stats-bank`, run R18 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition routed: storm VDD 0.266% / VSS 0.272%, shift 0.190% / 0.180% (its own extraction, gate-level activity of its final netlist, fed at its M6 pins); top (clock-tree database, placement parasitics): storm 1.595% / 1.401%, shift 0.658% / 0.580% | `make ir-bank-storm ir-bank-shift` run R18; `make ir` on the top's clock-tree database (commit afe886b); run R11 for the early estimate |
-| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 332 to 333 flops, flushed in gate-level simulation of its final netlist; top 16 of 677 to 678 flops, flushed on its clock-tree netlist | `make stats-bank`, `scan-flush-bank` run R18; `scan-flush-top` (commit afe886b) |
-| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on both levels' clock-tree netlists (166,476 cells, 38 macros, three BIST passes); final netlists not run | `make mbist-netlist` (commit afe886b) |
-| Four-state reset | no control output unknown after reset | passes on the RTL and the synthesized netlists | `make reset-xcheck`, `reset-xcheck-netlist` |
-| Bench on netlists | every run passes from random starts and all ones | partition's final netlist: 24 of 24 (sign-off gatesim); top not run | run R18 (commit b6edc2f) |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.84%, no exclusions | `make ci` (commit 0f897de) |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (29 with its pin bench) and 20 of 20; top 29 of 30 and 20 of 20 | `make ci` (commit 0f897de) |
-| Cells | about 26,000 per partition, 17,000 top | partition 24,145 at 64 entries; top 35,471, about twice the estimate (size limit 51,000) | runs R01, R11 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF FAIL at its first full run, 17 checks passed; rtl, routing, drc, lvs, parasitics, power and ir (errors), slack and electrical open in signoff/pending; structure passes since (allow list). Top: not run in full | run R18 (commit b6edc2f) |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition routed: storm VDD 0.266% / VSS 0.272%, shift 0.190% / 0.180% (its own extraction, gate-level activity of its final netlist, fed at its M6 pins); top routed: storm 1.605% / 1.393%, shift 0.767% / 0.692%; sign-off's ir on the top: 1.03% / 0.67% | `make ir-bank-storm ir-bank-shift` run R18; `make ir-top-storm ir-top-shift` and sign-off run R21 |
+| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 332 to 333 flops, top 16 of 677 to 678 flops; all 80 chains flushed in gate-level simulation of the final netlists | `make stats-bank`, `scan-flush-bank` run R18; `stats-top`, `scan-flush-top` run R21 |
+| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on both levels' final netlists (168,095 cells, 38 macros, three BIST passes) | `make mbist-netlist` run R21 |
+| Four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make reset-xcheck`; `reset-xcheck-netlist` run R21 |
+| Bench on netlists | every run passes from random starts and all ones | final netlists: partition 24 of 24, top 24 of 24 (sign-off gatesim) | runs R18, R21 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.84%, no exclusions | `make ci` (commit 0f897de), run R21 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (29 with its pin bench) and 20 of 20; top 29 of 30 and 20 of 20 | `make ci` (commit 0f897de), run R21 |
+| Cells | about 121,000 placed in all | 120,980 placed cells over both levels (top 51,275); synthesized: partition 24,145 at 64 entries, top 35,471 | runs R01, R11, R21 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF FAIL, 17 checks passed; rtl, routing, drc, lvs, parasitics, power and ir (errors), slack and electrical open; structure passes since (allow list). Top: SIGNOFF FAIL, 18 checks passed; rtl, macros, routing, drc, lvs, slack, clocks, electrical and levels open; structure and crossings pass since (allow and crossing lists). Each miss is in signoff/pending | runs R18, R21 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents (doc/), the two Murphi models
 (`make model`), the RTL of both levels at full size, the self-checking bench with twelve
 runs and a partition-pin bench, coverage and mutants in CI, the constraints of both
-levels in the three modes, the four-state reset check, both levels' flows through the
-clock tree, the partition's flow to GDS and its hand-off views (`make bank-views`: LEF,
-Liberty at SS, TT and FF each written in a session of its own, netlist, GDS, SPEF, SDC),
+levels in the three modes, the four-state reset check, both levels' flows to GDS and
+their hand-off views (`make bank-views`, `top-views`: LEF, Liberty at SS, TT and FF each
+written in a session of its own, netlist, GDS, SPEF, SDC),
 the floorplan check of the partition, and the project's own checks (chain trace and
 flush, memory BIST on netlists, design statistics, clock tree report, flat timing), each
 failing on its bad input.
 
 Open:
+- Neither level has been rebuilt to GDS from the current RTL.
 - The partition's sign-off misses (run R18, each in signoff/pending): two detailed-route
   violations in the pending table (VDD on M4 against two entries' gated clock trees; also
   seen by drc and lvs); setup -2.3 ps and hold -13.7 ps, slew over 0.2 ns at 267 pins at
-  SS, with no repair after routing yet; power and IR stopped on the scan port buffers'
-  names in the SPEF, fixed in the scan script (commit 119cd38) but not yet rebuilt; and
-  the rtl check, which finds 593 registers whose next state differs from the RTL and
-  registers that exist on one side only, while equivalence to the synthesized netlist and
-  the bench on the final netlist pass: the pending table and the snoop pipeline each keep
-  the same step pipeline (stage_valid, stage1_entry), synthesis merges the copies, and the
-  check cannot pair them. Sharing one copy in the RTL is the likely fix; not made.
-- The partition's detailed routing took 4 h 48 min (run R18). A lower placement density
-  over the pending table (commit c5830f6) cut global routing to 1.2 minutes and the
-  first two detailed passes by 12% and 32% in a scratch run (R19); the partition has not
-  been rebuilt with it. The ECO stage that would clear the router's last violations is
-  off: the router's ECO run went through every tile again (R18).
-- Detailed routing of the top: 26,757 violations after its first pass and 5,780 after
-  its second (R15, R18), not continued; with it the top's GDS, views and full sign-off run.
-- Timing repair at the top's global route is off: it chased scan-input paths that the
-  flow's mode times at 1 ns (run R15).
-- The top's register clock arrivals spread 208 ps (placement, R13), against sign-off's
-  window for registers on port paths; the partition passes its clocks check (R18).
+  SS, with no repair after routing; power and IR stopped on the scan port buffers' names
+  in the SPEF (fixed in the scan script, commit 119cd38); the rtl check, fixed in the RTL
+  (commits 8f2df37 and 1ea161b: a scratch synthesis passes it). The flow's slew, setup
+  and scan-input hold margins address the timing misses (commit 8f2df37).
+- The top's sign-off misses (run R21, each in signoff/pending). Its placement, tree and
+  route read an early abstract of the partition, so its wires meet the partition's
+  pin-edge metal (83 route violations, 2 shorts), and each partition clk pin is driven by
+  its ICGx1 clock gate alone (680 ps slew at SS). Hold misses by up to 53 ps at FF with the
+  views and 91 ps in flat timing, on partition outputs into u_l2_path; setup misses by 284
+  ps with the views on the request fan-out to the partitions' snp_addr pins. The top's
+  tree is to be built again against the routed partition's views, with a buffer or a
+  larger gate at each partition clk pin, and the top's flow repairs no timing at global
+  route (it chased scan-input paths timed at 1 ns, run R15).
+- The top's rtl miss: synthesis trimmed the registered reset copies to one flop; each
+  copy is a kept register since commit a453be0 (a scratch synthesis passes rtl).
 - Partition port registers more than 10 um from their pins on several interfaces.
-- The top's static IR, memory BIST on the final netlists and flat timing across the
-  levels: they need the top's routed database and sign-off run (the partition's own IR,
-  scan flush and statistics ran on its routed database, R18). The top's storm drop
-  (1.595% at 1.0 times against 2.0%, placement) leaves little margin.
 - The shift clock generator has no reset; after power-up scan_en must be low for 8 clk
   cycles before the first shift (Corwen-CA Integration Notes, Test setup).
 - `make signoff` stops at a level whose sign-off run has a miss that signoff/pending does
   not list, before that level's views.
-- RTL freeze is not declared: the rtl check's finding calls for an RTL change first.
+- RTL freeze is not declared: the rtl check is to pass on a final netlist of the current
+  RTL at both levels first.
 
 ## Using the repository
 
