@@ -248,8 +248,10 @@ Pending table
 
 The match and hit select take one cycle (n+2), and the table state is updated at the end of n+3.
 The match of the next request, at its own n+2 (n+4 of the first), therefore sees the update. The
-38-bit incoming address is registered in eight copies, one for each group of eight entries, so
-that its fan-out to the 64 comparators fits in the cycle. The payload SRAM holds the L2 request
+38-bit incoming address is written as eight registered copies, one for each group of eight
+entries. Synthesis merges them into one register, and the placer's repair buffers its fan-out to
+the 64 comparators within the cycle. Kept as eight registers, they left global route with
+overflow across the table (run R20). The payload SRAM holds the L2 request
 ID, the own op and the recorded forward of each entry. A recorded forward is written into it at
 n+4 with the bit mask.
 
