@@ -65,10 +65,12 @@ a453be0) the scratch synthesis passed rtl (7 of 7 items: outputs 703 of 703, reg
 10,777 of 10,829 proved, the rest on 64 random runs of 20,000 cycles). The routed top
 predates that commit.
 
-Most layout misses follow from the early abstract: the partition's pin-edge metal and
-the partitions' real clock pin load were not in it. Each partition clk pin is driven by
-its ICGx1 clock gate alone, which the routed views show as 680 ps of slew at SS. The
-top's tree is to be built again against the routed partition's views.
+The route misses follow from the early abstract, which did not have the partition's
+pin-edge metal. The clock misses come from the partitions' clock gates. Each partition clk pin is driven by
+its ICGx1 clock gate alone, and the gates of u_bank1 and u_bank3 were placed beside the
+others at x = 70 um, 135 um from their pins at x = 205.2 um (680 ps of slew at u_bank1's
+pin at SS). The top's tree is to be built again against the routed partition's views,
+with each partition's gate placed at its pin.
 
 The project's own checks on this database, with the partition's R18 database: ``make
 stats-top`` passed (SLVT 0%, utilization 47.0% of the core less macros and halos, 16

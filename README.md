@@ -66,11 +66,12 @@ Open:
 - The top's sign-off misses (run R21, each in signoff/pending). Its placement, tree and
   route read an early abstract of the partition, so its wires meet the partition's
   pin-edge metal (83 route violations, 2 shorts), and each partition clk pin is driven by
-  its ICGx1 clock gate alone (680 ps slew at SS). Hold misses by up to 53 ps at FF with the
+  its ICGx1 clock gate alone, those of u_bank1 and u_bank3 from 135 um away (680 ps slew
+  at SS). Hold misses by up to 53 ps at FF with the
   views and 91 ps in flat timing, on partition outputs into u_l2_path; setup misses by 284
   ps with the views on the request fan-out to the partitions' snp_addr pins. The top's
-  tree is to be built again against the routed partition's views, with a buffer or a
-  larger gate at each partition clk pin, and the top's flow repairs no timing at global
+  tree is to be built again against the routed partition's views, with each partition's
+  clock gate placed at its clk pin, and the top's flow repairs no timing at global
   route (it chased scan-input paths timed at 1 ns, run R15).
 - The top's rtl miss: synthesis trimmed the registered reset copies to one flop; each
   copy is a kept register since commit a453be0 (a scratch synthesis passes rtl).
