@@ -72,6 +72,22 @@ others at x = 70 um, 135 um from their pins at x = 205.2 um (680 ps of slew at u
 pin at SS). The top's tree is to be built again against the routed partition's views,
 with each partition's gate placed at its pin.
 
+The top's PRE_CTS hook now moves each partition's gate beside its clk pin, outside the
+partition, before the tree is built (flow/corwen_ca/sram_clocks.tcl). A scratch build of
+the top from synthesis through the clock tree, with that hook, the current RTL and the
+partition's R18 views, gave the clock arrivals in the following table (``make
+clock-tree-top`` on its database, placement parasitics).
+
+==========================  ======================  ======================
+Group                       SS (mean, min to max)   FF (mean, min to max)
+==========================  ======================  ======================
+top registers on clk        730.0 (652.2 to 848.8)  397.6 (348.8 to 480.4)
+partition clk pins          399.6 (396.5 to 401.1)  217.2 (215.7 to 220.2)
+==========================  ======================  ======================
+
+Its repair after the tree ended at setup +20.6 ps and hold +15.0 ps at SS (+14.8 ps at
+FF) with 9,553 hold buffers. It was not routed.
+
 The project's own checks on this database, with the partition's R18 database: ``make
 stats-top`` passed (SLVT 0%, utilization 47.0% of the core less macros and halos, 16
 chains of 677 to 678 flops, all 64 partition chains straight to their pins), ``make
