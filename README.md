@@ -70,8 +70,9 @@ Open:
   at SS). Hold misses by up to 53 ps at FF with the
   views and 91 ps in flat timing, on partition outputs into u_l2_path; setup misses by 284
   ps with the views on the request fan-out to the partitions' snp_addr pins. The top's
-  tree is to be built again against the routed partition's views, with each partition's
-  clock gate placed at its clk pin, and the top's flow repairs no timing at global
+  tree is to be built again against the routed partition's views; the flow now places each
+  partition's clock gate at its clk pin (a scratch build through the tree put the four pins
+  within 4.5 ps, run R21), and the top's flow repairs no timing at global
   route (it chased scan-input paths timed at 1 ns, run R15).
 - The top's rtl miss: synthesis trimmed the registered reset copies to one flop; each
   copy is a kept register since commit a453be0 (a scratch synthesis passes rtl).
