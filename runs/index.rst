@@ -49,6 +49,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R19 | corwen_bank| detailed route (12)  | +21.8   | 0        | +12.6     | 0        | (12)| 44.0% at the table | c5830f6|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R20 | corwen_bank| sign-off (15)        | +6.9    | 0        | +11.8     | 0        | 0   | 4,503 um2 cells    | 1ea161b|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R21 | corwen_ca  | sign-off (13)        | -283.9  | -2,218   | -53.1     | 0        | 83  | 120,980 cells (14) | 3eb682f|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
@@ -68,15 +70,17 @@ router's count, as the sign-off run's routing, drc and lvs checks also found. (1
 run: timing at global route (setup) and after the tree (fast hold); not finished, the
 router's own count after its third pass (pass 2) was 3,103. (13) Sign-off's own extraction and timer with the
 partition's R18 views, worst over modes; overflow is global route's, DRC the detailed
-router's count. (14) Placed cells of both levels (sign-off's all_levels_cells).
+router's count. (14) Placed cells of both levels (sign-off's all_levels_cells). (15) Sign-off's own extraction and timer,
+worst over modes and corners; the router ended with no violation, and sign-off's
+routing, drc and lvs checks passed.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
 flow/corwen_ca/layout_image.py (corwen_bank_place.png at commit 3c0b274,
 corwen_ca_place.png at commit 9a49aa9, with the ports on M7), and the small copy by
 ImageMagick. The routed partition, corwen_bank_routed.png, was drawn by the same script
-from R18's 6_final.def. runs/signoff.csv holds the figures that the full sign-off runs
-wrote (``signoff run --record``), R18's for corwen_bank and R21's for corwen_ca; a later
+from R20's 6_final.def. runs/signoff.csv holds the figures that the full sign-off runs
+wrote (``signoff run --record``), R20's for corwen_bank and R21's for corwen_ca; a later
 full run is compared with it.
 
 .. include:: r01_bank_size.rst
@@ -97,4 +101,5 @@ full run is compared with it.
 .. include:: r17_gatesim_starts.rst
 .. include:: r18_bank_routed.rst
 .. include:: r19_bank_pending_density.rst
+.. include:: r20_bank_rebuild.rst
 .. include:: r21_top_signoff.rst

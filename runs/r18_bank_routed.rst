@@ -46,8 +46,8 @@ went through every tile of the partition, not only the two nets' (281 violations
 of that pass, 7 GB), so it was stopped, and the stage is off (ECO_ROUTE_ROUNDS = 0,
 commit b6edc2f): the fill stage now reports what the router left. Finishing took two
 minutes, and the GDS (build/corwen_bank/results/6_final.gds) is the partition's first.
-The routed picture is runs/corwen_bank_routed.png, drawn from 6_final.def by
-flow/corwen_bank/layout_image.py.
+Its routed picture was drawn from 6_final.def by flow/corwen_bank/layout_image.py;
+runs/corwen_bank_routed.png now shows R20's.
 
 The first full ``signoff run signoff/corwen_bank.toml -j 8 --record`` on it took 11
 minutes. Its figures are in runs/signoff.csv, which that run wrote:

@@ -10,13 +10,12 @@ with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
 ![Placed top level: four partitions around the spine with the two buffer SRAMs](runs/corwen_ca_place_small.png)
 
-The design is **not signed off**. Both levels are routed and have a GDS, hand-off views
-and a full sign-off run: the partition in run R18 (flow at commit b6edc2f, 17 checks
-pass) and the top in run R21 (its routed database from R15 with the partition's R18
-views, 18 checks pass). Each miss stands in signoff/pending with its figure. Since those
-runs the RTL keeps the register copies that synthesis had merged, which failed the rtl
-check at both levels (commits 8f2df37 and a453be0), and the partition's flow has new
-margins; neither level has been rebuilt to GDS from that RTL. Each figure below names
+The design is **not signed off**. The partition, rebuilt from the frozen RTL (run R20,
+commit 1ea161b), is routed with no violation and passes every sign-off check but ir:
+static drop at its payload SRAM is 0.822% / 1.208% against 0.4%, the one open row, and
+its sign-off run ends SIGNOFF OPEN with 27 checks passed. The top is routed, has a GDS, hand-off views
+and a full sign-off run (run R21), but from an older RTL and an early abstract of the
+partition: 18 checks pass and each miss stands in signoff/pending. Each figure below names
 the run record (runs/index.rst) and the commit it comes from.
 
 ## Targets and results
@@ -26,21 +25,21 @@ following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup -2.3 ps at SS (one endpoint); hold -12.6 / -13.7 / -11.8 ps at SS / TT / FF on one chain's scan input, every mode | run R18 (commit b6edc2f) |
+| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +6.9 ps at SS, hold +11.8 ps at FF (worst over the three modes) | run R20 (commit 1ea161b) |
 | Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off with the partition's views: setup -284 ps at SS (48 endpoints, request fan-out to the partitions), hold -53 ps at FF (up to 685 endpoints); flat timing across both netlists: setup -2.2 ps, hold -91.4 ps at FF | run R21 (top from R15, partition R18) |
-| Clock insertion, partition and top | top balanced to the partition | partition 275.5 ps mean at SS (239.1 to 350.1 ps) and 159.2 ps at FF, sign-off's clocks check passed; top registers 785.7 ps mean at SS (691.0 to 862.3 ps), partition clk pins 477.8 ps mean, each driven by its ICGx1 gate alone; the top's clocks check fails (port skew 80 ps, limit 50 ps) | `make clock-tree-bank` run R18; `clock-tree-top` run R21 |
+| Clock insertion, partition and top | top balanced to the partition | partition 286.5 ps mean at SS (236.8 to 336.9 ps) and 165.3 ps at FF, sign-off's clocks check passed; top registers 785.7 ps mean at SS (691.0 to 862.3 ps), partition clk pins 477.8 ps mean, each driven by its ICGx1 gate alone; the top's clocks check fails (port skew 80 ps, limit 50 ps) | `make clock-tree-bank` run R20; `clock-tree-top` run R21 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss` (commit 5132d81) |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` |
-| SLVT share | at most 32% of cells | 0% in the routed partition (ASAP7_USE_VT has no SLVT) | `make stats-bank`, run R18 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition routed: storm VDD 0.266% / VSS 0.272%, shift 0.190% / 0.180% (its own extraction, gate-level activity of its final netlist, fed at its M6 pins); top routed: storm 1.605% / 1.393%, shift 0.767% / 0.692%; sign-off's ir on the top: 1.03% / 0.67% | `make ir-bank-storm ir-bank-shift` run R18; `make ir-top-storm ir-top-shift` and sign-off run R21 |
-| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 332 to 333 flops, top 16 of 677 to 678 flops; all 80 chains flushed in gate-level simulation of the final netlists | `make stats-bank`, `scan-flush-bank` run R18; `stats-top`, `scan-flush-top` run R21 |
+| SLVT share | at most 32% of cells | 0% at both routed levels (ASAP7_USE_VT has no SLVT) | `make stats-bank` run R20, `stats-top` run R21 |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.822% VDD / 1.208% VSS at the payload SRAM, open (R20); own check with the specification's SRAM power, storm 0.266% / 0.272%, shift 0.190% / 0.180% (R18); top routed: storm 1.605% / 1.393%, shift 0.767% / 0.692%, sign-off 1.03% / 0.67% | sign-off run R20; `make ir-bank-storm ir-bank-shift` run R18; `make ir-top-storm ir-top-shift` and sign-off run R21 |
+| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops (R20), top 16 of 677 to 678 flops (R21); every chain flushed in gate-level simulation of the final netlists | `make stats-bank`, `scan-flush-bank` run R20; `stats-top`, `scan-flush-top` run R21 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on both levels' final netlists (168,095 cells, 38 macros, three BIST passes) | `make mbist-netlist` run R21 |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make reset-xcheck`; `reset-xcheck-netlist` run R21 |
-| Bench on netlists | every run passes from random starts and all ones | final netlists: partition 24 of 24, top 24 of 24 (sign-off gatesim) | runs R18, R21 |
+| Bench on netlists | every run passes from random starts and all ones | final netlists: partition 24 of 24, top 24 of 24 (sign-off gatesim) | runs R20, R21 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.84%, no exclusions | `make ci` (commit 0f897de), run R21 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (29 with its pin bench) and 20 of 20; top 29 of 30 and 20 of 20 | `make ci` (commit 0f897de), run R21 |
-| Cells | about 121,000 placed in all | 120,980 placed cells over both levels (top 51,275); synthesized: partition 24,145 at 64 entries, top 35,471 | runs R01, R11, R21 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF FAIL, 17 checks passed; rtl, routing, drc, lvs, parasitics, power and ir (errors), slack and electrical open; structure passes since (allow list). Top: SIGNOFF FAIL, 18 checks passed; rtl, macros, routing, drc, lvs, slack, clocks, electrical and levels open; structure and crossings pass since (allow and crossing lists). Each miss is in signoff/pending | runs R18, R21 |
+| Cells | about 121,000 placed in all | 120,980 over both levels by sign-off's count (top 51,275 placed); partition 29,522 placed and 24,080 synthesized | runs R21, R20 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: every check passes but ir, SIGNOFF OPEN (R20). Top: SIGNOFF FAIL, 18 checks passed; rtl, macros, routing, drc, lvs, slack, clocks, electrical and levels open; structure and crossings pass since (allow and crossing lists) (R21). Each miss is in signoff/pending | runs R20, R21 |
 
 ## What is closed and what is open
 
@@ -55,34 +54,47 @@ flush, memory BIST on netlists, design statistics, clock tree report, flat timin
 failing on its bad input.
 
 Open:
-- Neither level has been rebuilt to GDS from the current RTL.
-- The partition's sign-off misses (run R18, each in signoff/pending): two detailed-route
-  violations in the pending table (VDD on M4 against two entries' gated clock trees; also
-  seen by drc and lvs); setup -2.3 ps and hold -13.7 ps, slew over 0.2 ns at 267 pins at
-  SS, with no repair after routing; power and IR stopped on the scan port buffers' names
-  in the SPEF (fixed in the scan script, commit 119cd38); the rtl check, fixed in the RTL
-  (commits 8f2df37 and 1ea161b: a scratch synthesis passes it). The flow's slew, setup
-  and scan-input hold margins address the timing misses (commit 8f2df37).
-- The top's sign-off misses (run R21, each in signoff/pending). Its placement, tree and
-  route read an early abstract of the partition, so its wires meet the partition's
-  pin-edge metal (83 route violations, 2 shorts), and each partition clk pin is driven by
-  its ICGx1 clock gate alone, those of u_bank1 and u_bank3 from 135 um away (680 ps slew
-  at SS). Hold misses by up to 53 ps at FF with the
-  views and 91 ps in flat timing, on partition outputs into u_l2_path; setup misses by 284
-  ps with the views on the request fan-out to the partitions' snp_addr pins. The top's
-  tree is to be built again against the routed partition's views; the flow now places each
-  partition's clock gate at its clk pin (a scratch build through the tree put the four pins
-  within 4.5 ps, run R21), and the top's flow repairs no timing at global
-  route (it chased scan-input paths timed at 1 ns, run R15).
-- The top's rtl miss: synthesis trimmed the registered reset copies to one flop; each
-  copy is a kept register since commit a453be0 (a scratch synthesis passes rtl).
+- The partition's static drop in sign-off: 0.822% on VDD and 1.208% on VSS at the payload
+  SRAM on the east edge, against 0.4% (R20). Sign-off takes the SRAMs' power from their
+  Liberty views (5.5 mW for the payload SRAM, against the specification's 1.2 mW for IR),
+  and the M5 straps cross that SRAM more sparsely than the tag SRAMs. The grid over it is
+  to be made denser.
+- The top is to be rebuilt from the frozen RTL against the partition's R20 views. Its
+  sign-off misses (run R21, each in signoff/pending) come from its older build: placement,
+  tree and route read an early abstract of the partition, so its wires meet the
+  partition's pin-edge metal (83 route violations, 2 shorts), and each partition clk pin
+  is driven by its ICGx1 clock gate alone, those of u_bank1 and u_bank3 from 135 um away
+  (680 ps slew at SS). Hold misses by up to 53 ps at FF with the views and 91 ps in flat
+  timing, on partition outputs into u_l2_path; setup misses by 284 ps with the views on
+  the request fan-out to the partitions' snp_addr pins. The flow now places each
+  partition's clock gate at its clk pin (a scratch build through the tree put the four
+  pins within 4.5 ps, run R21). The top's flow repairs no timing at global route (it
+  chased scan-input paths timed at 1 ns, run R15).
+- The top's rtl miss in R21: synthesis trimmed the registered reset copies to one flop;
+  each copy is a kept register since commit a453be0, and a scratch synthesis passes rtl.
 - Partition port registers more than 10 um from their pins on several interfaces.
 - The shift clock generator has no reset; after power-up scan_en must be low for 8 clk
   cycles before the first shift (Corwen-CA Integration Notes, Test setup).
 - `make signoff` stops at a level whose sign-off run has a miss that signoff/pending does
   not list, before that level's views.
-- RTL freeze is not declared: the rtl check is to pass on a final netlist of the current
-  RTL at both levels first.
+
+## RTL freeze
+
+The RTL is frozen at commit 1ea161b, the last commit to change rtl/. The figures that
+stand with it are given in the following table.
+
+| Figure | Value | Run |
+|---|---|---|
+| Partition outline | 129.6 x 86.4 um (core 127.44 x 84.24 um) | R20 |
+| Die | 272.16 x 254.88 um | R21 |
+| Partition cells | 24,080 synthesized, 29,522 placed | R20 |
+| Top cells | 35,552 synthesized from the frozen RTL; 51,275 placed in R21's older build | `make top-synth` (commit 0a3e183), R21 |
+| Partition utilization | 64.1% of the core less macros and halos | R20, `make stats-bank` |
+| Top utilization | 47.0% of the core less macros and halos, older build | R21, `make stats-top` |
+| rtl check | partition: passes on its final netlist; top: passes on a synthesis of the frozen RTL | R20, R21 |
+| Coverage | partition 100% / 100%, top 99.87% / 99.84% of lines and branches | R20, R21 |
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
