@@ -102,9 +102,11 @@ mW for IR. It stands open in signoff/pending.
 The project's own checks on the routed database passed: ``make stats-bank`` (SLVT 0%,
 utilization 64.1% of the core less macros and halos, 16 chains of 333 to 334 flops, all
 5,332 registers in chains), ``make scan-flush-bank`` (all 16 chains flushed in gate-level
-simulation of the final netlist) and ``make clock-tree-bank`` (registers at 286.5 ps mean,
-236.8 to 336.9 ps, at SS and 165.3 ps mean at FF, with the sign-off parasitics). ``make
-bank-views`` wrote the hand-off views from this run, and the routed picture
+simulation of the final netlist), ``make clock-tree-bank`` (registers at 286.5 ps mean,
+236.8 to 336.9 ps, at SS and 165.3 ps mean at FF, with the sign-off parasitics) and
+``make ir-bank-storm ir-bank-shift``, with the specification's SRAM power and gate-level
+activity of the final netlist, gave 0.300% on VDD and 0.297% on VSS in the storm and
+0.236% and 0.240% in shift, against 0.4%. ``make bank-views`` wrote the hand-off views from this run, and the routed picture
 runs/corwen_bank_routed.png is drawn from its 6_final.def. runs/r20_bank_backend_excerpt.txt
 holds the flow's and the second sign-off run's figures, written by
 flow/corwen_bank/backend_report.py from that run.

@@ -31,7 +31,7 @@ following table.
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss` (commit 5132d81) |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` |
 | SLVT share | at most 32% of cells | 0% at both routed levels (ASAP7_USE_VT has no SLVT) | `make stats-bank` run R20, `stats-top` run R21 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.822% VDD / 1.208% VSS at the payload SRAM, open (R20); own check with the specification's SRAM power, storm 0.266% / 0.272%, shift 0.190% / 0.180% (R18); top routed: storm 1.605% / 1.393%, shift 0.767% / 0.692%, sign-off 1.03% / 0.67% | sign-off run R20; `make ir-bank-storm ir-bank-shift` run R18; `make ir-top-storm ir-top-shift` and sign-off run R21 |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.822% VDD / 1.208% VSS at the payload SRAM, open (R20); own check with the specification's SRAM power, storm 0.300% / 0.297%, shift 0.236% / 0.240% (R20); top routed: storm 1.605% / 1.393%, shift 0.767% / 0.692%, sign-off 1.03% / 0.67% | sign-off run R20; `make ir-bank-storm ir-bank-shift` run R20; `make ir-top-storm ir-top-shift` and sign-off run R21 |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops (R20), top 16 of 677 to 678 flops (R21); every chain flushed in gate-level simulation of the final netlists | `make stats-bank`, `scan-flush-bank` run R20; `stats-top`, `scan-flush-top` run R21 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on both levels' final netlists (168,095 cells, 38 macros, three BIST passes) | `make mbist-netlist` run R21 |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make reset-xcheck`; `reset-xcheck-netlist` run R21 |
@@ -57,8 +57,9 @@ Open:
 - The partition's static drop in sign-off: 0.822% on VDD and 1.208% on VSS at the payload
   SRAM on the east edge, against 0.4% (R20). Sign-off takes the SRAMs' power from their
   Liberty views (5.5 mW for the payload SRAM, against the specification's 1.2 mW for IR),
-  and the M5 straps cross that SRAM more sparsely than the tag SRAMs. The grid over it is
-  to be made denser.
+  and the M5 straps cross that SRAM more sparsely than the tag SRAMs. The project's own
+  IR check, with the specification's SRAM power, passes (0.300% / 0.297%, R20). The grid
+  over that SRAM is to be made denser.
 - The top is to be rebuilt from the frozen RTL against the partition's R20 views. Its
   sign-off misses (run R21, each in signoff/pending) come from its older build: placement,
   tree and route read an early abstract of the partition, so its wires meet the
