@@ -30,3 +30,12 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# ---------------------------------------------------------------------------
+# Outline, frozen at RTL freeze
+# ---------------------------------------------------------------------------
+
+# 129.6 x 86.4 um, 1.5:1, sized for 56% utilization of the partition's cells
+[[goal]]
+figure = "die_area_um2"
+max    = 11197.5

@@ -93,7 +93,13 @@ output_ns = [0.0, 4.5]
 # Goals
 # ---------------------------------------------------------------------------
 
-# Sustained misses: 48 pending entries per bank at 400 ns network latency
+# Sustained misses at 400 ns network latency
 [[goal]]
 figure = "bench_miss_gbps"
 min    = 30.0
+
+# Die, frozen at RTL freeze: 272.16 x 254.88 um, four partition outlines
+# around the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 69368.2
