@@ -307,7 +307,13 @@ check-floorplan-cases: bank-place
 	@if CHECK_ODB=build/bank_flow/flipped_macro.odb CHECK_CONFIG=$(BANK_CHECK_CONFIG) \
 	    openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl > build/check_flip.log 2>&1; then \
 	    echo "floorplan check passed a flipped SRAM"; exit 1; fi
-	@echo "floorplan check fails on both bad inputs"
+	@openroad -exit -no_splash -threads $(NUM_CORES) tests/cases/corwen_bank_moved_register.tcl > build/moved.log 2>&1
+	@if CHECK_ODB=build/bank_flow/moved_register.odb CHECK_CONFIG=$(BANK_CHECK_CONFIG) \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/check_floorplan.tcl > build/check_moved.log 2>&1; then \
+	    echo "floorplan check passed a port register 30 um from its pin"; exit 1; fi
+	@grep -q '^FAIL port-registers' build/check_moved.log || \
+	    { echo "floorplan check failed the moved register for another reason"; exit 1; }
+	@echo "floorplan check fails on all three bad inputs"
 
 # The top's constraints on its synthesized netlist
 ci-top-early: top-synth

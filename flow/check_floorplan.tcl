@@ -193,6 +193,38 @@ report pin-groups [expr {![llength $broken] && $clock_x ne "" && abs($clock_x - 
     "[dict size $split] interface groups, split: [expr {[llength $broken] ? $broken : {none}}], clk at $clock_x um"
 
 # ============================================================================
+# Port registers
+# ============================================================================
+
+# Every input's register and every output's driving register within 10 um
+# of its pin (centre to centre, x plus y). Constant outputs have none.
+source [file join [file dirname [info script]] common port_registers.tcl]
+set port_reach  10.0
+set registers   [port_registers $block]
+set far_ports   {}
+set port_worst  0.0
+dict for {port insts} $registers {
+    set pin [port_pin_centre [$block findBTerm $port]]
+    if {$pin eq ""} {
+        lappend far_ports "$port (no pin)"
+        continue
+    }
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
+        set port_worst [expr {max($port_worst, $distance)}]
+        if {$distance > $port_reach} {
+            lappend far_ports [format "%s %s %.1f um" $port [$inst getName] $distance]
+        }
+    }
+}
+report port-registers [expr {[dict size $registers] && ![llength $far_ports]}] \
+    [format "%d ports, worst %.1f um (limit %.0f), %d beyond %s" [dict size $registers] \
+        $port_worst $port_reach [llength $far_ports] [lrange $far_ports 0 2]]
+
+# ============================================================================
 # Macro orientation
 # ============================================================================
 

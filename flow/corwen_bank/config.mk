@@ -77,7 +77,7 @@ export MAX_ROUTING_LAYER     = M6
 # ============================================================================
 
 export PLACE_DENSITY         = 0.66
-export PRE_GLOBAL_PLACE_TCL  = $(BANK_FLOW)/place_density.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(BANK_FLOW)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/place_checks.tcl
 
@@ -171,7 +171,8 @@ $(RESULTS_DIR)/2_1_floorplan.odb: \
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: \
     $(wildcard $(BANK_SETTINGS)/placement.mk)
 $(RESULTS_DIR)/3_3_place_gp.odb: \
-    $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(BANK_FLOW)/scan_chains.tcl $(BANK_SCAN)
+    $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(BANK_FLOW)/scan_chains.tcl $(BANK_SCAN) \
+    $(BANK_ROOT)/flow/common/port_registers.tcl
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: \
     $(wildcard $(BANK_SETTINGS)/clock.mk) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SDC_FILE)

@@ -2,7 +2,14 @@
 # global_place_post.tcl : after global placement
 # ============================================================================
 
-# The pending table's partial blockage (place_density.tcl) is for the global
+# The port registers were fixed for the global placer only
+# (global_place_pre.tcl). Detailed placement legalizes them from here.
+foreach inst $::port_register_insts {
+    $inst setPlacementStatus PLACED
+}
+puts "Port registers freed: [llength $::port_register_insts]"
+
+# The pending table's partial blockage (global_place_pre.tcl) is for the global
 # placer only: detailed placement's checks take it as blocked rows and fail
 # on the taps and end caps under it (DPL-0004). It is lifted here, and the
 # scan chains are stitched.

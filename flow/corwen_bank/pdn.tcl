@@ -33,10 +33,25 @@ add_pdn_connect -grid bank -layers {M5 M6}
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# The SRAMs' supply pins are M4 bars across their full width. The bank's M5
-# straps run over them (the SRAMs block M1 to M4 only) and drop vias onto
-# every bar they cross. The rails stop at the row keep-out.
-define_pdn_grid -name sram -voltage_domains CORE -macro \
-    -cells {fakeram7_256x34 fakeregfile_64x64} \
-    -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
-add_pdn_connect -grid sram -layers {M4 M5}
+# The SRAMs' supply pins are M4 bars across their full width, 0.096 um
+# tall on a 1.536 um pitch. The bank's 5.4 um M5 pitch put only two straps
+# over each SRAM, and at the payload SRAM one of the VSS pair fell 0.02 um
+# west of its bars. With the SRAMs' Liberty power (5.5 mW for the payload
+# SRAM, 2.8 mW for a tag SRAM) the drop from the M6 pins to the payload
+# SRAM was 0.82% on VDD and 1.21% on VSS, nearly all of it in the few M4-M5
+# and M5-M6 vias. Each SRAM therefore gets its own M5 pairs inside its bars,
+# joined to every bar below and to every M6 strap above. On a 1.08 um pitch
+# the payload SRAM's own drop fell to 0.30%, and on 0.72 um to 0.22%, which
+# leaves room for the cells around it within the partition's 0.4%. The tag
+# SRAMs, 42 um tall with 56 bars a rail, drop 0.06% on the 1.08 um pitch.
+set sram_halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+
+define_pdn_grid -name payload -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo $sram_halo
+add_pdn_stripe -grid payload -layer M5 -width 0.12 -spacing 0.072 -pitch 0.72 -offset 0.3
+add_pdn_connect -grid payload -layers {M4 M5}
+add_pdn_connect -grid payload -layers {M5 M6}
+
+define_pdn_grid -name tag -voltage_domains CORE -macro -cells fakeram7_256x34 -halo $sram_halo
+add_pdn_stripe -grid tag -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
