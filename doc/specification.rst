@@ -602,6 +602,19 @@ checkerboard. The top joins the partitions' M6 straps from M8 with via stacks th
 landing pads. The top's own grid is M1 and M2 rails, M5 and M6 straps, and M8 and M9. M5 straps
 cross the SRAM supply pins on M4.
 
+Inside the partition the M5 and M6 straps stand on a 5.4 um pitch. The SRAMs' supply pins are
+M4 bars 0.096 um tall on a 1.536 um pitch across the full macro width, and the current of an
+SRAM reaches them only through the M5-M4 vias where an M5 strap crosses a bar and the M6-M5 vias
+above. On the 5.4 um pitch the payload SRAM had two straps of each rail over it, one of them
+outside its bars, and at its Liberty power (5.5 mW) the drop from the M6 pins to it was 0.82% on
+VDD and 1.21% on VSS. Each SRAM therefore carries M5 pairs of its own, on a 0.72 um pitch over
+the payload SRAM and a 1.08 um pitch over a tag SRAM, joined to every bar below and every M6
+strap above. The SRAMs' own share of the drop is then 0.23% at the payload SRAM and 0.06% at a
+tag SRAM.
+
+The port registers are placed by the flow before global placement, in the rows along the pin
+edge in the order of their pins, and the floorplan check holds each within 10 um of its pin.
+
 
 Budgets
 =======

@@ -94,7 +94,12 @@ export SLEW_MARGIN           = 25
 
 # A BUFx12 tree estimated on M5 (LAYER_PARASITICS_FILE). The SRAM clock
 # pins leave the net before CTS and join the register tree after it.
+# The root nets of the 64 pending entries' gated address clocks took
+# double-spaced tracks in the pending table, where global routing
+# overflowed, so no net gets a non-default rule.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list $(CTS_BUF_LIST) -apply_ndr none
 export PRE_CTS_TCL            = $(BANK_FLOW)/sram_clocks.tcl
 export POST_CTS_TCL           = $(BANK_FLOW)/cts.tcl
 

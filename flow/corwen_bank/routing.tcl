@@ -6,7 +6,13 @@
 # gets fewer tracks there than above. With 0.15 on every layer it used M5
 # at 20% and left the pending table's fan-out to crowd M2 to M4, where the
 # detailed router needed six passes to reach 1,700 violations.
-set_global_routing_layer_adjustment M2    0.40
-set_global_routing_layer_adjustment M3    0.30
-set_global_routing_layer_adjustment M4    0.20
-set_global_routing_layer_adjustment M5-M6 0.10
+#
+# With the port registers at the pin edge, the pending table's fan-out
+# overflowed global routing below the south-west corner of way 3 (x = 55 um,
+# y = 35 to 46 um), 50 to 170 gcells in every trial with these at 0.40,
+# 0.30, 0.20 and 0.10. Each reduction below gave the router capacity back,
+# and with all of them (and no clock non-default rules) it converged.
+set_global_routing_layer_adjustment M2    0.35
+set_global_routing_layer_adjustment M3    0.25
+set_global_routing_layer_adjustment M4    0.15
+set_global_routing_layer_adjustment M5-M6 0.0
