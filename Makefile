@@ -368,11 +368,12 @@ signoff-bank:
 	$(SIGNOFF) signoff/corwen_bank.toml -j $(SIGNOFF_J) --out $(BANK_SIGNOFF)
 	$(MAKE) --no-print-directory bank-views
 
+# The top is built against the partition's own views, written above.
 signoff-top: signoff-bank
-	$(MAKE) --no-print-directory top-place
-	$(MAKE) --no-print-directory top-cts
-	$(MAKE) --no-print-directory top-route
-	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory top-place TOP_BANK_RESULTS=$(BANK_VIEWS)
+	$(MAKE) --no-print-directory top-cts TOP_BANK_RESULTS=$(BANK_VIEWS)
+	$(MAKE) --no-print-directory top-route TOP_BANK_RESULTS=$(BANK_VIEWS)
+	$(MAKE) --no-print-directory top-gds TOP_BANK_RESULTS=$(BANK_VIEWS)
 	$(SIGNOFF) signoff/corwen_ca.toml -j $(SIGNOFF_J) --out $(TOP_SIGNOFF)
 	$(MAKE) --no-print-directory top-views TOP_BANK_RESULTS=$(BANK_VIEWS)
 

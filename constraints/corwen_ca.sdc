@@ -233,6 +233,19 @@ set_input_delay  {*}$outside -min 0            $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0            $scan_outputs
 
+# Mode flow only: the scan ports carry data only in shift, where every
+# domain is clocked at 5 ns. Timed at 1 ns, a chain end at the far side of
+# the spine took 26 minutes of repair at global route (run R15). The flow
+# therefore gives them five cycles of clk for setup and holds them against
+# the same launch edge; sign-off's shift mode times them against the
+# staggered shift clocks.
+if {$mode eq "flow"} {
+    set_multicycle_path 5 -setup -from $scan_inputs
+    set_multicycle_path 4 -hold  -from $scan_inputs
+    set_multicycle_path 5 -setup -to   $scan_outputs
+    set_multicycle_path 4 -hold  -to   $scan_outputs
+}
+
 # ============================================================================
 # Asynchronous resets
 # ============================================================================

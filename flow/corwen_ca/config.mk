@@ -144,17 +144,13 @@ export HOLD_SLACK_MARGIN      = 15
 
 export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/fill.tcl
 
-# The router's passes are bounded, so that a database is always written:
-# its first pass alone took 54 minutes on six threads (26,757 violations).
-# What a bounded run leaves is cleared on the routed database.
-export DETAILED_ROUTE_END_ITERATION = 6
+# The router's passes are bounded, so that a database is always written
+# within a working session; a run that ends with violations is a failed run.
+export DETAILED_ROUTE_END_ITERATION = 30
 
-# No repair at global route. In the flow's mode scan_en is free, so scan
-# inputs are timed at 1 ns, and repair spent 26 minutes on them (-133 ps
-# at a chain link, where shift runs at 5 ns). Its buffers then left the
-# incremental global route congested (GRT-0116). Timing is repaired after
-# the tree and judged by sign-off in each mode.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired at global route as well. Run R15 skipped it because
+# repair spent 26 minutes on scan inputs timed at 1 ns; the flow's mode now
+# gives the scan ports the five cycles of shift (corwen_ca.sdc).
 
 # Before the final database: scan port buffers of an older placement renamed
 # without brackets, and M8 and M9 given the extraction rules' resistance.
