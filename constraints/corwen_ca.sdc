@@ -239,11 +239,22 @@ set_output_delay {*}$outside -min 0            $scan_outputs
 # therefore gives them five cycles of clk for setup and holds them against
 # the same launch edge; sign-off's shift mode times them against the
 # staggered shift clocks.
+#
+# The same holds for the scan input of every flop: with scan_en free, a
+# chain link with its hold buffers was timed at 1 ns, and repair at global
+# route spent its time on links at -57 ps that shift times at 5 ns. Hold
+# on every link stays timed against its own launch edge.
 if {$mode eq "flow"} {
     set_multicycle_path 5 -setup -from $scan_inputs
     set_multicycle_path 4 -hold  -from $scan_inputs
     set_multicycle_path 5 -setup -to   $scan_outputs
     set_multicycle_path 4 -hold  -to   $scan_outputs
+    # Before the scan flops are swapped in there are no links.
+    set chain_links [get_pins -quiet -hierarchical */SI]
+    if {[llength $chain_links]} {
+        set_multicycle_path 5 -setup -to $chain_links
+        set_multicycle_path 4 -hold  -to $chain_links
+    }
 }
 
 # ============================================================================
