@@ -136,14 +136,14 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # ECO after detailed routing
 # ============================================================================
 
-# In the fill stage, the nets of the router's last violations are unrouted
-# and routed again from their guides (flow/common/eco_route.tcl). It is off:
-# the router's ECO run over the routed partition went through every tile
-# again (281 violations at 30% of its first pass, for two nets), so the two
-# violations that the bounded run leaves stand until a local repair exists.
-export PRE_FILLCELL_TCL = $(BANK_ROOT)/flow/common/eco_route.tcl
-export ECO_ROUTE_ROUNDS = 0
-export ECO_ROUTE_PASSES = 10
+# In the fill stage the routed database is extracted and repaired: wide
+# leaf clock nets split, slew and timing repaired on the extraction, and the
+# changed nets routed again (eco.tcl). Run R22's sign-off found what the
+# estimates had not seen there. A leaf clock net is split where a register
+# clock pin is slower than ECO_CLOCK_SLEW ps at the slow corner.
+export PRE_FILLCELL_TCL     = $(BANK_FLOW)/eco.tcl
+export ECO_CLOCK_SLEW       = 55
+export ECO_ROUTE_ITERATIONS = 12
 
 # ============================================================================
 # Finishing
