@@ -86,7 +86,12 @@ export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/place_checks.tcl
 # and 267 pins ended over 0.2 ns at sign-off's slow corner (worst 0.289 ns
 # at a clock gate's enable, driven by an INVx1; the flow's own estimate of
 # the routed database gave 0.291 ns there).
-export SLEW_MARGIN           = 25
+#
+# In run R22, with the port registers at the pins and lower global-route
+# adjustments, 49 pins still ended between 0.2 and 0.267 ns at sign-off's
+# slow corner, on nets that detailed routing took round the pending table.
+# The margin is therefore 40%.
+export SLEW_MARGIN           = 40
 
 # ============================================================================
 # Clock tree
@@ -98,7 +103,11 @@ export SLEW_MARGIN           = 25
 # double-spaced tracks in the pending table, where global routing
 # overflowed, so no net gets a non-default rule.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# A leaf cluster may span at most 20 um: in run R22 one pending entry's
+# address registers shared a leaf net over 38 um, at 74 ps of clock slew
+# (TT) against sign-off's 60 ps.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_max_diameter 20 \
                                 -buf_list $(CTS_BUF_LIST) -apply_ndr none
 export PRE_CTS_TCL            = $(BANK_FLOW)/sram_clocks.tcl
 export POST_CTS_TCL           = $(BANK_FLOW)/cts.tcl
@@ -111,8 +120,10 @@ export BANK_SDC               = $(SDC_FILE)
 # Hold margin covers the step from estimated to extracted parasitics at
 # the fast corner, on top of the SRAMs' own 50 ps hold. Run R18 ended at
 # -2.3 ps of setup at sign-off with 10 ps of setup margin here, so the
-# margin is 20. The chain inputs get 40 ps more hold margin in cts.tcl.
-export SETUP_SLACK_MARGIN     = 20
+# margin was 20. In run R22 a clock gate's enable, met by 13 ps at global
+# route, missed by 54 ps at sign-off, so the margin is 40. The chain inputs
+# get 40 ps more hold margin in cts.tcl.
+export SETUP_SLACK_MARGIN     = 40
 export HOLD_SLACK_MARGIN      = 15
 
 # ============================================================================
@@ -136,14 +147,12 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # ECO after detailed routing
 # ============================================================================
 
-# In the fill stage the routed database is extracted and repaired: wide
-# leaf clock nets split, slew and timing repaired on the extraction, and the
-# changed nets routed again (eco.tcl). Run R22's sign-off found what the
-# estimates had not seen there. A leaf clock net is split where a register
-# clock pin is slower than ECO_CLOCK_SLEW ps at the slow corner.
-export PRE_FILLCELL_TCL     = $(BANK_FLOW)/eco.tcl
-export ECO_CLOCK_SLEW       = 55
-export ECO_ROUTE_ITERATIONS = 12
+# A repair of the routed database in the fill stage (extraction, slow leaf
+# clock nets split, slew and timing repaired, changed nets routed again;
+# commit c3b9595 and run R22's record) stopped on pins without an access
+# point beside the changed cells (DRT-1231), and routing every net again
+# from its guides gave new detours and worse slack. The misses are met by
+# the margins above instead.
 
 # ============================================================================
 # Finishing
