@@ -111,7 +111,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(TOP_SCRIPTS)/routing.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/routing.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(TOP_SCRIPTS)/routing.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_SCRIPTS)/global_route_pre.tcl
 
 # ==============================================================================
 # Placement

@@ -93,20 +93,8 @@ global_connect
 # ------------------------------------------------------------------------------
 
 # Port delays count from the registers' mean clock arrival, which exists
-# only now, so the SDC is read again with the test controls free.
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
-# A chain may start on a ring-domain flop. With both clocks on it in the
-# flow, its scan input met the ring crossing's one-cycle bound as well as
-# its hold against the top's clock, and repair could meet neither (setup
-# -220 ps, hold -100 ps). Sign-off holds scan_in at 0 in func, where
-# ring_clk runs, so the flow times the scan inputs against clk alone, as
-# it does the ring ports.
-set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
+# only now, so the SDC is read again (constraints.tcl).
+source [file join [file dirname [info script]] constraints.tcl]
 
 estimate_parasitics -placement
 
