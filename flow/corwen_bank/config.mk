@@ -87,11 +87,11 @@ export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/place_checks.tcl
 # at a clock gate's enable, driven by an INVx1; the flow's own estimate of
 # the routed database gave 0.291 ns there).
 #
-# In run R22, with the port registers at the pins and lower global-route
-# adjustments, 49 pins still ended between 0.2 and 0.267 ns at sign-off's
+# In run R22 49 pins still ended between 0.2 and 0.267 ns at sign-off's
 # slow corner, on nets that detailed routing took round the pending table.
-# The margin is therefore 40%.
-export SLEW_MARGIN           = 40
+# A margin of 40% (run R24) gave more buffers, a harder route and 51 pins
+# up to 0.405 ns, so the margin stays at 25%.
+export SLEW_MARGIN           = 25
 
 # ============================================================================
 # Clock tree
@@ -103,11 +103,11 @@ export SLEW_MARGIN           = 40
 # double-spaced tracks in the pending table, where global routing
 # overflowed, so no net gets a non-default rule.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-# A leaf cluster may span at most 20 um: in run R22 one pending entry's
-# address registers shared a leaf net over 38 um, at 74 ps of clock slew
-# (TT) against sign-off's 60 ps.
+# In run R22 one pending entry's address registers shared a leaf net over
+# 38 um, at 74 ps of clock slew (TT) against sign-off's 60 ps. Leaf clusters
+# of at most 20 um (run R24) met the clock slew, but that run missed on slew,
+# setup and hold elsewhere, so R22's tree stands.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_max_diameter 20 \
                                 -buf_list $(CTS_BUF_LIST) -apply_ndr none
 export PRE_CTS_TCL            = $(BANK_FLOW)/sram_clocks.tcl
 export POST_CTS_TCL           = $(BANK_FLOW)/cts.tcl
@@ -120,10 +120,11 @@ export BANK_SDC               = $(SDC_FILE)
 # Hold margin covers the step from estimated to extracted parasitics at
 # the fast corner, on top of the SRAMs' own 50 ps hold. Run R18 ended at
 # -2.3 ps of setup at sign-off with 10 ps of setup margin here, so the
-# margin was 20. In run R22 a clock gate's enable, met by 13 ps at global
-# route, missed by 54 ps at sign-off, so the margin is 40. The chain inputs
-# get 40 ps more hold margin in cts.tcl.
-export SETUP_SLACK_MARGIN     = 40
+# margin is 20. In run R22 a clock gate's enable, met by 13 ps at global
+# route, missed by 54 ps at sign-off; a margin of 40 (run R24) left four
+# endpoints up to 33 ps short. The chain inputs get 40 ps more hold margin
+# in cts.tcl.
+export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 15
 
 # ============================================================================
@@ -138,10 +139,10 @@ export PRE_DETAIL_ROUTE_TCL   = $(BANK_FLOW)/fill.tcl
 # ============================================================================
 
 # The router's passes are bounded, so that a database is always written
-# within a working session. Run R18 (eight threads) was at 18 violations
-# after passes 0 to 10 (3 h 13 min) and at 2 after pass 12 (a 59-minute
-# pass over stubborn tiles); passes 13 to 16 removed none.
-export DETAILED_ROUTE_END_ITERATION = 10
+# within a working session; a run that ends with violations is a failed
+# run. Run R24 (with more buffers from the slew margin) was at 3
+# violations after pass 10, where R22 had reached none after pass 9.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ============================================================================
 # ECO after detailed routing
@@ -151,8 +152,8 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # clock nets split, slew and timing repaired, changed nets routed again;
 # commit c3b9595 and run R22's record) stopped on pins without an access
 # point beside the changed cells (DRT-1231), and routing every net again
-# from its guides gave new detours and worse slack. The misses are met by
-# the margins above instead.
+# from its guides gave new detours and worse slack. The flow has no such
+# stage, and R22's misses stand open.
 
 # ============================================================================
 # Finishing
