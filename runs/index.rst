@@ -53,6 +53,12 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R21 | corwen_ca  | sign-off (13)        | -283.9  | -2,218   | -53.1     | 0        | 83  | 120,980 cells (14) | 3eb682f|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R22 | corwen_bank| sign-off (16)        | -54.2   | -54.2    | +3.1      | 0        | 0   | 4,527 um2 cells    | 55dbaca|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R23 | corwen_ca  | clock tree (17)      | +13.6   | 0        | +14.9     | 0        | n/a | 8,254 hold buffers | a868737|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R24 | corwen_bank| sign-off, part (18)  | -33.1   | -67.1    | -11.1     | 0        | 3   | 2,959 hold buffers | f570bb0|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -72,7 +78,11 @@ router's own count after its third pass (pass 2) was 3,103. (13) Sign-off's own 
 partition's R18 views, worst over modes; overflow is global route's, DRC the detailed
 router's count. (14) Placed cells of both levels (sign-off's all_levels_cells). (15) Sign-off's own extraction and timer,
 worst over modes and corners; the router ended with no violation, and sign-off's
-routing, drc and lvs checks passed.
+routing, drc and lvs checks passed. (16) As (15); the router ended with no violation.
+(17) The flow's timing after the tree's repair, placement parasitics, with the
+partition's R22 views; global route converged, and its repair had not finished when
+this table was written. (18) Sign-off's own extraction and timer, run stopped after its
+layout, timing and clock checks; DRC is the detailed router's count after pass 10.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -103,3 +113,7 @@ full run is compared with it.
 .. include:: r19_bank_pending_density.rst
 .. include:: r20_bank_rebuild.rst
 .. include:: r21_top_signoff.rst
+.. include:: r22_bank_grid_ports.rst
+.. include:: r23_top_rebuild.rst
+.. include:: r24_bank_margins.rst
+.. include:: burn_down.rst

@@ -1,0 +1,59 @@
+Burn-down of the sign-off misses
+================================
+
+Each class of miss of the first full pass (runs R20 and R21) is given in the following
+tables with its figure before, its cause, the fix and its figure after. A figure after
+names its run; a class still open names the next step.
+
+Partition
+---------
+
+The partition's classes are given in the following table.
+
+===================  ============================  ============================================  ============================================  ==============================
+Class                Before (R20)                  Cause                                         Fix                                           After
+===================  ============================  ============================================  ============================================  ==============================
+ir                   0.822% VDD, 1.208% VSS        two M5 pairs over the payload SRAM, one of    own M5 pairs over each SRAM, 0.72 um pitch    0.368% / 0.393% (R22)
+                     (limit 0.4%)                  its VSS straps 0.02 um off the supply bars    over the payload SRAM, 1.08 um over a tag
+                                                                                                 SRAM (commit 4ad136f)
+port registers       59 of 60 probe, 37 of 52      the global placer pulls each register toward  registers packed along the pin edge before    344 ports, worst 5.6 um (R22)
+                     alloc, 11 of 11 BIST beyond   its logic                                     global placement; distance in the floorplan
+                     10 um                                                                       check (commit 4ad136f)
+global route         converged (R20)               with the registers at the pins the pending    lower adjustments on M2 to M6, no clock       converged after 23 extra
+                                                   table's fan-out overflowed below way 3        non-default rule (commit 55dbaca)             iterations (R22)
+slack                +6.9 ps (R20);                routing detours in the pending table; the     setup margin 40 ps (R24), withdrawn           open: -33.1 ps on 4 endpoints
+                     -54.2 ps on one clock-gate    flow had met the enable by 13 ps                                                            and hold -11.1 ps (R24)
+                     enable (R22)
+clocks               passed (R20); 74.5 ps at 11   one pending entry's leaf clock net over       leaf clusters within 20 um (R24),             open: 94.2 ps at 4 pins (R24)
+                     pins at TT (R22)              38 um                                         withdrawn
+electrical           none (R20); 49 pins up to     nets detoured round the pending table         slew repaired to 60% of the limit (R24),      open: 51 pins up to 0.405 ns
+                     0.267 ns at SS (R22)                                                        withdrawn                                     (R24)
+===================  ============================  ============================================  ============================================  ==============================
+
+Top
+---
+
+The top's classes are given in the following table.
+
+===================  ============================  ============================================  ============================================  ==============================
+Class                Before (R21)                  Cause                                         Fix                                           After
+===================  ============================  ============================================  ============================================  ==============================
+rtl                  3,265 registers unproved      synthesis merged the registered reset         each copy a kept register (commit a453be0)    R23
+                                                   copies
+macros               abstract differs in 10        the top was built against an early abstract   the top is built against the partition's own  R23
+                     layers                        of the partition                              views (commit 66d09cc)
+levels               partition open (R20)          partition's own run not PASS                  partition runs R22 and R24                    R23
+slack, setup         -284 ps at snp_addr           early abstract: the partition's registers     registers at the partition's pins (R22),      +72.4 ps at placement (R23)
+                                                   far from its pins                             views from the routed partition
+clocks               port skew 80 ps, slew 168 ps  the partitions' clock gates 135 um from       gates at the pins (commit a89ed63)            R23
+                                                   their pins
+hold buffers         9,553 (R21 scratch build)     tree spread; scan links                       gates at the pins, views of the routed        8,254 (R23, after the tree)
+                                                                                                 partition
+repair settings      no repair at global route     scan links timed at 1 ns in the flow's mode   five cycles for scan ports and links in the   R23
+                                                                                                 flow's mode, read again before global route
+                                                                                                 (commits 66d09cc, ba83e3b, a868737)
+routing, drc         83 violations, 53 markers     top wires met the partition's pin-edge metal  full abstract of the routed partition         R23
+                                                   that the early abstract lacked
+lvs                  1,500 n-wells without tap,    rows beside the partitions; shorts from the   R23's route against the full abstract         R23
+                     2 shorts                      early abstract
+===================  ============================  ============================================  ============================================  ==============================

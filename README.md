@@ -10,13 +10,17 @@ with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
 ![Placed top level: four partitions around the spine with the two buffer SRAMs](runs/corwen_ca_place_small.png)
 
-The design is **not signed off**. The partition, rebuilt from the frozen RTL (run R20,
-commit 1ea161b), is routed with no violation and passes every sign-off check but ir:
-static drop at its payload SRAM is 0.822% / 1.208% against 0.4%, the one open row, and
-its sign-off run ends SIGNOFF OPEN with 27 checks passed. The top is routed, has a GDS, hand-off views
-and a full sign-off run (run R21), but from an older RTL and an early abstract of the
-partition: 18 checks pass and each miss stands in signoff/pending. Each figure below names
-the run record (runs/index.rst) and the commit it comes from.
+The design is **not signed off**. The partition, rebuilt with its own M5 straps over
+each SRAM and its port registers at the pins (run R22, commit 55dbaca), is routed with no
+violation and now meets the partition's IR limit (0.393%), but its sign-off run ends
+SIGNOFF FAIL on three classes, each in signoff/pending: one clock-gate enable 54 ps late,
+clock slew on 11 pins and slew on 49 pins, all where detailed routing detours through
+the pending table. A repair of the routed database (commit c3b9595) and wider flow
+margins (run R24) both failed and were withdrawn. The top is being rebuilt from the
+frozen RTL against R22's views (run R23: placed, clock tree built, global route
+converged); its last sign-off run is R21's, from an older RTL and an early abstract.
+Each figure below names the run record (runs/index.rst) and the commit it comes from;
+runs/burn_down.rst gives each class of miss with its cause and fix.
 
 ## Targets and results
 
@@ -25,13 +29,13 @@ following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +6.9 ps at SS, hold +11.8 ps at FF (worst over the three modes) | run R20 (commit 1ea161b) |
+| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup -54.2 ps at SS on one clock-gate enable, hold +3.1 ps at FF (R22); +6.9 / +11.8 ps in R20 before the port registers moved | run R22 (commit 55dbaca) |
 | Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off with the partition's views: setup -284 ps at SS (48 endpoints, request fan-out to the partitions), hold -53 ps at FF (up to 685 endpoints); flat timing across both netlists: setup -2.2 ps, hold -91.4 ps at FF | run R21 (top from R15, partition R18) |
-| Clock insertion, partition and top | top balanced to the partition | partition 286.5 ps mean at SS (236.8 to 336.9 ps) and 165.3 ps at FF, sign-off's clocks check passed; top registers 785.7 ps mean at SS (691.0 to 862.3 ps), partition clk pins 477.8 ps mean, each driven by its ICGx1 gate alone; the top's clocks check fails (port skew 80 ps, limit 50 ps) | `make clock-tree-bank` run R20; `clock-tree-top` run R21 |
+| Clock insertion, partition and top | top balanced to the partition | partition 277.6 ps at SS, 160.3 ps at FF (sign-off R22), port registers within 27.1 ps at SS; top after the tree: registers 662.7 to 828.7 ps at SS, partition clk pins 439.6 to 501.8 ps, so partition registers at 717 to 779 ps (R23); the partition's clocks check fails on 11 pins at 74.5 ps slew (R22) | `make clock-tree-bank` run R22, `clock-tree-top` run R23 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss` (commit 5132d81) |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` |
 | SLVT share | at most 32% of cells | 0% at both routed levels (ASAP7_USE_VT has no SLVT) | `make stats-bank` run R20, `stats-top` run R21 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.822% VDD / 1.208% VSS at the payload SRAM, open (R20); own check with the specification's SRAM power, storm 0.300% / 0.297%, shift 0.236% / 0.240% (R20); top routed: storm 1.605% / 1.393%, shift 0.767% / 0.692%, sign-off 1.03% / 0.67% | sign-off run R20; `make ir-bank-storm ir-bank-shift` run R20; `make ir-top-storm ir-top-shift` and sign-off run R21 |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.368% VDD / 0.393% VSS with the SRAMs' Liberty power (R22; 0.822% / 1.208% in R20); own check with the specification's SRAM power, storm 0.300% / 0.297%, shift 0.236% / 0.240% (R20, not yet run on R22); top routed: storm 1.605% / 1.393%, shift 0.767% / 0.692%, sign-off 1.03% / 0.67% (R21) | sign-off runs R22, R21; `make ir-bank-storm ir-bank-shift` run R20; `make ir-top-storm ir-top-shift` run R21 |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops (R20), top 16 of 677 to 678 flops (R21); every chain flushed in gate-level simulation of the final netlists | `make stats-bank`, `scan-flush-bank` run R20; `stats-top`, `scan-flush-top` run R21 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on both levels' final netlists (168,095 cells, 38 macros, three BIST passes) | `make mbist-netlist` run R21 |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make reset-xcheck`; `reset-xcheck-netlist` run R21 |
@@ -39,7 +43,7 @@ following table.
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.84%, no exclusions | `make ci` (commit 0f897de), run R21 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (29 with its pin bench) and 20 of 20; top 29 of 30 and 20 of 20 | `make ci` (commit 0f897de), run R21 |
 | Cells | about 121,000 placed in all | 120,980 over both levels by sign-off's count (top 51,275 placed); partition 29,522 placed and 24,080 synthesized | runs R21, R20 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: every check passes but ir, SIGNOFF OPEN (R20). Top: SIGNOFF FAIL, 18 checks passed; rtl, macros, routing, drc, lvs, slack, clocks, electrical and levels open; structure and crossings pass since (allow and crossing lists) (R21). Each miss is in signoff/pending | runs R20, R21 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical open (R22). Top: SIGNOFF FAIL, 18 checks passed (R21); rtl, macros, routing, drc, lvs, slack, clocks, electrical and levels open, rebuild R23 in progress. Each miss is in signoff/pending | runs R22, R21 |
 
 ## What is closed and what is open
 
@@ -53,27 +57,24 @@ the floorplan check of the partition, and the project's own checks (chain trace 
 flush, memory BIST on netlists, design statistics, clock tree report, flat timing), each
 failing on its bad input.
 
+Closed since the first pass: the partition's IR drop in sign-off (R22), its port
+registers within 10 um of their pins (placed by script, held by the floorplan check,
+which fails on a moved register), and the top's flow (built against the partition's own
+views in `make signoff`, repair at global route with the flow mode's scan constraints).
+
 Open:
-- The partition's static drop in sign-off: 0.822% on VDD and 1.208% on VSS at the payload
-  SRAM on the east edge, against 0.4% (R20). Sign-off takes the SRAMs' power from their
-  Liberty views (5.5 mW for the payload SRAM, against the specification's 1.2 mW for IR),
-  and the M5 straps cross that SRAM more sparsely than the tag SRAMs. The project's own
-  IR check, with the specification's SRAM power, passes (0.300% / 0.297%, R20). The grid
-  over that SRAM is to be made denser.
-- The top is to be rebuilt from the frozen RTL against the partition's R20 views. Its
-  sign-off misses (run R21, each in signoff/pending) come from its older build: placement,
-  tree and route read an early abstract of the partition, so its wires meet the
-  partition's pin-edge metal (83 route violations, 2 shorts), and each partition clk pin
-  is driven by its ICGx1 clock gate alone, those of u_bank1 and u_bank3 from 135 um away
-  (680 ps slew at SS). Hold misses by up to 53 ps at FF with the views and 91 ps in flat
-  timing, on partition outputs into u_l2_path; setup misses by 284 ps with the views on
-  the request fan-out to the partitions' snp_addr pins. The flow now places each
-  partition's clock gate at its clk pin (a scratch build through the tree put the four
-  pins within 4.5 ps, run R21). The top's flow repairs no timing at global route (it
-  chased scan-input paths timed at 1 ns, run R15).
-- The top's rtl miss in R21: synthesis trimmed the registered reset copies to one flop;
-  each copy is a kept register since commit a453be0, and a scratch synthesis passes rtl.
-- Partition port registers more than 10 um from their pins on several interfaces.
+- The partition's sign-off (R22): setup -54.2 ps on one clock-gate enable, clock slew
+  74.5 ps at TT on 11 pins, and 49 pins over 0.2 ns of slew, all on nets that detailed
+  routing takes round the pending table, which global route clears only with raised
+  capacities. Neither a repair of the routed database nor wider margins (R24) helped;
+  the routing demand of the pending table is the next step.
+- The top: rebuild R23 against R22's views has reached global route; its route, GDS,
+  sign-off and views are still to come. Its tree puts the partitions' registers within
+  the top's own spread (166 ps at SS), which is not yet balanced across the gated
+  branches; 8,254 hold buffers after the tree (R21's scratch build: 9,553).
+- The project's own checks (flat timing, scan flush, reset, statistics, IR of both
+  levels, memory BIST) have not been run on R22 and R23; their last results are R20's
+  and R21's.
 - The shift clock generator has no reset; after power-up scan_en must be low for 8 clk
   cycles before the first shift (Corwen-CA Integration Notes, Test setup).
 - `make signoff` stops at a level whose sign-off run has a miss that signoff/pending does
@@ -90,7 +91,7 @@ stand with it are given in the following table.
 | Die | 272.16 x 254.88 um | R21 |
 | Partition cells | 24,080 synthesized, 29,522 placed | R20 |
 | Top cells | 35,552 synthesized from the frozen RTL; 51,275 placed in R21's older build | `make top-synth` (commit 0a3e183), R21 |
-| Partition utilization | 64.1% of the core less macros and halos | R20, `make stats-bank` |
+| Partition utilization | 64.1% of the core less macros and halos (R20); 72.8% by sign-off's count in R22 | R20 `make stats-bank`, R22 sign-off |
 | Top utilization | 47.0% of the core less macros and halos, older build | R21, `make stats-top` |
 | rtl check | partition: passes on its final netlist; top: passes on a synthesis of the frozen RTL | R20, R21 |
 | Coverage | partition 100% / 100%, top 99.87% / 99.84% of lines and branches | R20, R21 |
