@@ -16,7 +16,7 @@ Class                Before (R20)                  Cause                        
 ir                   0.822% VDD, 1.208% VSS        two M5 pairs over the payload SRAM, one of    own M5 pairs over each SRAM, 0.72 um pitch    0.368% / 0.393% (R22)
                      (limit 0.4%)                  its VSS straps 0.02 um off the supply bars    over the payload SRAM, 1.08 um over a tag
                                                                                                  SRAM (commit 4ad136f)
-port registers       59 of 60 probe, 37 of 52      the global placer pulls each register toward  registers packed along the pin edge before    344 ports, worst 5.6 um (R22)
+port registers       59 of 60 probe, 37 of 52      the global placer pulls each register toward  registers packed along the pin edge before    345 ports, worst 5.6 um (R22)
                      alloc, 11 of 11 BIST beyond   its logic                                     global placement; distance in the floorplan
                      10 um                                                                       check (commit 4ad136f)
 global route         converged (R20)               with the registers at the pins the pending    lower adjustments on M2 to M6, no clock       converged after 23 extra

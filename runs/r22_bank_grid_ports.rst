@@ -56,7 +56,7 @@ placement, flow/corwen_bank/global_place_pre.tcl packs the 345 registers into th
 within 4 um of the pin edge, in pin order, each as close to its pin's x as the row
 allows, and fixes them for the global placer only. Detailed placement then legalizes
 them. The floorplan check measures each register's centre from its pin's (x plus y) and
-fails beyond 10 um. On the placed database: 344 ports, worst 5.6 um. On a copy with the
+fails beyond 10 um. On the placed database: 345 ports, worst 5.6 um (``make ci``, commit d32cb0d). On a copy with the
 register of alloc_addr[0] moved 30 um north it failed (``FAIL port-registers ... 1
 beyond {alloc_addr[0] ... 32.4 um}``).
 
