@@ -17,8 +17,9 @@ BANK_SOURCES := $(wildcard rtl/*.sv) constraints/corwen_bank.sdc \
                 $(wildcard flow/common/*.tcl) $(wildcard flow/corwen_bank/*)
 
 # The platform assigns DONT_USE_CELLS outright, so its list is repeated here
-# with DFFHQx4 added: that flop has no scan twin.
-BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# with DFFHQx4 added, since that flop has no scan twin, and the SLVT cells,
+# which only the routed database's swaps use.
+BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 # ORFS's rules are not safe under a parallel make, so each stage runs alone
 # and takes its threads from NUM_CORES.

@@ -41,8 +41,10 @@ export LAYER_PARASITICS_FILE = $(BANK_ROOT)/flow/common/asap7_rc.tcl
 # Synthesis
 # ============================================================================
 
-# LVT comes first, so flops and clock buffers are LVT.
-export ASAP7_USE_VT           = LVT RVT
+# LVT comes first, so flops and clock buffers are LVT. SLVT cells are
+# loaded but kept from synthesis and repair (the Makefile's don't-use list),
+# for the swaps on the routed database (eco.tcl).
+export ASAP7_USE_VT           = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND     = slang
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
@@ -104,11 +106,11 @@ export SLEW_MARGIN           = 25
 # overflowed, so no net gets a non-default rule.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # In run R22 one pending entry's address registers shared a leaf net over
-# 38 um, at 74 ps of clock slew (TT) against sign-off's 60 ps. Leaf clusters
-# of at most 20 um (run R24) met the clock slew, but that run missed on slew,
-# setup and hold elsewhere, so R22's tree stands.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list $(CTS_BUF_LIST) -apply_ndr none
+# 38 um, at 74 ps of clock slew (TT) against sign-off's 60 ps. The slew
+# there is the wire's: a faster driver took it from 74.5 to 74.3 ps. Leaf
+# clusters are held within 20 um, which met the clock slew in run R24.
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_max_diameter 20 \
+                                -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
 export PRE_CTS_TCL            = $(BANK_FLOW)/sram_clocks.tcl
 export POST_CTS_TCL           = $(BANK_FLOW)/cts.tcl
 
@@ -148,12 +150,12 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # ECO after detailed routing
 # ============================================================================
 
-# A repair of the routed database in the fill stage (extraction, slow leaf
-# clock nets split, slew and timing repaired, changed nets routed again;
-# commit c3b9595 and run R22's record) stopped on pins without an access
-# point beside the changed cells (DRT-1231), and routing every net again
-# from its guides gave new detours and worse slack. The flow has no such
-# stage, and R22's misses stand open.
+# The routed database is extracted and its last late paths and slow pins
+# are met by threshold-voltage swaps, which change no wire (eco.tcl). A
+# repair that added buffers (commit c3b9595) stopped on pins without an
+# access point beside the changed cells (DRT-1231) when the changed nets
+# were routed again.
+export PRE_FILLCELL_TCL       = $(BANK_FLOW)/eco.tcl
 
 # ============================================================================
 # Finishing
