@@ -11,6 +11,7 @@ module corwen_tb;
   import corwen_tb_env_pkg::*;
   import corwen_tb_traffic_pkg::*;
   import corwen_tb_control_pkg::*;
+  import corwen_tb_regmap_pkg::*;
 
   // ==========================================================================
   // Ports of the agent
@@ -110,7 +111,7 @@ module corwen_tb;
 
   initial begin
     #2.37;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
   end
 
   // ==========================================================================
@@ -176,12 +177,16 @@ module corwen_tb;
     longint                seed;
     corwen_tb_traffic      traffic;
     corwen_tb_control      control;
+    corwen_tb_regmap       regmap;
     if (!$value$plusargs("test=%s", name)) name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     tracing = $value$plusargs("trace_line=%h", trace_line);
     if (corwen_tb_traffic::runs(name)) begin
       traffic = new(name, seed);
       env     = traffic;
+    end else if (name == "regmap" || (name.len() > 7 && name.substr(name.len() - 7, name.len() - 1) == ",regmap")) begin
+      regmap = new(name, seed);
+      env    = regmap;
     end else begin
       control = new(name, seed);
       env     = control;

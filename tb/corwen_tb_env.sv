@@ -27,6 +27,7 @@ package corwen_tb_env_pkg;
     corwen_tb_checks  checks;
 
     longint           cycle_limit          = 30000;
+    longint           cycle_origin         = 0;
     longint           stop_cycle           = -1;
     bit               finished             = 1'b0;
     bit               rst_n_seen           = 1'b0;
@@ -72,7 +73,7 @@ package corwen_tb_env_pkg;
       core_inputs_t inputs;
       inputs = '{default: 0};
       inputs.l2_dout_ready = 1'b1;
-      if (cycle >= cycle_limit) begin
+      if (cycle - cycle_origin >= cycle_limit) begin
         fail($sformatf("watchdog: the run passed its limit of %0d cycles", cycle_limit));
         end_run();
       end
@@ -183,7 +184,7 @@ package corwen_tb_env_pkg;
     // ========================================================================
     // End of the run
     // ========================================================================
-    function void end_run();
+    virtual function void end_run();
       if (finished) return;
       finished = 1'b1;
       $display("run %s: %0d cycles, %0d requests ordered (%0d own), %0d response slots checked (%0d not zero)",

@@ -102,10 +102,11 @@ package corwen_tb_pkg;
   // ==========================================================================
   // Run state
   // ==========================================================================
-  longint cycle      = 0;
-  longint ring_cycle = 0;
-  int     failures   = 0;
-  real    period_ns  = 1.0;
+  longint cycle          = 0;
+  longint ring_cycle     = 0;
+  int     failures       = 0;
+  real    period_ns      = 1.0;
+  real    ring_period_ns = 10.0;
   event   core_tick;
   event   ring_tick;
 
