@@ -334,44 +334,118 @@ second request for this node while one is in progress is answered RSP_ERROR.
 Registers
 =========
 
-Registers are 32 bits wide at byte addresses. Unlisted addresses answer RSP_BADADDR. The access
-types are RO (read only, writes ignored), RW (read and write), WO (write only, reads 0), WC (any
-write clears), W1C (writing 1 clears the bit) and SC (self-clearing). The top registers are
-given in the following table.
+Registers are 32 bits wide and sit at aligned byte addresses. The top's registers lie at 0x00 to
+0x24, and the eight registers of bank b at ``0x80 + 0x20*b + 4*k`` for k = 0 to 7. Every other
+address, unaligned ones included, answers RSP_BADADDR to a read and to a write, and the write
+changes no register. A write to a listed register is answered RSP_OK with the written data, also
+when the register ignores it.
 
-====  =================  ====  ==========  ========================================
-Addr  Name               Type  Reset       Fields
-====  =================  ====  ==========  ========================================
-0x00  ID                 RO    0x43410100  design ID and version
-0x04  AGENT_ID           RW    0           [6:0] this agent's ID
-0x08  CONTROL            WO    0           [0] MBIST_START, writing 1 starts memory BIST of all 38 macros
-0x0C  STATUS             RO    live        [0] init_done (all banks), [1] mbist_busy, [2] mbist_done, [3] mbist_fail (any macro)
-0x10  MBIST_FAIL0        RO    0           bit m set when macro m failed, m = 0 to 31
-0x14  MBIST_FAIL1        RO    0           [5:0] macros 32 to 37
-0x18  ECC_CORRECTED      WC    0           corrected beats read out of the buffer
-0x1C  ECC_UNCORRECTABLE  WC    0           uncorrectable or poisoned beats read out of the buffer
-0x20  FILL_COUNT         WC    0           fills delivered on l2_dout, in lines
-0x24  PROTOCOL_STATUS    W1C   0           [0] snoop spacing violation, [1] net_din without credit, [2] forward cap exceeded, [3] net_din header agent mismatch, [4] probe pushed into a full FIFO of the top, dropped
-====  =================  ====  ==========  ========================================
+The access types are given in the following table.
 
-STATUS reads 0 after a core reset until the init sweep ends. ECC counts are made at each read-out,
-so a line with two destinations counts twice. Unused bits read 0.
+======  ========================================
+Access  Meaning
+======  ========================================
+RO      read only, writes ignored
+RW      read and write
+WO      write only, reads 0
+WC      any write clears the field, whatever its data
+W1C     writing 1 to a bit clears it, writing 0 leaves it
+RW SC   read and write, and cleared by the logic once used
+======  ========================================
 
-The registers of bank b lie at ``0x80 + 0x20*b + 4*k``. They are given in the following table,
-with the addresses of bank 0.
+In the register tables, Reset is the value read after power-on once the init sweep has ended,
+with the agent idle. The Core and Ring columns give what a core reset alone (rst_n) and a ring
+reset alone (ring_rst_n) do to each field:
 
-=  ====  =================  =====  =====  ========================================
-k  Addr  Name               Type   Reset  Fields
-=  ====  =================  =====  =====  ========================================
-0  0x80  BANK_STATUS        RO     live   [0] init_done, [1] bist_busy, [2] bist_done, [15:8] entries in use
-1  0x84  TAG_PARITY_ERRORS  WC     0      tag parity errors found
-2  0x88  SNOOP_COUNT        WC     0      foreign requests
-3  0x8C  PROBE_COUNT        WC     0      probes sent
-4  0x90  FORWARD_COUNT      WC     0      forwards recorded
-5  0x94  ERR_INJECT         RW SC  0      [0] writing 1 makes the bank's next tag write store inverted parity, reads 1 until then
-6  0x98  PROTOCOL_ERRORS    W1C    0      [0] probe queue overflow, [1] landing for an entry not ORDERED, dropped, [2] reserved op or unused tag state
-7  0x9C  reserved           RO     0      reads 0
-=  ====  =================  =====  =====  ========================================
+* cleared, the field returns to its reset value
+* kept, the field holds the value it had before the reset
+* live, the field shows the present state of the logic and reads its reset value once the agent
+  is idle again
+* fixed, the field always reads the same value
+
+Reserved fields are RO, read 0 and ignore writes.
+
+Top registers
+-------------
+
+The top registers are given in the following table.
+
+====  =================  ===========  ======  ======  ==========  =======  =====  ========================================
+Addr  Register           Field        Bits    Access  Reset       Core     Ring   Meaning
+====  =================  ===========  ======  ======  ==========  =======  =====  ========================================
+0x00  ID                 id           [31:0]  RO      0x43410100  fixed    fixed  design ID and version
+0x04  AGENT_ID           agent        [6:0]   RW      0           cleared  kept   this agent's ID
+0x04  AGENT_ID           reserved     [31:7]  RO      0           fixed    fixed
+0x08  CONTROL            mbist_start  [0]     WO      0           fixed    fixed  writing 1 starts memory BIST of all 38 macros, ignored until a BIST in progress is done
+0x08  CONTROL            reserved     [31:1]  RO      0           fixed    fixed
+0x0C  STATUS             init_done    [0]     RO      1           live     live   every bank has finished its init sweep since the last core reset or BIST
+0x0C  STATUS             mbist_busy   [1]     RO      0           live     live   a March test or the sweep after it is running in the top or in a bank
+0x0C  STATUS             mbist_done   [2]     RO      0           cleared  kept   every March test and every sweep after it have ended
+0x0C  STATUS             mbist_fail   [3]     RO      0           cleared  kept   OR of MBIST_FAIL0 and MBIST_FAIL1
+0x0C  STATUS             reserved     [31:4]  RO      0           fixed    fixed
+0x10  MBIST_FAIL0        fail         [31:0]  RO      0           cleared  kept   bit m set when macro m failed, m = 0 to 31
+0x14  MBIST_FAIL1        fail         [5:0]   RO      0           cleared  kept   bit m set when macro 32 + m failed
+0x14  MBIST_FAIL1        reserved     [31:6]  RO      0           fixed    fixed
+0x18  ECC_CORRECTED      count        [31:0]  WC      0           cleared  kept   corrected beats read out of the buffer
+0x1C  ECC_UNCORRECTABLE  count        [31:0]  WC      0           cleared  kept   uncorrectable or poisoned beats read out of the buffer
+0x20  FILL_COUNT         count        [31:0]  WC      0           cleared  kept   fills delivered on l2_dout, in lines
+0x24  PROTOCOL_STATUS    spacing      [0]     W1C     0           cleared  kept   ordered requests an odd number of cycles apart
+0x24  PROTOCOL_STATUS    din_credit   [1]     W1C     0           cleared  kept   a line on net_din without a credit
+0x24  PROTOCOL_STATUS    forward_cap  [2]     W1C     0           cleared  kept   the forward cap was exceeded
+0x24  PROTOCOL_STATUS    din_agent    [3]     W1C     0           cleared  kept   a net_din header agent other than AGENT_ID
+0x24  PROTOCOL_STATUS    probe_fifo   [4]     W1C     0           cleared  kept   a probe pushed into a full FIFO of the top, dropped
+0x24  PROTOCOL_STATUS    reserved     [31:5]  RO      0           fixed    fixed
+====  =================  ===========  ======  ======  ==========  =======  =====  ========================================
+
+Bank registers
+--------------
+
+The registers of each bank are given in the following table, with the addresses of bank 0.
+
+====  =================  ==============  =======  ======  =====  =======  =====  ========================================
+Addr  Register           Field           Bits     Access  Reset  Core     Ring   Meaning
+====  =================  ==============  =======  ======  =====  =======  =====  ========================================
+0x80  BANK_STATUS        init_done       [0]      RO      1      live     live   the bank's init sweep is done and no March test runs
+0x80  BANK_STATUS        bist_busy       [1]      RO      0      live     live   the bank's March test or the sweep after it is running
+0x80  BANK_STATUS        bist_done       [2]      RO      0      cleared  kept   the bank's March test has ended since its last start
+0x80  BANK_STATUS        reserved        [7:3]    RO      0      fixed    fixed
+0x80  BANK_STATUS        entries         [14:8]   RO      0      live     live   pending entries in use, 0 to 64
+0x80  BANK_STATUS        reserved        [31:15]  RO      0      fixed    fixed
+0x84  TAG_PARITY_ERRORS  count           [31:0]   WC      0      cleared  kept   requests that found a tag parity error in their set
+0x88  SNOOP_COUNT        count           [31:0]   WC      0      cleared  kept   foreign requests to this bank, reserved ops included
+0x8C  PROBE_COUNT        count           [31:0]   WC      0      cleared  kept   probes sent
+0x90  FORWARD_COUNT      count           [31:0]   WC      0      cleared  kept   forwards recorded
+0x94  ERR_INJECT         inject          [0]      RW SC   0      cleared  kept   1 makes the bank's next tag write store inverted parity. That write clears it, and writing 0 disarms it.
+0x94  ERR_INJECT         reserved        [31:1]   RO      0      fixed    fixed
+0x98  PROTOCOL_ERRORS    probe_overflow  [0]      W1C     0      cleared  kept   probe queue overflow
+0x98  PROTOCOL_ERRORS    landing         [1]      W1C     0      cleared  kept   a landing for an entry not ORDERED, dropped
+0x98  PROTOCOL_ERRORS    protocol        [2]      W1C     0      cleared  kept   a reserved op, or a tag word in an unused state
+0x98  PROTOCOL_ERRORS    reserved        [31:3]   RO      0      fixed    fixed
+0x9C  reserved           reserved        [31:0]   RO      0      fixed    fixed
+====  =================  ==============  =======  ======  =====  =======  =====  ========================================
+
+Counters and flags
+------------------
+
+The top's counters wrap from 0xFFFFFFFF to 0, and the banks' counters stop at 0xFFFFFFFF. An
+event in the cycle of a clearing write is not counted. A flag raised in the cycle of its
+clearing write stays set. ECC counts are made at each read-out, so a line with two destinations
+counts twice. A write of 1 to ERR_INJECT in the same cycle as a tag write takes effect after
+that write.
+
+Registers and resets
+--------------------
+
+Every register is in the core domain. A ring reset alone therefore keeps every field, and the
+first access after it, 4 ring_clk cycles after ring_rst_n rises, reads the values from before
+the reset. A core reset alone returns the register file and the bank registers to their reset
+values, AGENT_ID included. STATUS and BANK_STATUS read 0 from the core reset until the init
+sweep ends, and then read 0x00000001. An access that meets a core reset ends with RSP_ERROR
+(section 8.6). An access started as rst_n rises waits in the crossing until the reset has
+reached the ring side and then performs normally, reading reset values.
+
+Memory BIST
+-----------
 
 The macros are numbered for MBIST_FAIL0 and MBIST_FAIL1 as given in the following table.
 
@@ -385,10 +459,12 @@ Forward buffer SRAM B  37
 =====================  ================
 
 A write of 1 to CONTROL[0] makes the top's controller pulse bist_start to all banks and run its
-own March C- on SRAMs A and B. Each bank runs its init sweep again right after its own March
-test. STATUS[2] (mbist_done) is set once every March test and every sweep that follows it have
-ended, so the results and the cleared tags are both ready when it reads 1. A bank answers a register access 2 cycles after it. An access that
-gets no answer within 64 ring_clk cycles ends with RSP_ERROR.
+own March C- on SRAMs A and B. It clears STATUS[2], MBIST_FAIL0 and MBIST_FAIL1, and each bank
+clears its own bist_done. Each bank runs its init sweep again right after its own March test.
+STATUS[2] (mbist_done) is set once every March test and every sweep that follows it have ended,
+and MBIST_FAIL0 and MBIST_FAIL1 are written at the same time, so the results and the cleared
+tags are both ready when it reads 1. A bank answers a register access 2 cycles after it. An
+access that gets no answer within 64 ring_clk cycles ends with RSP_ERROR.
 
 
 Requests that meet
