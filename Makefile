@@ -326,7 +326,7 @@ ci-reset-xcheck:
 
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-bank-flow ci-top-early \
-	    test-clock-gen ci-reset-xcheck
+	    test-clock-gen ci-reset-xcheck regmap-bad
 
 # Capture pulses and shift stagger of the clock generator, on the RTL and on a
 # copy that gives three capture pulses, which must fail
@@ -348,6 +348,7 @@ test-clock-gen:
 include tests/reset_xcheck/rules.mk
 include flow/reports/rules.mk
 include tests/gatelevel/rules.mk
+include tests/regmap/rules.mk
 include flow/ir/rules.mk
 
 # ============================================================================
