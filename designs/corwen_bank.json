@@ -57,6 +57,7 @@
    "tb/corwen_tb_env.sv",
    "tb/corwen_tb_traffic.sv",
    "tb/corwen_tb_control.sv",
+   "tb/corwen_tb_regmap.sv",
    "tb/corwen_tb.sv"
   ],
   "inc": [],
@@ -68,7 +69,7 @@
    "+test=miss",
    "+test=storm",
    "+test=reset_core",
-   "+test=reset_ring",
+   "+test=reset_ring,regmap",
    "+test=mbist",
    "+test=ecc",
    "+test=parity",
