@@ -1,5 +1,5 @@
 # ============================================================================
-# rules.mk : scan flush and memory BIST on gate-level netlists
+# rules.mk : scan flush, capture and memory BIST on gate-level netlists
 # ============================================================================
 
 # Included by the Makefile after the bank and top settings. Every target
@@ -16,11 +16,23 @@ GATELEVEL_BANK_ODB     ?= $(BANK_BUILD)/results/6_final.odb
 GATELEVEL_TOP_ODB      ?= $(TOP_RESULTS)/6_final.odb
 GATELEVEL_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 
+# The capture check's expected state comes from the synthesized database
+# of the same run as each final one.
+GATELEVEL_BANK_SYNTH_ODB ?= $(dir $(GATELEVEL_BANK_ODB))1_synth.odb
+GATELEVEL_TOP_SYNTH_ODB  ?= $(dir $(GATELEVEL_TOP_ODB))1_synth.odb
+
 # Netlist and traced chains of one database: $(call gatelevel_db,odb,folder,module)
 gatelevel_db = @test -f $(1) || { echo "$@: no database $(1)"; exit 1; }; \
     mkdir -p $(2) && GATELEVEL_ODB=$(1) GATELEVEL_NETLIST=$(2)/$(3).v GATELEVEL_CHAINS=$(2)/chains.txt \
+    GATELEVEL_CHAIN_ORDER=$(2)/chain_order.txt \
     openroad -exit -no_splash -threads $(GATELEVEL_THREADS) tests/gatelevel/scan_chains_db.tcl > $(2)/database.log 2>&1 \
     || { cat $(2)/database.log; exit 1; }
+
+# Netlist alone of a synthesized database: $(call gatelevel_synth,odb,folder,module)
+gatelevel_synth = @test -f $(1) || { echo "$@: no database $(1)"; exit 1; }; \
+    mkdir -p $(2) && GATELEVEL_ODB=$(1) GATELEVEL_NETLIST=$(2)/$(3)_synth.v \
+    openroad -exit -no_splash -threads $(GATELEVEL_THREADS) tests/gatelevel/scan_chains_db.tcl > $(2)/synth.log 2>&1 \
+    || { cat $(2)/synth.log; exit 1; }
 
 GATELEVEL_FLUSH = python3 tests/gatelevel/scan_flush.py --cells $(GATELEVEL_CELLS) \
     $(addprefix --model ,$(GATELEVEL_MODELS)) --threads $(GATELEVEL_THREADS)
@@ -28,8 +40,13 @@ GATELEVEL_FLUSH = python3 tests/gatelevel/scan_flush.py --cells $(GATELEVEL_CELL
 GATELEVEL_MBIST = python3 tests/gatelevel/mbist_netlist.py --cells $(GATELEVEL_CELLS) \
     --threads $(GATELEVEL_THREADS)
 
+GATELEVEL_CAPTURE = python3 tests/gatelevel/capture_netlist.py --cells $(GATELEVEL_CELLS) \
+    $(addprefix --model ,$(GATELEVEL_MODELS)) --threads $(GATELEVEL_THREADS) \
+    --reference $(GATELEVEL)/top/corwen_ca_synth.v --reference $(GATELEVEL)/bank/corwen_bank_synth.v \
+    --order $(GATELEVEL)/top/chain_order.txt --block-order $(GATELEVEL)/bank/chain_order.txt
+
 .PHONY: gatelevel-cells scan-flush-bank scan-flush-bank-bad scan-flush-top scan-flush-top-bad \
-        mbist-netlist mbist-netlist-bad
+        capture-netlist capture-netlist-bad mbist-netlist mbist-netlist-bad
 
 gatelevel-cells:
 	@python3 tests/gatelevel/asap7_cells.py --out $(GATELEVEL_CELLS)
@@ -88,6 +105,54 @@ scan-flush-top-bad: gatelevel-cells
 	        || { echo "scan flush did not name top chain $$chain"; exit 1; }; \
 	done
 	@echo "scan flush fails on the cut top chain 3 and partition chain 5, and names chains 3, 21, 37, 53 and 69"
+
+# ============================================================================
+# At-speed capture
+# ============================================================================
+
+# Four random loads through all 80 chains, each captured and unloaded
+# while the next loads, with the five domain clocks made by the top's own
+# clock generator
+capture-netlist: gatelevel-cells
+	$(call gatelevel_db,$(GATELEVEL_BANK_ODB),$(GATELEVEL)/bank,corwen_bank)
+	$(call gatelevel_db,$(GATELEVEL_TOP_ODB),$(GATELEVEL)/top,corwen_ca)
+	$(call gatelevel_synth,$(GATELEVEL_BANK_SYNTH_ODB),$(GATELEVEL)/bank,corwen_bank)
+	$(call gatelevel_synth,$(GATELEVEL_TOP_SYNTH_ODB),$(GATELEVEL)/top,corwen_ca)
+	$(GATELEVEL_CAPTURE) --netlist $(GATELEVEL)/top/corwen_ca.v --netlist $(GATELEVEL)/bank/corwen_bank.v \
+	    --out $(GATELEVEL)/capture
+
+# A top copy whose u_bank2 gate passes only the first capture pulse must
+# fail on u_bank2 alone. A partition copy with the D input of one match
+# address flop inverted must fail on mismatches in all four partitions and
+# nowhere else.
+capture-netlist-bad: gatelevel-cells
+	$(call gatelevel_db,$(GATELEVEL_BANK_ODB),$(GATELEVEL)/bank,corwen_bank)
+	$(call gatelevel_db,$(GATELEVEL_TOP_ODB),$(GATELEVEL)/top,corwen_ca)
+	$(call gatelevel_synth,$(GATELEVEL_BANK_SYNTH_ODB),$(GATELEVEL)/bank,corwen_bank)
+	$(call gatelevel_synth,$(GATELEVEL_TOP_SYNTH_ODB),$(GATELEVEL)/top,corwen_ca)
+	python3 tests/cases/gatelevel_capture_one_pulse.py --gate u_cg_bank2.u_icg \
+	    --netlist $(GATELEVEL)/top/corwen_ca.v --out $(GATELEVEL)/bad/corwen_ca_one_pulse.v
+	@if $(GATELEVEL_CAPTURE) --netlist $(GATELEVEL)/bad/corwen_ca_one_pulse.v --netlist $(GATELEVEL)/bank/corwen_bank.v \
+	    --out $(GATELEVEL)/capture_bad_pulse > $(GATELEVEL)/bad/capture_pulse.out; then \
+	    cat $(GATELEVEL)/bad/capture_pulse.out; echo "capture passed a partition with one capture pulse"; exit 1; fi
+	@grep "^CAPTURE NETLIST FAIL [a-z_0-9]*:" $(GATELEVEL)/bad/capture_pulse.out
+	@grep -q "^CAPTURE NETLIST FAIL u_bank2: capture pulses 1, expected 2" $(GATELEVEL)/bad/capture_pulse.out \
+	    && ! grep "^CAPTURE NETLIST FAIL [a-z_0-9]*:" $(GATELEVEL)/bad/capture_pulse.out | grep -qv "FAIL u_bank2:" \
+	    || { cat $(GATELEVEL)/bad/capture_pulse.out; echo "capture did not name u_bank2 alone"; exit 1; }
+	python3 tests/cases/gatelevel_invert_flop_d.py --netlist $(GATELEVEL)/bank/corwen_bank.v \
+	    --out $(GATELEVEL)/bad/corwen_bank_inverted.v
+	@if $(GATELEVEL_CAPTURE) --netlist $(GATELEVEL)/top/corwen_ca.v --netlist $(GATELEVEL)/bad/corwen_bank_inverted.v \
+	    --out $(GATELEVEL)/capture_bad_flop > $(GATELEVEL)/bad/capture_flop.out; then \
+	    cat $(GATELEVEL)/bad/capture_flop.out; echo "capture passed an inverted flop input"; exit 1; fi
+	@grep "^CAPTURE NETLIST FAIL [a-z_0-9]*:" $(GATELEVEL)/bad/capture_flop.out
+	@test "$$(grep -c '^CAPTURE NETLIST FAIL [a-z_0-9]*:' $(GATELEVEL)/bad/capture_flop.out)" = 4 \
+	    || { cat $(GATELEVEL)/bad/capture_flop.out; echo "capture failed other domains than the partitions"; exit 1; }
+	@for bank in 0 1 2 3; do \
+	    grep -q "^CAPTURE NETLIST FAIL u_bank$$bank: mismatches" $(GATELEVEL)/bad/capture_flop.out \
+	        && grep -q "^  u_bank$$bank chain .* u_bank$$bank/match_addr_q\[270\]" $(GATELEVEL)/bad/capture_flop.out \
+	        || { cat $(GATELEVEL)/bad/capture_flop.out; echo "capture did not name the flop in u_bank$$bank"; exit 1; }; \
+	done
+	@echo "capture fails on one capture pulse to u_bank2 and on an inverted flop input in every partition, and names them"
 
 # ============================================================================
 # Memory BIST

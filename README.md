@@ -113,7 +113,7 @@ and may be a link to a cache folder.
 | `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-gds`, `top-views` | the top's stages and hand-off views |
 | `make signoff` | both levels from a clean checkout, the sign-off command on each, the views and the project's own checks (hours) |
 | `make stats-bank`, `stats-top`, `clock-tree-bank`, `clock-tree-top`, `flat-timing` | SLVT share, utilization and scan chains; clock insertion and skew; flat timing in sta |
-| `make scan-flush-bank`, `scan-flush-top`, `mbist-netlist`, `reset-xcheck-netlist` | gate-level scan flush, memory BIST through the ring and four-state reset on the netlists |
+| `make scan-flush-bank`, `scan-flush-top`, `capture-netlist`, `mbist-netlist`, `reset-xcheck-netlist` | gate-level scan flush, at-speed capture, memory BIST through the ring and four-state reset on the netlists |
 | `make ir`, `ir-bad` | static IR of both levels in the storm and shift workloads, from gate-level activity |
 | `make check-floorplan-bank`, `ir-estimate`, `test-clock-gen` | the partition's floorplan check, the early top IR estimate, the clock generator's capture check |
 
