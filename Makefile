@@ -385,6 +385,6 @@ signoff-scripts: signoff-top
 	$(MAKE) --no-print-directory flat-timing flat-timing-bad
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-netlist reset-xcheck-bad
 	$(MAKE) --no-print-directory scan-flush-bank scan-flush-top scan-flush-bank-bad scan-flush-top-bad
-	$(MAKE) --no-print-directory capture-netlist capture-netlist-bad
 	$(MAKE) --no-print-directory mbist-netlist mbist-netlist-bad
 	$(MAKE) --no-print-directory ir ir-bad
+	$(MAKE) --no-print-directory capture-netlist-bad capture-netlist

@@ -944,7 +944,20 @@ for domain in DOMAINS:
     wrong = [count for count in wrong if count != 2]
     if wrong:
         print(f"CAPTURE NETLIST FAIL {domain}: capture pulses {wrong[0]}, expected 2")
+
+# The specification gives every domain exactly two pulses once scan_en is
+# low. The pulses that the shift order still gives before the synchronized
+# scan_en falls are counted here, and fail the run.
+extra = []
+for domain in DOMAINS:
+    counts = sorted({len(pulsed) for pulsed in summary[domain]})
+    if counts != [2]:
+        extra.append(domain)
+        print(f"CAPTURE PULSES FAIL {domain}: {' or '.join(str(count) for count in counts)} pulses "
+              f"with scan_en low, expected 2")
 if errors or mismatches:
     fail(f"{len(errors)} pulse or clock errors, {len(mismatches)} mismatches")
+if extra:
+    fail(f"{len(extra)} domains take other than two pulses with scan_en low")
 print(f"CAPTURE NETLIST PASS: {sum(counts['compared'] for counts in table.values())} registers compared "
       f"in 5 domains over {args.patterns} patterns, none differs")
