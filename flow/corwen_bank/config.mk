@@ -151,7 +151,8 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # ============================================================================
 
 # The routed database is extracted and its last late paths and slow pins
-# are met by threshold-voltage swaps, which change no wire (eco.tcl). A
+# are met by threshold-voltage swaps, which change no wire (eco.tcl, with
+# eco_analysis.tcl). A
 # repair that added buffers (commit c3b9595) stopped on pins without an
 # access point beside the changed cells (DRT-1231) when the changed nets
 # were routed again.
@@ -196,5 +197,6 @@ $(RESULTS_DIR)/4_1_cts.odb: \
 $(RESULTS_DIR)/5_1_grt.odb: $(wildcard $(BANK_SETTINGS)/routing.mk)
 $(RESULTS_DIR)/5_2_route.odb: \
     $(wildcard $(BANK_SETTINGS)/detailed.mk) $(PRE_DETAIL_ROUTE_TCL)
-$(RESULTS_DIR)/5_3_fillcell.odb: $(wildcard $(BANK_SETTINGS)/eco.mk) $(PRE_FILLCELL_TCL)
+$(RESULTS_DIR)/5_3_fillcell.odb: \
+    $(wildcard $(BANK_SETTINGS)/eco.mk) $(PRE_FILLCELL_TCL) $(BANK_FLOW)/eco_analysis.tcl
 $(RESULTS_DIR)/6_1_fill.odb: $(wildcard $(BANK_SETTINGS)/finishing.mk)

@@ -10,163 +10,24 @@
 # pending table, and sign-off found a clock gate enable 54 ps late and 49
 # pins over 0.2 ns of slew that the global route estimate had met.
 
-set block [ord::get_db_block]
+# The swaps are found in a session of its own (eco_analysis.tcl), which
+# extracts the routed database, and applied here to the database as routed.
+set analysis [file join [file dirname [info script]] eco_analysis.tcl]
+exec $::env(OPENROAD_EXE) -exit -no_splash -threads $::env(NUM_CORES) $analysis >@ stdout 2>@ stderr
 
-# Margins on the flow's extraction, for the step to sign-off's
-set eco_setup_margin 15.0
-set eco_slew_limit   0.19
-set eco_hold_margin  5.0
-set eco_rounds       4
-
-# ----------------------------------------------------------------------------
-# Constraints and extraction
-# ----------------------------------------------------------------------------
-
-# As after the tree (cts.tcl): the test controls stay free and the chain
-# inputs keep their extra hold margin.
-set ::clock_tree_built 1
-source $::env(BANK_SDC)
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_input_delay {*}$outside -min -40 [get_ports scan_in*]
-
-# The technology LEF has no cut resistance. These are the platform's own
-# via values (setRC.tcl), in ohms.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_routed.spef
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-
-proc eco_report {label} {
-    puts [format "ECO %s: setup %.1f ps (slow), hold %.1f ps (slow), %.1f ps (fast), %d slew violations" \
-        $label [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] \
-        [sta::worst_slack -corner fast -min] [sta::max_slew_violation_count]]
-}
-
-eco_report "before swaps"
-
-# ----------------------------------------------------------------------------
-# Swaps
-# ----------------------------------------------------------------------------
-
-# A flavour that the swap may take, or "" where it has none of equal width
-proc eco_flavour {inst tag} {
-    set master [$inst getMaster]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem old]} {
-        return ""
-    }
-    if {$old eq $tag} {
-        return ""
-    }
-    set new [[ord::get_db] findMaster $stem$tag]
-    if {$new eq "NULL" || [$new getWidth] != [$master getWidth]} {
-        return ""
-    }
-    return [$new getName]
-}
-
-set swaps {}
-proc eco_swap {inst tag} {
-    global swaps
-    set new [eco_flavour $inst $tag]
-    if {$new eq ""} {
-        return 0
-    }
-    dict set swaps [$inst getName] [list [[$inst getMaster] getName] $new]
-    replace_cell [get_cells [$inst getName]] $new
-    return 1
-}
-
-proc eco_path_insts {paths} {
-    set insts {}
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell eq ""} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst $cell]
-            if {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock]} {
-                dict set insts [$inst getName] $inst
-            }
-        }
-    }
-    return [dict values $insts]
-}
-
-# Late paths: every cell on the path to SLVT
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
-        -endpoint_path_count 1 -slack_max $eco_setup_margin]
-    set changed 0
-    foreach inst [eco_path_insts $paths] {
-        incr changed [eco_swap $inst SL]
-    }
-    puts "ECO setup round $round: [llength $paths] paths within $eco_setup_margin ps, $changed cells to SLVT"
-    if {!$changed} {
-        break
-    }
-}
-
-# Slow pins: the driver of the net to SLVT
-report_check_types -max_slew -violators -digits 3 > $::env(REPORTS_DIR)/eco_slew_before.rpt
-set changed 0
-set pins 0
-foreach pin [get_pins -hierarchical *] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew eq "INF" || $slew <= $eco_slew_limit * 1000.0} {
+set list [open $::env(RESULTS_DIR)/eco_swaps.txt]
+set count 0
+foreach line [split [string trim [read $list]] \n] {
+    if {$line eq ""} {
         continue
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-        continue
+    lassign $line name old new
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+        error "eco.tcl: $name is not a $old in the routed database"
     }
-    incr pins
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        incr changed [eco_swap [sta::sta_to_db_inst [get_cells -of_objects $driver]] SL]
-    }
-}
-puts "ECO slew: $pins pins over $eco_slew_limit ns, $changed drivers to SLVT"
-
-# Early paths: the launching flop to RVT, which is slower from clock to Q,
-# where its own setup slack allows
-set paths [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max $eco_hold_margin]
-set changed 0
-foreach path $paths {
-    set start [get_property [lindex [get_property $path points] 0] pin]
-    set cell [get_cells -quiet -of_objects $start]
-    if {$cell eq ""} {
-        continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set output [get_pins -of_objects $cell -filter "direction==output"]
-    set worst_setup [get_property $output slack_max]
-    if {$worst_setup ne "" && $worst_setup < 60.0} {
-        continue
-    }
-    incr changed [eco_swap $inst R]
-}
-puts "ECO hold: [llength $paths] paths within $eco_hold_margin ps at the fast corner, $changed flops to RVT"
-
-eco_report "after swaps"
-report_check_types -max_slew -violators -digits 3 > $::env(REPORTS_DIR)/eco_slew_after.rpt
-
-# The list of swaps, for the run record
-set list [open $::env(REPORTS_DIR)/eco_swaps.txt w]
-dict for {name change} $swaps {
-    puts $list "$name [join $change { -> }]"
+    replace_cell [get_cells $name] $new
+    incr count
 }
 close $list
-puts "ECO: [dict size $swaps] cells swapped ($::env(REPORTS_DIR)/eco_swaps.txt)"
+puts "ECO: $count cells swapped on the routed database"

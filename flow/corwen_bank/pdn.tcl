@@ -22,7 +22,10 @@ define_pdn_grid -name bank -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid bank -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+# The cells' drop is mostly along the 18 nm rails between M5 pairs. In run
+# R25 it reached 0.416% on VSS (limit 0.4%) over the whole partition, not at
+# one place, so the M5 pairs stand 2.7 um apart, half the M6 pitch.
+add_pdn_stripe -grid bank -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid bank -layers {M1 M2}
