@@ -7,7 +7,7 @@ Corwen-CA Integration Notes
 Design
 ======
 
-Corwen-CA is delivered as one hard block, corwen_ca, of about 272 x 229 um in ASAP7. It holds
+Corwen-CA is delivered as one hard block, corwen_ca, of 272.16 x 254.88 um in ASAP7. It holds
 its own logic in a spine across the middle and four instances of the hardened bank partition
 corwen_bank, two north of the spine and two south. The network ports are on the north edge, the
 L2 ports on the south edge, and the clock, reset, ring and test ports on the west edge. Power
@@ -261,24 +261,54 @@ a buffer SRAM and with one write data bit of the payload SRAM tied low.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels from a clean checkout into build/handoff/, one
-folder per level. The views are given in the following table.
+The views of each level are built by one make target from that level's final database and the
+parasitics of its sign-off run. ``make bank-views`` writes the partition's views into
+build/corwen_bank/views/ and ``make top-views`` writes the top's into build/corwen_ca/views/.
+Each target stops unless the level's sign-off run has left its SS, TT and FF parasitics, so it
+runs after sign-off, as ``make signoff`` runs it. The views are given in the following table.
 
-=======  ====================================  ========================================
-View     Files                                 Notes
-=======  ====================================  ========================================
-GDS      corwen_bank.gds, corwen_ca.gds        the SRAM macros are black boxes (no GDS in the kit)
-LEF      corwen_bank.lef, corwen_ca.lef        abstract with pins and routing blockages
-Liberty  <level>_ss.lib, <level>_tt.lib,       SS (0.63 V, 100 C), TT and FF corners
-         <level>_ff.lib
-Netlist  corwen_bank.v, corwen_ca.v            final netlist after ECO
-SPEF     corwen_bank.spef, corwen_ca.spef      extracted parasitics of the routed design
-SDC      <level>_func.sdc, <level>_shift.sdc,  constraints for each mode
-         <level>_capture.sdc
-=======  ====================================  ========================================
+===========  ========================  ======================  ====================================
+View         Partition, bank-views     Top, top-views          Written from
+===========  ========================  ======================  ====================================
+GDS          corwen_bank.gds           corwen_ca.gds           final layout, SRAMs as black boxes
+LEF          corwen_bank.lef           corwen_ca.lef           final database, in the SS session
+Liberty SS   corwen_bank_slow.lib      corwen_ca_slow.lib      own session, SS cells and parasitics
+Liberty TT   corwen_bank_typical.lib   corwen_ca_typical.lib   own session, TT cells and parasitics
+Liberty FF   corwen_bank_fast.lib      corwen_ca_fast.lib      own session, FF cells and parasitics
+Netlist      corwen_bank.v             corwen_ca.v             final netlist
+SPEF SS      corwen_bank_slow.spef     corwen_ca_slow.spef     sign-off extraction
+SPEF TT      corwen_bank_typical.spef  corwen_ca_typical.spef  sign-off extraction
+SPEF FF      corwen_bank_fast.spef     corwen_ca_fast.spef     sign-off extraction
+SDC func     corwen_bank.sdc           corwen_ca.sdc           SIGNOFF_MODE set to func, or not set
+SDC shift    corwen_bank.sdc           corwen_ca.sdc           SIGNOFF_MODE set to shift
+SDC capture  corwen_bank.sdc           corwen_ca.sdc           SIGNOFF_MODE set to capture
+===========  ========================  ======================  ====================================
 
-The SRAM macros have only a typical Liberty view, derated by 10% at sign-off, so the timing of
-every view that includes them is an estimate.
+The SDC of a level holds all three modes in one file. The mode is chosen by the Tcl variable or
+the environment variable SIGNOFF_MODE before the file is read, and is func when neither is set.
+The top's file also has a mode flow, which only the implementation flow reads.
+
+Each Liberty view is written by write_timing_model in a session that loads one corner alone,
+because with several corners loaded the fast view took the slow corner's clock-to-output and hid
+hold misses at the top. The session reads the functional SDC without its set_driving_cell, which
+the writer would otherwise count into every arc, and sets the source latency to 0. The Liberty
+views therefore time mode func only and carry no source latency. Shift and capture are timed
+flat, from the netlist, SPEF and SDC of each level, with the partition's SPEF read at the path of
+each instance.
+
+The kit has one set of RC rules for all corners, so the three SPEF files of a level hold the same
+extraction. The SRAM macros have only a typical Liberty view, derated by 10% at sign-off, so the
+timing of every view that includes them is an estimate. The kit's SRAMs have no layout, and both
+GDS files hold them as black boxes. The top's GDS contains the partition's layout, merged from the
+partition's final GDS.
+
+The partition's current views come from run R25, the partition's sign-off run on commit f51b699,
+and were written by ``make bank-views`` after it. R25 did not pass sign-off. Its GDS, and so the
+GDS view, lacks 282 SLVT cells of the database, which also kept LVS from tracing the connections,
+and its drop on VSS is over the partition's share (section 7.5). The next partition run is under
+way, and its views will replace these. The top's views are built by ``make top-views`` after the
+top's sign-off run, which is in progress. They come from the top's final run, which is named in
+the run table of the Corwen-CA Run Records.
 
 
 Partition placement
@@ -301,3 +331,165 @@ u_bank3   south, east  MX      (140.40, 2.16)
 The outlines are 129.6 x 86.4 um, the channel between the two partitions of a row is 8.64 um,
 and the spine lies between y = 88.56 um and y = 166.32 um. The derivation of these sizes is given
 in the Corwen-CA Specification, section 11.
+
+
+Physical interface
+==================
+
+Pins
+----
+
+The top's signal pins are placed on the edges given in the following table. The north and south
+pins lie at least two tracks apart and keep 0.6 um from each multiple of 5.4 um in x, where the
+M7 pads of the power grid stand.
+
+=====  =====  ====  ======================================  ===================
+Edge   Layer  Pins  Ports                                   Span (um)
+=====  =====  ====  ======================================  ===================
+north  M7     783   snoop_*, net_req*, net_din*, net_dout*  x = 36.08 to 236.08
+south  M7     678   l2_req*, l2_din*, l2_dout*              x = 36.08 to 236.08
+west   M4     200   clocks, resets, ring and test           y = 90.56 to 164.32
+=====  =====  ====  ======================================  ===================
+
+The west pins lie within the spine, in this order from the south: scan_in[0] to scan_in[79],
+rst_n, ring_rst_n, ring_clk, clk, test_mode, scan_en, ring_in_valid, ring_in, ring_out_valid,
+ring_out, and scan_out[0] to scan_out[79]. The top's supply pins are its M9 straps (section 7.3).
+
+The pins of the partition's abstract are counted by layer and edge in the following table. The
+edge is that of the partition as drawn, before mirroring.
+
+=====  =====================  ===========  ==============
+Layer  Edge                   Signal pins  Supply pins
+=====  =====================  ===========  ==============
+M5     south                  412          none
+M6     none, across the core  none         16 VDD, 16 VSS
+=====  =====================  ===========  ==============
+
+No pin is on any other layer. The 412 signal pins (193 inputs, 219 outputs) span x = 16.04 to
+103.40 um. They stand 0.192 um apart within a port group and 0.96 um apart between groups. clk is
+at the centre (x = 64.80 um), with the rst, snp, alloc, csr, bist and test groups to its west and
+the rsp, fill, fwd, out and probe groups to its east. u_bank2 and u_bank3 are mirrored about X,
+so their pin edge is the north side of the placed outline and faces the spine. The supply pins
+are straps 0.288 um wide from x = 1.08 to 128.52 um. Each net repeats every 5.4 um, and each VDD
+strap lies 0.384 um above a VSS strap. The lowest VSS strap is centred at y = 1.593 um.
+
+Routing layers and blockages
+----------------------------
+
+The partition routes on M1 to M6. The top routes signals on M2 to M7 and clocks on M4 to M7, and
+M8 and M9 carry power only. The use of each layer is given in the following table.
+
+=====  ==============================  ===================================
+Layer  Over a partition                Elsewhere in the top
+=====  ==============================  ===================================
+M1     partition                       top's rails
+M2     partition                       top's rails and signals
+M3     partition                       top's signals
+M4     partition                       top's signals, west pins
+M5     partition, partition pins       top's signals and straps
+M6     partition, partition supply     top's signals and straps
+M7     top's signals and via pads      top's signals and via pads, pins
+M8     top's power straps              top's power straps
+M9     top's power straps              top's power straps and supply pins
+=====  ==============================  ===================================
+
+The partition's abstract obstructs M1 to M6 over its core width and its full height (x = 1.08 to
+128.52 um, y = 0 to 86.4 um), whatever its wiring covers. The views script writes the
+obstructions in this form because the writer's extent follows the contents, which made the
+abstract 86.0 um tall in one run and 86.1 um in the next, and a top placed against one abstract
+would then differ from the next partition run. Over a partition the top routes on M7 alone, which
+is vertical, so the north-south buses cross the partitions there.
+
+The top's flow reads a copy of the abstract without the M6 obstruction and places an M6 routing
+blockage over each partition instead. With the obstruction in the abstract, the global router
+left M7 over the partitions no capacity and took the buses round them. A flow that routes the top
+again must do the same.
+
+The top's abstract is written with its occupied layers bloated. It therefore obstructs every
+layer that the top's wiring uses, M1 to M9, over the whole block, and nothing of the chip can be
+routed over it.
+
+Power grid and supply
+---------------------
+
+The block is fed from a VDD and VSS bump array on a 50 um pitch in a checkerboard. M9 takes the
+supply from the bumps and holds the top's supply pins, and M8 spreads it across the die. Below
+them the top's grid is M1 and M2 rails and M5 and M6 straps. The straps are given in the following
+table, with the pitch of one net and the distance between the centres of neighbouring VDD and VSS
+straps.
+
+=====  ==========  ==========  ==========  ================  ==================================
+Layer  Direction   Width (um)  Pitch (um)  VDD to VSS (um)   Where
+=====  ==========  ==========  ==========  ================  ==================================
+M1     horizontal  0.018       0.54        0.27              rails on the rows of the spine
+M2     horizontal  0.018       0.54        0.27              rails on the rows of the spine
+M5     vertical    0.12        5.4         0.192             spine, across the SRAMs' M4 bars
+M6     horizontal  0.576       10.8        5.4               spine
+M8     horizontal  1.6         10.8        5.4               spine, on the centres of M6
+M8     horizontal  1.6         10.8        5.016 and 5.784   partitions, over their M6 pins
+M9     vertical    1.6         8.0         4.0               whole die, supply pins
+=====  ==========  ==========  ==========  ================  ==================================
+
+The partition's supply pins are its M6 straps. A VDD pin and a VSS pin stand only 0.384 um apart,
+too close for two M8 straps of 1.6 um with 1 um of wide-metal spacing. The top therefore lays an
+M8 strap over one pin in two of each net, taking VDD from one pair and VSS from the next. The
+straps follow the mirroring of each placed copy, and each partition gets 8 VDD and 8 VSS straps
+on M8.
+
+In the spine and over the partitions, each overlap of an M6 and an M8 strap of one net is joined
+by a stacked via of four cut columns, which uses M7 only as a landing pad. The stacks are repeated
+along each overlap on a 5.4 um grid in x, on the same columns for all straps, so the pads take the
+same few M7 tracks everywhere and leave the rest of M7 to the signals. M9 is joined to M8
+wherever they cross.
+
+The top's IR analysis places the bumps on 6 columns and 5 rows of sites 50 um apart, centred on
+the die, with 16 um pads. VDD and VSS alternate along each row and column, with VDD at (11.08,
+27.44) um, which gives each rail 15 bumps. The chip's bumps must stand on these sites for the
+block's IR figures to hold.
+
+Clock entry and insertion delay
+-------------------------------
+
+clk enters the top on the west edge on M4, at y = 121.36 um, next to the five domain clock gates.
+Each partition's clk pin is driven by its domain gate (u_cg_bank0 to u_cg_bank3) and is the M5
+pin at the centre of the partition's pin edge. The partition's insertion delay, from its clk pin
+to its registers, is given in the following table for run R25, with the clock-tree arcs of the
+Liberty views written after it. The sign-off figures are the same in func, shift and capture.
+The Liberty figures are the shortest and longest rising paths that the views carry on clk.
+
+======  ================  ======================  =====================
+Corner  Sign-off (ps)     Liberty shortest (ps)   Liberty longest (ps)
+======  ================  ======================  =====================
+SS      264.5             192.8                   340.2
+TT      193.1             144.3                   258.3
+FF      153.6             116.6                   212.7
+======  ================  ======================  =====================
+
+In R25 the partition's clock skew was 96.8 ps, the port registers' clock arrivals were within
+26.7 ps of their mean, and the clock slew at the register pins was 44.1 ps. The top's flow and
+sign-off see the partition's tree only through these Liberty arcs, so the skew between the top's
+registers and the partition's is shown by flat timing alone. The top's insertion delay and skew
+at each corner are those of its final run, which is named in the run table of the Corwen-CA Run
+Records.
+
+IR drop share
+-------------
+
+The specification limits static IR drop to 3% per rail at 1.25 times the workload power, which is
+2.4% at 1.0 times (Corwen-CA Specification, section 12.3). The drops of the two levels add, so the
+limit is shared between them as given in the following table. The shares apply in both
+workloads, the snoop storm and scan shift.
+
+===========  =========  ==========  ==================================
+Level        At 1.0 x   At 1.25 x   Sign-off figure
+===========  =========  ==========  ==================================
+corwen_bank  0.4%       0.5%        0.416% on VSS, 2.91 mV (run R25)
+corwen_ca    2.0%       2.5%        that of the top's final run
+Both         2.4%       3.0%
+===========  =========  ==========  ==================================
+
+The partition's share runs from its M6 pins to its cells and is analysed with ideal supplies at
+its 16 VDD and 16 VSS pins. The top's share runs from the bumps to the partition pins and to the
+spine's cells. Run R25 is over the partition's share, with nearly the same drop over the whole
+partition rather than at one macro. The next partition run, with the partition's M5 straps at
+half their pitch, is under way.
