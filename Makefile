@@ -212,10 +212,14 @@ top-place: top-abstract
 	$(TOP_ORFS) place
 	$(MAKE) --no-print-directory top-report
 
-# Placement and the clock tree run on four threads and routing on six, so
-# that the partition's routing can run beside it. Each stage is its own
-# target, so that a stage is rebuilt on the threads it was built with.
-top-route top-gds: NUM_CORES := 6
+# Placement and the clock tree run on four threads. The top's detailed
+# route is the longest step of make signoff and runs after the partition's,
+# on twelve threads (its first pass took over 100 minutes on four).
+# Finishing runs on six. The detailed router's result depends on its thread
+# count, so each stage is its own target, rebuilt on the threads it was
+# built with.
+top-route: NUM_CORES := 12
+top-gds: NUM_CORES := 6
 
 top-cts: top-abstract
 	$(TOP_ORFS) cts

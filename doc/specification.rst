@@ -589,8 +589,8 @@ the ring, clock, reset and test ports (200 pins) on the west edge. The north and
 on M7, which offers 4,252 tracks at 0.064 um across the die, about one pin in five tracks. The
 network pins are spread over the middle 200 um of the north edge, and the L2 pins likewise on the
 south edge, about one pin in four tracks. Over the buffer SRAMs alone (110 um) they would take
-every other M7 track above the partitions. The west pins lie within the spine's 77.76 um
-span on M4 and M6, the horizontal layers.
+every other M7 track above the partitions. The west pins lie on M4 within the spine's 77.76 um
+span.
 
 Routing layers and power
 ------------------------
@@ -602,7 +602,9 @@ checkerboard. The top joins the partitions' M6 straps from M8 with via stacks th
 landing pads. The top's own grid is M1 and M2 rails, M5 and M6 straps, and M8 and M9. M5 straps
 cross the SRAM supply pins on M4.
 
-Inside the partition the M5 and M6 straps stand on a 5.4 um pitch. The SRAMs' supply pins are
+Inside the partition the M6 straps stand on a 5.4 um pitch and the M5 straps on 2.7 um. The cells'
+drop is mostly along the 18 nm rails between M5 pairs, and on a 5.4 um M5 pitch it reached 0.416%
+on VSS over the whole partition (run R25). The SRAMs' supply pins are
 M4 bars 0.096 um tall on a 1.536 um pitch across the full macro width, and the current of an
 SRAM reaches them only through the M5-M4 vias where an M5 strap crosses a bar and the M6-M5 vias
 above. On the 5.4 um pitch the payload SRAM had two straps of each rail over it, one of them
@@ -661,7 +663,7 @@ feed it along their whole length.
 
 The snoop storm draws about 100 mW over the 0.069 mm2 die, about 1.4 W/mm2. In a 50 um
 checkerboard each rail's bumps are 70.7 um apart and each bump feeds 5,000 um2, which is about
-7 mW or 10 mA at 0.7 V. The die holds about 28 bump sites, 14 per rail. The top therefore feeds
+7 mW or 10 mA at 0.7 V. The die holds 30 bump sites, 15 per rail. The top therefore feeds
 each bump over its pad footprint, with M8 and M9 straps dense enough to meet 2.0%, and a
 top-level IR estimate is run before the outlines freeze. Both workloads are analysed, the snoop
 storm and scan shift. SRAM power for IR is 1.5 mW per tag SRAM, 1.2 mW per payload SRAM and
