@@ -168,7 +168,7 @@ report_check_types -max_slew -violators -digits 3 > $::env(REPORTS_DIR)/eco_slew
 # The list of swaps, for the fill stage and the run record
 set list [open $::env(RESULTS_DIR)/eco_swaps.txt w]
 dict for {name change} $::eco_swaps {
-    puts $list "$name [join $change { }]"
+    puts $list [list $name {*}$change]
 }
 close $list
 puts "ECO: [dict size $::eco_swaps] cells to swap ($::env(RESULTS_DIR)/eco_swaps.txt)"
