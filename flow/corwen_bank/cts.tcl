@@ -5,6 +5,55 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------------
+
+# The tree builder can leave a register on a branch net, between the leaf
+# buffers that the net drives. In run R27 one such register sat on a branch
+# that spans the partition's height, 29 um from the nearest leaf buffer, at
+# 80.5 ps of clock slew (TT) against sign-off's 60 ps. Each such register
+# gets a leaf buffer of its own beside it, fed from the branch.
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+            incr buffers
+        } elseif {[string match SDFH* $master]} {
+            lappend registers $iterm
+        }
+    }
+    if {!$buffers} {
+        continue
+    }
+    foreach iterm $registers {
+        set register [$iterm getInst]
+        set leaf_net [odb::dbNet_create $block "clknet_branch_$moved"]
+        $leaf_net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $leaf_master "clkbuf_branch_$moved"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $leaf_net
+        $iterm disconnect
+        $iterm connect $leaf_net
+        set box [$register getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        puts "Register [$register getName] on branch [$net getName] gets leaf buffer [$buffer getName]"
+        incr moved
+    }
+}
+puts "Registers on branch nets given a leaf buffer: $moved"
+
+# ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
 

@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 set eco_setup_margin 15.0
 set eco_slew_limit   0.19
 set eco_hold_margin  5.0
+set eco_clock_slew   62.0
 set eco_rounds       4
 
 # ----------------------------------------------------------------------------
@@ -103,6 +104,20 @@ proc eco_path_insts {paths} {
     }
     return [dict values $insts]
 }
+
+# Slow register clock pins: the leaf buffer to SLVT. Sign-off's limit of
+# 60 ps is judged at TT, about 8% below the slow corner's slew.
+set changed 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF" || $slew <= $eco_clock_slew} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        incr changed [eco_swap [sta::sta_to_db_inst [get_cells -of_objects $driver]] SL]
+    }
+}
+puts "ECO clock: leaf buffers of register clock pins over $eco_clock_slew ps to SLVT: $changed"
 
 # Late paths: every cell on the path to SLVT
 for {set round 1} {$round <= $eco_rounds} {incr round} {
