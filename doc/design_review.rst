@@ -75,8 +75,11 @@ run. The findings are given in the following table.
 |      | the first request after reset reads unknown    |          | writes the invalid word with good parity to  | test=reset_core (request in    | passed with all 38 macros passing and a  |
 |      | tags (X in simulation, false hits or parity    |          | all 2,048 tag words in the odd slots (512    | the first cycle after reset),  | request right after BIST, and an         |
 |      | errors in silicon). BIST leaves March patterns |          | cycles), with l2_req_ready low until it      | test=mbist (request right      | injected stuck bit sets exactly that     |
-|      | with the same effect.                          |          | ends.                                        | after BIST)                    | macro's fail bit. The four-state reset   |
-|      |                                                |          |                                              |                                | simulation has not run.                  |
+|      | with the same effect.                          |          | ends.                                        | after BIST)                    | macro's fail bit. make reset-xcheck      |
+|      |                                                |          |                                              |                                | passed on the RTL (1,216 clk edges,      |
+|      |                                                |          |                                              |                                | l2_req_ready high 519 edges after        |
+|      |                                                |          |                                              |                                | release), and reset-xcheck-netlist on    |
+|      |                                                |          |                                              |                                | run R21's netlists.                      |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | F8   | The buffer kept only the 256 data bits and     | high     | The received check bits and a poison bit     | test=ecc (single and double    | test=ecc passed.                         |
 |      | re-encoded them on the way out, so a beat that |          | stay in flops beside the buffer. Each beat   | errors and poison on lines to  |                                          |
@@ -148,8 +151,18 @@ run. The findings are given in the following table.
 |      |                                                |          |                                              |                                | three capture pulses fails it. make      |
 |      |                                                |          |                                              |                                | scan-flush-top shifts all 80 chains      |
 |      |                                                |          |                                              |                                | through the five staggered domains on    |
-|      |                                                |          |                                              |                                | the netlists. Capture on the netlist has |
-|      |                                                |          |                                              |                                | not run.                                 |
+|      |                                                |          |                                              |                                | the netlists. make capture-netlist ran   |
+|      |                                                |          |                                              |                                | at netlist level on the routed partition |
+|      |                                                |          |                                              |                                | of run R22 and the top's clock-tree      |
+|      |                                                |          |                                              |                                | database of run R23: every domain took   |
+|      |                                                |          |                                              |                                | the controller's two pulses and 125,756  |
+|      |                                                |          |                                              |                                | captured register states matched the     |
+|      |                                                |          |                                              |                                | synthesized logic, but top, u_bank0 and  |
+|      |                                                |          |                                              |                                | u_bank1 also take one pulse from the     |
+|      |                                                |          |                                              |                                | shift order with scan_en already low at  |
+|      |                                                |          |                                              |                                | their flops, before the synchronized     |
+|      |                                                |          |                                              |                                | scan_en falls, so the check fails        |
+|      |                                                |          |                                              |                                | (signoff/pending).                       |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R7   | The top synthesized to 35,455 cells, about     | high     | The spine is 77.76 um (288 rows) and the die | runs R11 and R13, make         | Placed top cells take 38% of the spine.  |
 |      | twice the plan's 17,000. In the plan's 51.84   |          | 272.16 x 254.88 um. The partition outline    | ir-estimate                    | IR estimate 1.71% against the top's 2.0% |

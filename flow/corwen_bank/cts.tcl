@@ -54,6 +54,102 @@ foreach net [$block getNets] {
 puts "Registers on branch nets given a leaf buffer: $moved"
 
 # ----------------------------------------------------------------------------
+# Wide leaf nets
+# ----------------------------------------------------------------------------
+
+# The cluster diameter does not hold below the pending entries' and probe
+# rows' clock gates, whose few leaves are spread as far as the gated
+# registers are. In run R28 one such leaf reached over 27 x 27 um, at
+# 70.8 ps of clock slew (TT). A leaf whose registers span more than 20 um
+# on either axis is split at its widest gap along that axis, and the far
+# part gets a buffer of the same kind, fed from the same net, at its centre.
+set leaf_span [ord::microns_to_dbu 20]
+set split 0
+for {set round 0} {$round < 3} {incr round} {
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[string match SDFH* $master]} {
+                lappend sinks $iterm
+            } elseif {![string match INV* $master]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf || $driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width > $leaf_span || $height > $leaf_span} {
+            lappend wide [list $net $driver $sinks [expr {$width >= $height ? 0 : 1}]]
+        }
+    }
+    if {![llength $wide]} {
+        break
+    }
+    foreach item $wide {
+        lassign $item net driver sinks axis
+        set order {}
+        foreach iterm $sinks {
+            set position [lindex [$iterm getAvgXY] [expr {$axis + 1}]]
+            lappend order [list $position $iterm]
+        }
+        set order [lsort -integer -index 0 $order]
+        set cut 1
+        set gap -1
+        for {set k 1} {$k < [llength $order]} {incr k} {
+            set step [expr {[lindex $order $k 0] - [lindex $order [expr {$k - 1}] 0]}]
+            if {$step > $gap} {
+                set gap $step
+                set cut $k
+            }
+        }
+        set near [lrange $order 0 [expr {$cut - 1}]]
+        set far  [lrange $order $cut end]
+        set driver_position [lindex [[$driver findITerm Y] getAvgXY] [expr {$axis + 1}]]
+        if {abs([lindex $far 0 0] - $driver_position) < abs([lindex $near end 0] - $driver_position)} {
+            set far $near
+        }
+        set leaf_net [odb::dbNet_create $block "clknet_split_$split"]
+        $leaf_net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split"]
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $leaf_net
+        set sx 0
+        set sy 0
+        foreach entry $far {
+            set iterm [lindex $entry 1]
+            lassign [$iterm getAvgXY] found x y
+            incr sx $x
+            incr sy $y
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        puts "Leaf [$net getName] split, [llength $far] of [llength $sinks] registers to [$buffer getName]"
+        incr split
+    }
+}
+puts "Wide leaf nets split: $split"
+
+# ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
 
