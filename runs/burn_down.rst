@@ -13,21 +13,28 @@ The partition's classes are given in the following table.
 ===================  ============================  ============================================  ============================================  ==============================
 Class                Before (R20)                  Cause                                         Fix                                           After
 ===================  ============================  ============================================  ============================================  ==============================
-ir                   0.822% VDD, 1.208% VSS        two M5 pairs over the payload SRAM, one of    own M5 pairs over each SRAM, 0.72 um pitch    0.368% / 0.393% (R22)
-                     (limit 0.4%)                  its VSS straps 0.02 um off the supply bars    over the payload SRAM, 1.08 um over a tag
-                                                                                                 SRAM (commit 4ad136f)
+ir                   0.822% VDD, 1.208% VSS        two M5 pairs over the payload SRAM, one of    own M5 pairs over each SRAM, 0.72 um pitch    0.393% (R22), 0.416% (R25),
+                     (limit 0.4%)                  its VSS straps 0.02 um off the supply bars;   over the payload SRAM, 1.08 um over a tag     0.274% (R28)
+                                                   in R25 the rails between M5 pairs over the    SRAM (commit 4ad136f); cell grid M5 pairs at
+                                                   whole partition                               2.7 um (commit 3311838)
 port registers       59 of 60 probe, 37 of 52      the global placer pulls each register toward  registers packed along the pin edge before    345 ports, worst 5.6 um (R22)
                      alloc, 11 of 11 BIST beyond   its logic                                     global placement; distance in the floorplan
                      10 um                                                                       check (commit 4ad136f)
-global route         converged (R20)               with the registers at the pins the pending    lower adjustments on M2 to M6, no clock       converged after 23 extra
-                                                   table's fan-out overflowed below way 3        non-default rule (commit 55dbaca)             iterations (R22)
-slack                +6.9 ps (R20);                routing detours in the pending table; the     setup margin 40 ps (R24), withdrawn           open: -33.1 ps on 4 endpoints
-                     -54.2 ps on one clock-gate    flow had met the enable by 13 ps                                                            and hold -11.1 ps (R24)
-                     enable (R22)
-clocks               passed (R20); 74.5 ps at 11   one pending entry's leaf clock net over       leaf clusters within 20 um (R24),             open: 94.2 ps at 4 pins (R24)
-                     pins at TT (R22)              38 um                                         withdrawn
-electrical           none (R20); 49 pins up to     nets detoured round the pending table         slew repaired to 60% of the limit (R24),      open: 51 pins up to 0.405 ns
-                     0.267 ns at SS (R22)                                                        withdrawn                                     (R24)
+global route         converged (R20)               with the registers at the pins the pending    lower adjustments on M2 to M6, no clock non-  converged after 23 extra
+                                                   table's fan-out overflowed below way 3        default rule (commit 55dbaca)                 iterations (R22), 10 (R25)
+slack                +6.9 ps (R20); -54.2 ps on    routing detours in the pending table that     setup margin 40 ps (R24, withdrawn); SLVT     +16.9 ps setup, +6.9 ps hold
+                     one clock-gate enable (R22)   the global-route estimate does not see        swaps on the routed database from its own     (R28)
+                                                                                                 extraction (commits f51b699, 3311838)
+clocks               passed (R20); 74.5 ps at 11   leaves below clock gates spread as far as     leaf clusters within 20 um (R24, f51b699);    open: 70.8 ps at 7 pins (R28)
+                     pins at TT (R22)              their registers; one register left on a       leaf buffer for a register on a branch
+                                                   branch net (R27)                              (3f071a3); wide leaves split after the tree
+                                                                                                 (a8c56be)
+electrical           none (R20); 49 pins up to     nets detoured round the pending table         slew margin 40% (R24, withdrawn); SLVT swaps  open: 4 pins up to 0.2076 ns
+                     0.267 ns at SS (R22)                                                        of the drivers on the routed database         at SS (R28)
+routing, drc, lvs    passed (R20)                  R25 only: the fill stage's extraction         extraction in a session of its own (commit    pass (R27, R28)
+                                                   dropped patches, and a stale KLayout          3311838)
+                                                   technology file left SLVT cells out of the
+                                                   GDS
 ===================  ============================  ============================================  ============================================  ==============================
 
 Top

@@ -59,6 +59,14 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R24 | corwen_bank| sign-off, part (18)  | -33.1   | -67.1    | -11.1     | 0        | 3   | 2,959 hold buffers | f570bb0|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R25 | corwen_bank| sign-off (19)        | +16.4   | 0        | +9.1      | 0        | (19)| 282 SLVT swaps     | f51b699|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R26 | corwen_ca  | global route (20)    | -483.5  | -18,360  | -259.5    | 0        | n/a | 7,780 hold buffers | 3311838|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R27 | corwen_bank| sign-off (16)        | +16.5   | 0        | +5.6      | 0        | 0   | 4,521 um2 cells    | 35a6c1f|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R28 | corwen_bank| sign-off (16)        | +16.9   | 0        | +6.9      | 0        | 0   | 4,508 um2 cells    | 3f071a3|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -82,7 +90,10 @@ routing, drc and lvs checks passed. (16) As (15); the router ended with no viola
 (17) The flow's timing after the tree's repair, placement parasitics, with the
 partition's R22 views; global route converged, and its repair had not finished when
 this table was written. (18) Sign-off's own extraction and timer, run stopped after its
-layout, timing and clock checks; DRC is the detailed router's count after pass 10.
+layout, timing and clock checks; DRC is the detailed router's count after pass 10. (19) As (15); the router ended with no violation, but the fill stage's extraction
+dropped the wires' patches (6,945 Min_Area markers in sign-off's routing check). (20)
+Scratch run from R23's placement with a different tree, global-route parasitics with no
+repair; R23's tree on the same placement read -177.4 ps, -12,936 ps and -96.4 ps.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -116,4 +127,8 @@ full run is compared with it.
 .. include:: r22_bank_grid_ports.rst
 .. include:: r23_top_rebuild.rst
 .. include:: r24_bank_margins.rst
+.. include:: r25_bank_swaps.rst
+.. include:: r26_top_tree_trial.rst
+.. include:: r27_bank_grid_pitch.rst
+.. include:: r28_bank_branch_register.rst
 .. include:: burn_down.rst

@@ -8,19 +8,20 @@ forward buffer with SEC-DED. It is implemented in ASAP7 at 1.0 GHz as a top leve
 (`corwen_ca`) and four hardened bank partitions (`corwen_bank`, `u_bank0` to `u_bank3`),
 with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
-![Placed top level: four partitions around the spine with the two buffer SRAMs](runs/corwen_ca_place_small.png)
+![Placed top level of run R29: four partitions around the spine with the two buffer SRAMs](runs/corwen_ca_place_small.png)
 
-The design is **not signed off**. The partition, rebuilt with its own M5 straps over
-each SRAM and its port registers at the pins (run R22, commit 55dbaca), is routed with no
-violation and now meets the partition's IR limit (0.393%), but its sign-off run ends
-SIGNOFF FAIL on three classes, each in signoff/pending: one clock-gate enable 54 ps late,
-clock slew on 11 pins and slew on 49 pins, all where detailed routing detours through
-the pending table. A repair of the routed database (commit c3b9595) and wider flow
-margins (run R24) both failed and were withdrawn. The top is being rebuilt from the
-frozen RTL against R22's views (run R23: placed, clock tree built, global route
-converged); its last sign-off run is R21's, from an older RTL and an early abstract.
-Each figure below names the run record (runs/index.rst) and the commit it comes from;
-runs/burn_down.rst gives each class of miss with its cause and fix.
+The picture is the top as placed in run R29. The top has not been routed against the
+partition's final views, so there is no routed picture of it yet.
+
+The design is **not signed off**. The partition's sign-off run (R28, commit 3f071a3) passes
+every check but two, each in signoff/pending: clock slew of 70.8 ps at TT on one pending
+entry's leaf (limit 60 ps) and 4 pins of 0.2 to 0.208 ns slew at SS. Setup, hold, IR,
+routing, DRC and LVS pass. The top was rebuilt from the frozen RTL against the
+partition's views (R29): placed and its clock tree built, its global route had not
+converged when this was written, and its last sign-off run is R21's, from an older RTL
+and an early abstract. Release 1.0 has not been made. Each figure below names the run
+record (runs/index.rst) and the commit it comes from, and runs/burn_down.rst gives each
+class of miss with its cause and fix.
 
 ## Targets and results
 
@@ -29,56 +30,70 @@ following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup -54.2 ps at SS on one clock-gate enable, hold +3.1 ps at FF (R22); +6.9 / +11.8 ps in R20 before the port registers moved | run R22 (commit 55dbaca) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off with the partition's views: setup -284 ps at SS (48 endpoints, request fan-out to the partitions), hold -53 ps at FF (up to 685 endpoints); flat timing across both netlists: setup -2.2 ps, hold -91.4 ps at FF | run R21 (top from R15, partition R18) |
-| Clock insertion, partition and top | top balanced to the partition | partition 277.6 ps at SS, 160.3 ps at FF (sign-off R22), port registers within 27.1 ps at SS; top after the tree: registers 662.7 to 828.7 ps at SS, partition clk pins 439.6 to 501.8 ps, so partition registers at 717 to 779 ps (R23); the partition's clocks check fails on 11 pins at 74.5 ps slew (R22) | `make clock-tree-bank` run R22, `clock-tree-top` run R23 |
-| Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss` (commit 5132d81) |
-| Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` |
-| SLVT share | at most 32% of cells | 0% at both routed levels (ASAP7_USE_VT has no SLVT) | `make stats-bank` run R20, `stats-top` run R21 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.368% VDD / 0.393% VSS with the SRAMs' Liberty power (R22; 0.822% / 1.208% in R20); own check with the specification's SRAM power, storm 0.300% / 0.297%, shift 0.236% / 0.240% (R20, not yet run on R22); top routed: storm 1.605% / 1.393%, shift 0.767% / 0.692%, sign-off 1.03% / 0.67% (R21) | sign-off runs R22, R21; `make ir-bank-storm ir-bank-shift` run R20; `make ir-top-storm ir-top-shift` run R21 |
-| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops (R20), top 16 of 677 to 678 flops (R21); every chain flushed in gate-level simulation of the final netlists | `make stats-bank`, `scan-flush-bank` run R20; `stats-top`, `scan-flush-top` run R21 |
-| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on both levels' final netlists (168,095 cells, 38 macros, three BIST passes) | `make mbist-netlist` run R21 |
-| Four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make reset-xcheck`; `reset-xcheck-netlist` run R21 |
-| Bench on netlists | every run passes from random starts and all ones | final netlists: partition 24 of 24, top 24 of 24 (sign-off gatesim) | runs R20, R21 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.84%, no exclusions | `make ci` (commit 0f897de), run R21 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 (29 with its pin bench) and 20 of 20; top 29 of 30 and 20 of 20 | `make ci` (commit 0f897de), run R21 |
-| Cells | about 121,000 placed in all | 120,980 over both levels by sign-off's count (top 51,275 placed); partition 29,522 placed and 24,080 synthesized | runs R21, R20 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF FAIL, 25 checks pass, slack, clocks and electrical open (R22). Top: SIGNOFF FAIL, 18 checks passed (R21); rtl, macros, routing, drc, lvs, slack, clocks, electrical and levels open, rebuild R23 in progress. Each miss is in signoff/pending | runs R22, R21 |
+| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +16.9 ps at SS, hold +6.9 ps at FF in all three modes (R28); -54.2 ps in R22 before the routed-database swaps | run R28 (commit 3f071a3) |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | R29 against the partition's views: +49.9 ps at placement, -19.8 ps at SS and +15.0 ps hold at FF after the tree's repair (placement parasitics); not routed. Last sign-off: setup -284 ps, hold -53 ps (R21, older RTL and abstract) | run R29 (commit 3311838), R21 |
+| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 281.0 ps, port registers within 25.2 ps (R28); top after the tree (R29, placement parasitics): registers 663.7 to 925.0 ps at SS, partition clk pins 500.3 to 511.0 ps, so the partitions' registers arrive near 780 ps | runs R28, R29 (`make clock-tree-top` on the tree's database) |
+| Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R28 |
+| Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
+| SLVT share | at most 32% of cells | partition 0.20% (60 cells, the routed database's swaps); top 0% | `make stats-bank` on R27, `stats-top` run R21 |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.274% with the SRAMs' Liberty power (R28; 0.416% in R25 before the M5 pitch was halved); top: estimate 1.14% to 1.58% (R06), sign-off R21 older build | runs R28, R25, R06 |
+| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops (R27), top 16 of 678 to 679 flops (R23's tree database); every partition chain flushed on R27's routed netlist | `make stats-bank`, `scan-flush-bank` on R27; `make capture-netlist` trace |
+| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passed on R21's final netlists; not run on R28 and R29 | `make mbist-netlist` run R21 |
+| Four-state reset | no control output unknown after reset | passes on the RTL; on the netlists last in R21 | `make reset-xcheck` (commit a8c56be); `reset-xcheck-netlist` run R21 |
+| At-speed capture | two clk pulses to every domain, captured state as the logic's next state | 125,756 register states match over four patterns; top, u_bank0 and u_bank1 take a third pulse with scan_en low, so the check fails (signoff/pending) | `make capture-netlist` on R22's partition and R23's tree database |
+| Register map | every register's reset, write and read back, and both resets alone | passes through the ring at both levels' benches (`test=reset_ring,regmap`) | sign-off bench R28 |
+| Bench on netlists | every run passes from random starts and all ones | partition 24 of 24 (sign-off gatesim R28), top 24 of 24 (R21) | runs R28, R21 |
+| Coverage | 90% of lines and branches | partition 100% and 100% (R28); top 99.9% and 99.8% | sign-off R28; bench of commit 14d3cdd |
+| Mutants | 85% of 30, 70% of 20 in control | partition passes (R28); top 29 of 30 and 20 of 20 (R21) | runs R28, R21 |
+| Cells | about 121,000 placed in all | partition 29,702 placed and 24,145 synthesized (R28); top 35,552 synthesized; 120,980 over both levels in R21 | runs R28, R21 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: clocks and electrical open, slack's pending row to be removed, 25 checks pass (R28). Top: R21's SIGNOFF FAIL stands; its rebuild R29 has not reached sign-off | runs R28, R21 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents (doc/), the two Murphi models
 (`make model`), the RTL of both levels at full size, the self-checking bench with twelve
-runs and a partition-pin bench, coverage and mutants in CI, the constraints of both
-levels in the three modes, the four-state reset check, both levels' flows to GDS and
-their hand-off views (`make bank-views`, `top-views`: LEF, Liberty at SS, TT and FF each
-written in a session of its own, netlist, GDS, SPEF, SDC),
-the floorplan check of the partition, and the project's own checks (chain trace and
-flush, memory BIST on netlists, design statistics, clock tree report, flat timing), each
-failing on its bad input.
+runs, a register-map run and a partition-pin bench, coverage and mutants in CI, the
+constraints of both levels in the three modes, the four-state reset check, both levels'
+flows to GDS and their hand-off views (`make bank-views`, `top-views`: LEF, Liberty at SS,
+TT and FF each written in a session of its own, netlist, GDS, SPEF, SDC), the floorplan
+check of the partition, and the project's own checks (chain trace and flush, at-speed
+capture, memory BIST on netlists, design statistics, clock tree report, flat timing),
+each failing on its bad input. The integration notes give the views, pins, blockages,
+supply, clock entry and test setup (doc/integration.rst), and the register map gives
+every field with its reset and what each reset alone does (doc/interface.rst).
 
-Closed since the first pass: the partition's IR drop in sign-off (R22), its port
-registers within 10 um of their pins (placed by script, held by the floorplan check,
-which fails on a moved register), and the top's flow (built against the partition's own
-views in `make signoff`, repair at global route with the flow mode's scan constraints).
+Closed since the first pass, at the partition: IR drop (0.274%, R28), port registers
+within 10 um of their pins, setup and hold (the routed database's threshold-voltage
+swaps, R25 onward), routing, DRC and LVS with no violation. At the top: the flow builds
+against the partition's own views, with repair at global route and the flow mode's scan
+constraints.
 
 Open:
-- The partition's sign-off (R22): setup -54.2 ps on one clock-gate enable, clock slew
-  74.5 ps at TT on 11 pins, and 49 pins over 0.2 ns of slew, all on nets that detailed
-  routing takes round the pending table, which global route clears only with raised
-  capacities. Neither a repair of the routed database nor wider margins (R24) helped;
-  the routing demand of the pending table is the next step.
-- The top: rebuild R23 against R22's views has reached global route; its route, GDS,
-  sign-off and views are still to come. Its tree puts the partitions' registers within
-  the top's own spread (166 ps at SS), which is not yet balanced across the gated
-  branches; 8,254 hold buffers after the tree (R21's scratch build: 9,553).
-- The project's own checks (flat timing, scan flush, reset, statistics, IR of both
-  levels, memory BIST) have not been run on R22 and R23; their last results are R20's
-  and R21's.
-- The shift clock generator has no reset; after power-up scan_en must be low for 8 clk
-  cycles before the first shift (Corwen-CA Integration Notes, Test setup).
-- `make signoff` stops at a level whose sign-off run has a miss that signoff/pending does
-  not list, before that level's views.
+- Partition clock slew (R28): 70.8 ps at TT on the leaf of pending entry 35, whose
+  registers spread over 27 x 27 um below the entry's clock gate. The tree's leaves are
+  now split beyond 20 um after the tree is built (commit a8c56be); that run (R30) is
+  not recorded here.
+- Partition slew (R28): 4 pins of 0.200 to 0.208 ns at SS, on nets that detailed routing
+  lengthened in the pending table, which threshold-voltage swaps do not meet.
+- The top (R29): its global route had not converged after three rounds of extra
+  iterations when this was written. Its tree spreads the top's registers over 261 ps at
+  SS after the tree (R23: 166 ps); a trial with buffer distance and leaf diameter limits
+  (R26) was worse at global route. Route, GDS, sign-off and the top's views are still to
+  come, and R21's rows stand in signoff/pending.
+- The at-speed capture check fails: the shift order gives top, u_bank0 and u_bank1 one
+  more pulse after scan_en falls at the pin, before the capture controller's two. The
+  path from scan_en to those flops is timed in no mode (scan_en is held by case analysis
+  in capture), with at most one clk period.
+- Two behaviours that a bench probe found and that no bench run checks yet: a foreign
+  request that hits a pending entry whose tag write stored bad parity (ERR_INJECT) is
+  answered 0x17 where the reference model expects 0x10, and after a 3 ns core reset pulse
+  l2_req_ready can read high in the first cycle after release, before the init sweep,
+  because it is gated by rst_n and not by the synchronized reset.
+- The project's own checks on the final databases (flat timing, scan flush and memory
+  BIST of the top, netlist reset, IR of both levels) wait for the routed top.
+- The shift clock generator has no reset. The test setup holds scan_en low for 8 clk
+  cycles before the first shift, and one edge is enough from every power-up state
+  (Corwen-CA Integration Notes, Test setup).
 
 ## RTL freeze
 
@@ -89,14 +104,22 @@ stand with it are given in the following table.
 |---|---|---|
 | Partition outline | 129.6 x 86.4 um (core 127.44 x 84.24 um) | R20 |
 | Die | 272.16 x 254.88 um | R21 |
-| Partition cells | 24,080 synthesized, 29,522 placed | R20 |
+| Partition cells | 24,080 synthesized, 29,522 placed; 24,145 synthesized since SLVT is loaded (as don't-use) for the routed database's swaps | R20, R28 |
 | Top cells | 35,552 synthesized from the frozen RTL; 51,275 placed in R21's older build | `make top-synth` (commit 0a3e183), R21 |
-| Partition utilization | 64.1% of the core less macros and halos (R20); 72.8% by sign-off's count in R22 | R20 `make stats-bank`, R22 sign-off |
+| Partition utilization | 64.3% of the core less macros and halos (R27); 72.6% by sign-off's count (R28) | `make stats-bank` on R27, R28 sign-off |
 | Top utilization | 47.0% of the core less macros and halos, older build | R21, `make stats-top` |
 | rtl check | partition: passes on its final netlist; top: passes on a synthesis of the frozen RTL | R20, R21 |
 | Coverage | partition 100% / 100%, top 99.87% / 99.84% of lines and branches | R20, R21 |
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
+
+## Release
+
+Release 1.0 has not been made. It is to be cut from a commit whose `make signoff` from
+a clean checkout gives SIGNOFF PASS at both levels, followed by `signoff run --release`
+on each. No `make signoff` has been run from a clean checkout of this commit: the
+partition's figures above come from runs in a working build (R28), and the top's
+rebuild has not been routed.
 
 ## Using the repository
 
