@@ -103,7 +103,8 @@ bank-gds: bank-inputs
 bank: bank-gds
 
 # Hand-off views: abstract, a timing view for each corner written in its own
-# session, netlist, the sign-off extraction's parasitics and the SDC
+# session, netlist, the sign-off extraction's parasitics, the SDC and its
+# constraints written out for each mode
 BANK_VIEWS   := $(BANK_BUILD)/views
 BANK_SIGNOFF ?= build/signoff/full_bank
 
@@ -129,7 +130,13 @@ bank-views: bank-inputs
 	cp $(BANK_SIGNOFF)/parasitics/TT.spef $(BANK_VIEWS)/corwen_bank_typical.spef
 	cp $(BANK_SIGNOFF)/parasitics/FF.spef $(BANK_VIEWS)/corwen_bank_fast.spef
 	cp constraints/corwen_bank.sdc $(BANK_VIEWS)/corwen_bank.sdc
-	@for view in corwen_bank.lef corwen_bank_slow.lib corwen_bank_typical.lib corwen_bank_fast.lib; do \
+	@for mode in func shift capture; do \
+	    $(BANK_ORFS) VIEW_MODE=$$mode VIEW_SDC_IN=$(CURDIR)/constraints/corwen_bank.sdc \
+	        VIEW_ODB=$(BANK_BUILD)/results/6_final.odb VIEW_SDC_OUT=$(BANK_VIEWS)/corwen_bank_$$mode.sdc \
+	        RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode run || exit 1; \
+	done
+	@for view in corwen_bank.lef corwen_bank_slow.lib corwen_bank_typical.lib corwen_bank_fast.lib \
+	    corwen_bank_func.sdc corwen_bank_shift.sdc corwen_bank_capture.sdc; do \
 	    test -s $(BANK_VIEWS)/$$view || { echo "bank-views: $$view was not written"; exit 1; }; \
 	done
 
@@ -253,7 +260,13 @@ top-views: top-abstract
 	cp $(TOP_SIGNOFF)/parasitics/TT.spef $(TOP_HANDOFF)/corwen_ca_typical.spef
 	cp $(TOP_SIGNOFF)/parasitics/FF.spef $(TOP_HANDOFF)/corwen_ca_fast.spef
 	cp constraints/corwen_ca.sdc $(TOP_HANDOFF)/corwen_ca.sdc
-	@for view in corwen_ca.lef corwen_ca_slow.lib corwen_ca_typical.lib corwen_ca_fast.lib; do \
+	@for mode in func shift capture; do \
+	    $(TOP_ORFS) VIEW_MODE=$$mode VIEW_SDC_IN=$(CURDIR)/constraints/corwen_ca.sdc \
+	        VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC_OUT=$(CURDIR)/$(TOP_HANDOFF)/corwen_ca_$$mode.sdc \
+	        RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode run || exit 1; \
+	done
+	@for view in corwen_ca.lef corwen_ca_slow.lib corwen_ca_typical.lib corwen_ca_fast.lib \
+	    corwen_ca_func.sdc corwen_ca_shift.sdc corwen_ca_capture.sdc; do \
 	    test -s $(TOP_HANDOFF)/$$view || { echo "top-views: $$view was not written"; exit 1; }; \
 	done
 

@@ -279,14 +279,17 @@ Netlist      corwen_bank.v             corwen_ca.v             final netlist
 SPEF SS      corwen_bank_slow.spef     corwen_ca_slow.spef     sign-off extraction
 SPEF TT      corwen_bank_typical.spef  corwen_ca_typical.spef  sign-off extraction
 SPEF FF      corwen_bank_fast.spef     corwen_ca_fast.spef     sign-off extraction
-SDC func     corwen_bank.sdc           corwen_ca.sdc           SIGNOFF_MODE set to func, or not set
-SDC shift    corwen_bank.sdc           corwen_ca.sdc           SIGNOFF_MODE set to shift
-SDC capture  corwen_bank.sdc           corwen_ca.sdc           SIGNOFF_MODE set to capture
+SDC          corwen_bank.sdc           corwen_ca.sdc           the level's SDC, all three modes
+SDC func     corwen_bank_func.sdc      corwen_ca_func.sdc      own session, SDC read in mode func
+SDC shift    corwen_bank_shift.sdc     corwen_ca_shift.sdc     own session, SDC read in mode shift
+SDC capture  corwen_bank_capture.sdc   corwen_ca_capture.sdc   own session, SDC read in mode capture
 ===========  ========================  ======================  ====================================
 
 The SDC of a level holds all three modes in one file. The mode is chosen by the Tcl variable or
 the environment variable SIGNOFF_MODE before the file is read, and is func when neither is set.
-The top's file also has a mode flow, which only the implementation flow reads.
+The top's file also has a mode flow, which only the implementation flow reads. Each mode is also
+written out by write_sdc (flow/common/mode_sdc.tcl) on the final database, as plain constraints
+with the port delays' reference pins resolved.
 
 Each Liberty view is written by write_timing_model in a session that loads one corner alone,
 because with several corners loaded the fast view took the slow corner's clock-to-output and hid
@@ -302,13 +305,9 @@ timing of every view that includes them is an estimate. The kit's SRAMs have no 
 GDS files hold them as black boxes. The top's GDS contains the partition's layout, merged from the
 partition's final GDS.
 
-The partition's current views come from run R25, the partition's sign-off run on commit f51b699,
-and were written by ``make bank-views`` after it. R25 did not pass sign-off. Its GDS, and so the
-GDS view, lacks 282 SLVT cells of the database, which also kept LVS from tracing the connections,
-and its drop on VSS is over the partition's share (section 7.5). The next partition run is under
-way, and its views will replace these. The top's views are built by ``make top-views`` after the
-top's sign-off run, which is in progress. They come from the top's final run, which is named in
-the run table of the Corwen-CA Run Records.
+The partition's views come from its latest sign-off run, named in the run table of the Corwen-CA
+Run Records, and are written by ``make bank-views`` after it. The top's views are built by
+``make top-views`` after the top's sign-off run, which has not yet been made on the rebuilt top.
 
 
 Partition placement
