@@ -153,9 +153,9 @@ run. The findings are given in the following table.
 |      |                                                |          |                                              |                                | through the five staggered domains on    |
 |      |                                                |          |                                              |                                | the netlists. make capture-netlist ran   |
 |      |                                                |          |                                              |                                | at netlist level on the routed partition |
-|      |                                                |          |                                              |                                | of run R22 and the top's clock-tree      |
-|      |                                                |          |                                              |                                | database of run R23: every domain took   |
-|      |                                                |          |                                              |                                | the controller's two pulses and 125,756  |
+|      |                                                |          |                                              |                                | of run R28 and the top's clock-tree      |
+|      |                                                |          |                                              |                                | database of run R29: every domain took   |
+|      |                                                |          |                                              |                                | the controller's two pulses and 126,564  |
 |      |                                                |          |                                              |                                | captured register states matched the     |
 |      |                                                |          |                                              |                                | synthesized logic, but top, u_bank0 and  |
 |      |                                                |          |                                              |                                | u_bank1 also take one pulse from the     |

@@ -14,7 +14,7 @@ The partition's classes are given in the following table.
 Class                Before (R20)                  Cause                                         Fix                                           After
 ===================  ============================  ============================================  ============================================  ==============================
 ir                   0.822% VDD, 1.208% VSS        two M5 pairs over the payload SRAM, one of    own M5 pairs over each SRAM, 0.72 um pitch    0.393% (R22), 0.416% (R25),
-                     (limit 0.4%)                  its VSS straps 0.02 um off the supply bars;   over the payload SRAM, 1.08 um over a tag     0.274% (R28)
+                     (limit 0.4%)                  its VSS straps 0.02 um off the supply bars;   over the payload SRAM, 1.08 um over a tag     0.281% (R30)
                                                    in R25 the rails between M5 pairs over the    SRAM (commit 4ad136f); cell grid M5 pairs at
                                                    whole partition                               2.7 um (commit 3311838)
 port registers       59 of 60 probe, 37 of 52      the global placer pulls each register toward  registers packed along the pin edge before    345 ports, worst 5.6 um (R22)
@@ -22,16 +22,17 @@ port registers       59 of 60 probe, 37 of 52      the global placer pulls each 
                      10 um                                                                       check (commit 4ad136f)
 global route         converged (R20)               with the registers at the pins the pending    lower adjustments on M2 to M6, no clock non-  converged after 23 extra
                                                    table's fan-out overflowed below way 3        default rule (commit 55dbaca)                 iterations (R22), 10 (R25)
-slack                +6.9 ps (R20); -54.2 ps on    routing detours in the pending table that     setup margin 40 ps (R24, withdrawn); SLVT     +16.9 ps setup, +6.9 ps hold
-                     one clock-gate enable (R22)   the global-route estimate does not see        swaps on the routed database from its own     (R28)
+slack                +6.9 ps (R20); -54.2 ps on    routing detours in the pending table that     setup margin 40 ps (R24, withdrawn); SLVT     +27.4 ps setup, +5.5 ps hold
+                     one clock-gate enable (R22)   the global-route estimate does not see        swaps on the routed database from its own     (R30)
                                                                                                  extraction (commits f51b699, 3311838)
-clocks               passed (R20); 74.5 ps at 11   leaves below clock gates spread as far as     leaf clusters within 20 um (R24, f51b699);    open: 70.8 ps at 7 pins (R28)
-                     pins at TT (R22)              their registers; one register left on a       leaf buffer for a register on a branch
-                                                   branch net (R27)                              (3f071a3); wide leaves split after the tree
-                                                                                                 (a8c56be)
-electrical           none (R20); 49 pins up to     nets detoured round the pending table         slew margin 40% (R24, withdrawn); SLVT swaps  open: 4 pins up to 0.2076 ns
-                     0.267 ns at SS (R22)                                                        of the drivers on the routed database         at SS (R28)
-routing, drc, lvs    passed (R20)                  R25 only: the fill stage's extraction         extraction in a session of its own (commit    pass (R27, R28)
+clocks               passed (R20); 74.5 ps at 11   leaves below clock gates spread as far as     leaf clusters within 20 um (R24, f51b699);    open: 92.6 ps at 14 pins of
+                     pins at TT (R22)              their registers; one register left on a       leaf buffer for a register on a branch        one leaf, port skew 52.2 ps
+                                                   branch net (R27); a leaf buffer 31 um from a  (3f071a3); wide leaves split (a8c56be); far   (R30)
+                                                   register (R30)                                registers on buffers of their own (92bd6a5)
+electrical           none (R20); 49 pins up to     nets detoured round the pending table         slew margin 40% (R24, withdrawn); SLVT swaps  4 pins up to 0.2076 ns (R28),
+                     0.267 ns at SS (R22)                                                        of the drivers on the routed database         none (R30)
+                                                                                                 (f51b699)
+routing, drc, lvs    passed (R20)                  R25 only: the fill stage's extraction         extraction in a session of its own (commit    pass (R27, R28, R30)
                                                    dropped patches, and a stale KLayout          3311838)
                                                    technology file left SLVT cells out of the
                                                    GDS
@@ -45,22 +46,28 @@ The top's classes are given in the following table.
 ===================  ============================  ============================================  ============================================  ==============================
 Class                Before (R21)                  Cause                                         Fix                                           After
 ===================  ============================  ============================================  ============================================  ==============================
-rtl                  3,265 registers unproved      synthesis merged the registered reset         each copy a kept register (commit a453be0)    R23
-                                                   copies
-macros               abstract differs in 10        the top was built against an early abstract   the top is built against the partition's own  R23
-                     layers                        of the partition                              views (commit 66d09cc)
-levels               partition open (R20)          partition's own run not PASS                  partition runs R22 and R24                    R23
-slack, setup         -284 ps at snp_addr           early abstract: the partition's registers     registers at the partition's pins (R22),      +72.4 ps at placement (R23)
-                                                   far from its pins                             views from the routed partition
-clocks               port skew 80 ps, slew 168 ps  the partitions' clock gates 135 um from       gates at the pins (commit a89ed63)            R23
-                                                   their pins
-hold buffers         9,553 (R21 scratch build)     tree spread; scan links                       gates at the pins, views of the routed        8,254 (R23, after the tree)
-                                                                                                 partition
-repair settings      no repair at global route     scan links timed at 1 ns in the flow's mode   five cycles for scan ports and links in the   R23
-                                                                                                 flow's mode, read again before global route
+rtl                  3,265 registers unproved      synthesis merged the registered reset copies  each copy a kept register (commit a453be0)    a scratch synthesis passes;
+                                                                                                                                               the rebuilt top (R29) not yet
+                                                                                                                                               signed off
+macros               abstract differs in 10        the top was built against an early abstract   the top is built against the partition's own  not yet judged (R29)
+                     layers                        of the partition, whose extent and implant    views (commit 66d09cc), whose obstructions
+                                                   layers follow its contents                    cover M1 to M6 over the full area (commit
+                                                                                                 3311838)
+levels               partition open (R20)          partition's own run not PASS                  partition runs R22 to R30                     open: partition clocks (R30)
+slack, setup         -284 ps at snp_addr           early abstract: the partition's registers     registers at the partition's pins (R22),      +72.4 ps (R23), +49.9 ps (R29)
+                                                   far from its pins                             views from the routed partition               at placement; -19.8 ps after
+                                                                                                                                               the tree (R29)
+clocks               port skew 80 ps, slew 168 ps  the partitions' clock gates 135 um from       gates at the pins (commit a89ed63)            partition clk pins within 11
+                                                   their pins                                                                                  ps (R29); top registers over
+                                                                                                                                               261 ps at SS
+hold buffers         9,553 (R21 scratch build)     tree spread; scan links                       gates at the pins, views of the routed        8,254 (R23), 6,005 inserted by
+                                                                                                 partition; a tree with buffer distance        the tree's repair (R29)
+                                                                                                 limits was worse (R26)
+repair settings      no repair at global route     scan links timed at 1 ns in the flow's mode   five cycles for scan ports and links in the   in the flow since R23; R29's
+                                                                                                 flow's mode, read again before global route   global route had not converged
                                                                                                  (commits 66d09cc, ba83e3b, a868737)
-routing, drc         83 violations, 53 markers     top wires met the partition's pin-edge metal  full abstract of the routed partition         R23
+routing, drc         83 violations, 53 markers     top wires met the partition's pin-edge metal  full abstract of the routed partition         not yet routed (R29)
                                                    that the early abstract lacked
-lvs                  1,500 n-wells without tap,    rows beside the partitions; shorts from the   R23's route against the full abstract         R23
-                     2 shorts                      early abstract
+lvs                  1,500 n-wells without tap, 2  rows beside the partitions; shorts from the   every row of R23's tree database holds a tap   not yet routed (R29)
+                     shorts                        early abstract                                (650 rows); the routed top is still to come
 ===================  ============================  ============================================  ============================================  ==============================

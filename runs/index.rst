@@ -67,6 +67,10 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R28 | corwen_bank| sign-off (16)        | +16.9   | 0        | +6.9      | 0        | 0   | 4,508 um2 cells    | 3f071a3|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R29 | corwen_ca  | clock tree (21)      | -19.8   | n/a      | +15.0     | (21)     | n/a | 6,005 hold buffers | 3311838|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R30 | corwen_bank| sign-off (16)        | +27.4   | 0        | +5.5      | 0        | 0   | 4,562 um2 cells    | a8c56be|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -93,7 +97,10 @@ this table was written. (18) Sign-off's own extraction and timer, run stopped af
 layout, timing and clock checks; DRC is the detailed router's count after pass 10. (19) As (15); the router ended with no violation, but the fill stage's extraction
 dropped the wires' patches (6,945 Min_Area markers in sign-off's routing check). (20)
 Scratch run from R23's placement with a different tree, global-route parasitics with no
-repair; R23's tree on the same placement read -177.4 ps, -12,936 ps and -96.4 ps.
+repair; R23's tree on the same placement read -177.4 ps, -12,936 ps and -96.4 ps. (21) The flow's
+timing after the tree's repair, placement parasitics, with the partition's R25 views;
+global route had not converged after three rounds of extra iterations when this table
+was written.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -131,4 +138,6 @@ full run is compared with it.
 .. include:: r26_top_tree_trial.rst
 .. include:: r27_bank_grid_pitch.rst
 .. include:: r28_bank_branch_register.rst
+.. include:: r29_top_rebuild.rst
+.. include:: r30_bank_leaf_split.rst
 .. include:: burn_down.rst

@@ -13,10 +13,10 @@ with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 The picture is the top as placed in run R29. The top has not been routed against the
 partition's final views, so there is no routed picture of it yet.
 
-The design is **not signed off**. The partition's sign-off run (R28, commit 3f071a3) passes
-every check but two, each in signoff/pending: clock slew of 70.8 ps at TT on one pending
-entry's leaf (limit 60 ps) and 4 pins of 0.2 to 0.208 ns slew at SS. Setup, hold, IR,
-routing, DRC and LVS pass. The top was rebuilt from the frozen RTL against the
+The design is **not signed off**. The partition's sign-off run (R30, commit a8c56be) passes
+every check but clocks, which stands in signoff/pending: clock slew of 92.6 ps at TT on
+one snoop-stage leaf (limit 60 ps) and one port register 52.2 ps from the mean (limit 50
+ps). Setup, hold, slew, IR, routing, DRC and LVS pass. The top was rebuilt from the frozen RTL against the
 partition's views (R29): placed and its clock tree built, its global route had not
 converged when this was written, and its last sign-off run is R21's, from an older RTL
 and an early abstract. Release 1.0 has not been made. Each figure below names the run
@@ -30,23 +30,23 @@ following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +16.9 ps at SS, hold +6.9 ps at FF in all three modes (R28); -54.2 ps in R22 before the routed-database swaps | run R28 (commit 3f071a3) |
+| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +27.4 ps at SS, hold +5.5 ps at FF in all three modes (R30); -54.2 ps in R22 before the routed-database swaps | run R30 (commit a8c56be) |
 | Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | R29 against the partition's views: +49.9 ps at placement, -19.8 ps at SS and +15.0 ps hold at FF after the tree's repair (placement parasitics); not routed. Last sign-off: setup -284 ps, hold -53 ps (R21, older RTL and abstract) | run R29 (commit 3311838), R21 |
-| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 281.0 ps, port registers within 25.2 ps (R28); top after the tree (R29, placement parasitics): registers 663.7 to 925.0 ps at SS, partition clk pins 500.3 to 511.0 ps, so the partitions' registers arrive near 780 ps | runs R28, R29 (`make clock-tree-top` on the tree's database) |
-| Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R28 |
+| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 279.1 ps, port registers within 52.2 ps (R30; 25.2 ps in R28); top after the tree (R29, placement parasitics): registers 663.7 to 925.0 ps at SS, partition clk pins 500.3 to 511.0 ps, so the partitions' registers arrive near 780 ps | runs R30, R28, R29 (`make clock-tree-top` on the tree's database) |
+| Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R30 |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
 | SLVT share | at most 32% of cells | partition 0.20% (60 cells, the routed database's swaps); top 0% | `make stats-bank` on R27, `stats-top` run R21 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.274% with the SRAMs' Liberty power (R28; 0.416% in R25 before the M5 pitch was halved); top: estimate 1.14% to 1.58% (R06), sign-off R21 older build | runs R28, R25, R06 |
-| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops (R27), top 16 of 678 to 679 flops (R23's tree database); every partition chain flushed on R27's routed netlist | `make stats-bank`, `scan-flush-bank` on R27; `make capture-netlist` trace |
-| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passed on R21's final netlists; not run on R28 and R29 | `make mbist-netlist` run R21 |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.281% with the SRAMs' Liberty power (R30; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R28, storm 0.275% VDD / 0.165% VSS, shift 0.098% / 0.099%; top: estimate 1.14% to 1.58% (R06), sign-off R21 older build | runs R30, R28 (`make ir-bank-storm ir-bank-shift`), R25, R06 |
+| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops (R27), top 16 of 678 to 679 flops; all 80 chains flushed on R28's routed partition and R29's tree netlist of the top | `make stats-bank` on R27, `scan-flush-top` on R28 and R29 |
+| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R28's routed partition netlist with R29's tree netlist of the top (171,163 cells, 38 macros); on final netlists last in R21 | `make mbist-netlist` on R28 and R29, R21 |
 | Four-state reset | no control output unknown after reset | passes on the RTL; on the netlists last in R21 | `make reset-xcheck` (commit a8c56be); `reset-xcheck-netlist` run R21 |
-| At-speed capture | two clk pulses to every domain, captured state as the logic's next state | 125,756 register states match over four patterns; top, u_bank0 and u_bank1 take a third pulse with scan_en low, so the check fails (signoff/pending) | `make capture-netlist` on R22's partition and R23's tree database |
-| Register map | every register's reset, write and read back, and both resets alone | passes through the ring at both levels' benches (`test=reset_ring,regmap`) | sign-off bench R28 |
-| Bench on netlists | every run passes from random starts and all ones | partition 24 of 24 (sign-off gatesim R28), top 24 of 24 (R21) | runs R28, R21 |
-| Coverage | 90% of lines and branches | partition 100% and 100% (R28); top 99.9% and 99.8% | sign-off R28; bench of commit 14d3cdd |
-| Mutants | 85% of 30, 70% of 20 in control | partition passes (R28); top 29 of 30 and 20 of 20 (R21) | runs R28, R21 |
-| Cells | about 121,000 placed in all | partition 29,702 placed and 24,145 synthesized (R28); top 35,552 synthesized; 120,980 over both levels in R21 | runs R28, R21 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: clocks and electrical open, slack's pending row to be removed, 25 checks pass (R28). Top: R21's SIGNOFF FAIL stands; its rebuild R29 has not reached sign-off | runs R28, R21 |
+| At-speed capture | two clk pulses to every domain, captured state as the logic's next state | 126,564 register states match over four patterns, none differs; top, u_bank0 and u_bank1 take a third pulse with scan_en low, so the check fails (signoff/pending) | `make capture-netlist` on R28's partition and R29's tree database |
+| Register map | every register's reset, write and read back, and both resets alone | passes through the ring at both levels' benches (`test=reset_ring,regmap`) | sign-off bench R30 |
+| Bench on netlists | every run passes from random starts and all ones | partition 24 of 24 (sign-off gatesim R30), top 24 of 24 (R21) | runs R30, R21 |
+| Coverage | 90% of lines and branches | partition 100% and 100% (R30); top 99.9% and 99.8% | sign-off R30; bench of commit 14d3cdd |
+| Mutants | 85% of 30, 70% of 20 in control | partition passes (R30); top 29 of 30 and 20 of 20 (R21) | runs R30, R21 |
+| Cells | about 121,000 placed in all | partition 29,974 placed and 24,145 synthesized (R30); top 35,552 synthesized; 120,980 over both levels in R21 | runs R30, R21 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: clocks open, 26 checks pass (R30). Top: R21's SIGNOFF FAIL stands; its rebuild R29 has not reached sign-off | runs R30, R21 |
 
 ## What is closed and what is open
 
@@ -62,19 +62,19 @@ each failing on its bad input. The integration notes give the views, pins, block
 supply, clock entry and test setup (doc/integration.rst), and the register map gives
 every field with its reset and what each reset alone does (doc/interface.rst).
 
-Closed since the first pass, at the partition: IR drop (0.274%, R28), port registers
-within 10 um of their pins, setup and hold (the routed database's threshold-voltage
-swaps, R25 onward), routing, DRC and LVS with no violation. At the top: the flow builds
-against the partition's own views, with repair at global route and the flow mode's scan
-constraints.
+Closed since the first pass, at the partition: IR drop (0.281%, R30), port registers
+within 10 um of their pins, setup, hold and slew (the routed database's threshold-voltage
+swaps, R25 onward; slew since R30), routing, DRC and LVS with no violation. At the top:
+the flow builds against the partition's own views, with repair at global route and the
+flow mode's scan constraints.
 
 Open:
-- Partition clock slew (R28): 70.8 ps at TT on the leaf of pending entry 35, whose
-  registers spread over 27 x 27 um below the entry's clock gate. The tree's leaves are
-  now split beyond 20 um after the tree is built (commit a8c56be); that run (R30) is
-  not recorded here.
-- Partition slew (R28): 4 pins of 0.200 to 0.208 ns at SS, on nets that detailed routing
-  lengthened in the pending table, which threshold-voltage swaps do not meet.
+- Partition clocks (R30): 92.6 ps of clock slew at TT on one snoop-stage leaf whose
+  buffer stands 31 um from its farthest register, and one port register 52.2 ps from the
+  port registers' mean (limit 50 ps). Four runs have attacked the class (R24, R27, R28,
+  R30), each leaving a different leaf below a clock gate over the limit. The next run
+  takes every register over 15 um from its leaf buffer onto a buffer of its own (commit
+  92bd6a5).
 - The top (R29): its global route had not converged after three rounds of extra
   iterations when this was written. Its tree spreads the top's registers over 261 ps at
   SS after the tree (R23: 166 ps); a trial with buffer distance and leaf diameter limits
@@ -87,10 +87,12 @@ Open:
 - Two behaviours that a bench probe found and that no bench run checks yet: a foreign
   request that hits a pending entry whose tag write stored bad parity (ERR_INJECT) is
   answered 0x17 where the reference model expects 0x10, and after a 3 ns core reset pulse
-  l2_req_ready can read high in the first cycle after release, before the init sweep,
-  because it is gated by rst_n and not by the synchronized reset.
-- The project's own checks on the final databases (flat timing, scan flush and memory
-  BIST of the top, netlist reset, IR of both levels) wait for the routed top.
+  l2_req_ready can read high in the first cycle after release, before the init sweep.
+  The likely cause is that the output is its flop ANDed with rst_n, and the flop is
+  cleared only once the synchronized reset arrives.
+- The project's own checks that need the routed top (flat timing, the top's IR in both
+  workloads, netlist reset) wait for it. Scan flush, at-speed capture and memory BIST ran
+  on R28's routed partition with R29's tree netlist of the top, not on a final top.
 - The shift clock generator has no reset. The test setup holds scan_en low for 8 clk
   cycles before the first shift, and one edge is enough from every power-up state
   (Corwen-CA Integration Notes, Test setup).
