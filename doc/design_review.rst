@@ -21,8 +21,8 @@ counterexample is replayed as a directed sequence in test=probe, test=landing or
 The clock generator testbench (``make test-clock-gen``), ``make check-floorplan-bank``,
 ``make ir-estimate``, the four-state reset simulation (``make reset-xcheck``) and the scan flush
 of the placed netlists of both levels (``make scan-flush-bank``, ``make scan-flush-top``) have
-also run. The scan flush of the final netlists and the IR checks of the sign-off runs have not
-run. The findings are given in the following table.
+also run. The checks on the routed top have not run, because the top has not been routed
+against the partition's final views. The findings are given in the following table.
 
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | ID   | Failing case                                   | Severity | Fix                                          | Covered by                     | Status                                   |
@@ -75,7 +75,10 @@ run. The findings are given in the following table.
 |      | the first request after reset reads unknown    |          | writes the invalid word with good parity to  | test=reset_core (request in    | passed with all 38 macros passing and a  |
 |      | tags (X in simulation, false hits or parity    |          | all 2,048 tag words in the odd slots (512    | the first cycle after reset),  | request right after BIST, and an         |
 |      | errors in silicon). BIST leaves March patterns |          | cycles), with l2_req_ready low until it      | test=mbist (request right      | injected stuck bit sets exactly that     |
-|      | with the same effect.                          |          | ends.                                        | after BIST)                    | macro's fail bit. make reset-xcheck      |
+|      | with the same effect.                          |          | ends.                                        | after BIST)                    | macro's fail bit. make mbist-netlist     |
+|      |                                                |          |                                              |                                | passed on run R28's routed partition     |
+|      |                                                |          |                                              |                                | with run R29's clock-tree netlist of the |
+|      |                                                |          |                                              |                                | top (38 macros). make reset-xcheck       |
 |      |                                                |          |                                              |                                | passed on the RTL (1,216 clk edges,      |
 |      |                                                |          |                                              |                                | l2_req_ready high 519 edges after        |
 |      |                                                |          |                                              |                                | release), and reset-xcheck-netlist on    |
@@ -96,22 +99,28 @@ run. The findings are given in the following table.
 |      |                                                |          | and an access in flight ends with no         |                                |                                          |
 |      |                                                |          | response.                                    |                                |                                          |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
-| F10  | The storm's 1.7 W/mm2 on a 50 um checkerboard  | high     | The 2.4% is split as 2.0% top and 0.4%       | signoff run --only ir on both  | make ir-estimate gave a worst drop of    |
-|      | puts about 12 mA on each bump, twice that of   |          | partition. The top feeds each bump over its  | levels in the storm and shift  | 1.14% of 0.7 V at 1.0 times snoop-storm  |
-|      | an ASAP7 grid that dropped 1.3%, so the top's  |          | pad with dense M8 and M9 straps, functional  | workloads, make ir-estimate    | power with the sign-off M8 and M9        |
-|      | drop projects to about 2.7% against its former |          | clock gates cut clock power, and a top-level |                                | resistance, against the top's 2.0%       |
-|      | 1.5% share. The partition's 0.9% share was     |          | IR estimate runs before the outlines freeze. |                                | share. This is an estimate, and a later  |
-|      | several times what its grid needs.             |          |                                              |                                | run with per-level cell counts gave up   |
-|      |                                                |          |                                              |                                | to 1.58%. The sign-off IR checks have    |
-|      |                                                |          |                                              |                                | not run.                                 |
+| F10  | The storm's 1.7 W/mm2 on a 50 um checkerboard  | high     | The 2.4% is split as 2.0% top and 0.4%       | signoff run --only ir on both  | make ir-estimate gave 1.14% to 1.58%     |
+|      | puts about 12 mA on each bump, twice that of   |          | partition. The top feeds each bump over its  | levels in the storm and shift  | before the outlines froze. Sign-off ir   |
+|      | an ASAP7 grid that dropped 1.3%, so the top's  |          | pad with dense M8 and M9 straps, functional  | workloads, make ir-estimate    | passes on the partition, 0.281% with the |
+|      | drop projects to about 2.7% against its former |          | clock gates cut clock power, and a top-level |                                | SRAMs' Liberty power (run R30). The      |
+|      | 1.5% share. The partition's 0.9% share was     |          | IR estimate runs before the outlines freeze. |                                | project's own IR check passes on both    |
+|      | several times what its grid needs.             |          |                                              |                                | levels at 1.0 times power: the partition |
+|      |                                                |          |                                              |                                | of run R28 drops 0.275% in the storm and |
+|      |                                                |          |                                              |                                | 0.099% in shift, and the top's clock-    |
+|      |                                                |          |                                              |                                | tree database of run R29, with placement |
+|      |                                                |          |                                              |                                | parasitics, 1.624% and 0.700%, so the    |
+|      |                                                |          |                                              |                                | levels sum to 1.90% in the storm against |
+|      |                                                |          |                                              |                                | 2.4%. The routed top has not been        |
+|      |                                                |          |                                              |                                | analysed.                                |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
-| F11  | A ring-domain chain on the 10 ns ring_clk      | medium   | In test mode a static clock mux clocks the   | make check-floorplan-bank,     | make check-floorplan-bank passed with 16 |
-|      | takes 1.8 times as long to load as the top's   |          | ring-domain flops from the top's domain      | make stats-top, make           | chains of 332 to 333 flops. The top's 16 |
-|      | other chains, or must be 50% shorter to keep   |          | clock, and they are stitched into the top's  | scan-flush-top                 | chains of 677 to 678 flops hold the      |
-|      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  |                                | ring-domain flops, and make              |
-|      | clock outside the stagger.                     |          | in func only.                                |                                | scan-flush-top passed on the clock-tree  |
-|      |                                                |          |                                              |                                | netlists of both levels (80 chains).     |
-|      |                                                |          |                                              |                                | Final netlists not run.                  |
+| F11  | A ring-domain chain on the 10 ns ring_clk      | medium   | In test mode a static clock mux clocks the   | make check-floorplan-bank,     | make stats-bank passed on run R27 with   |
+|      | takes 1.8 times as long to load as the top's   |          | ring-domain flops from the top's domain      | make stats-top, make           | 16 chains of 333 to 334 flops. The top's |
+|      | other chains, or must be 50% shorter to keep   |          | clock, and they are stitched into the top's  | scan-flush-top                 | 16 chains of 678 to 679 flops hold the   |
+|      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  |                                | ring-domain flops, and make scan-flush-  |
+|      | clock outside the stagger.                     |          | in func only.                                |                                | top passed on all 80 chains of run R28's |
+|      |                                                |          |                                              |                                | routed partition with run R29's clock-   |
+|      |                                                |          |                                              |                                | tree netlist of the top. The routed top  |
+|      |                                                |          |                                              |                                | has not been run.                        |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R1   | A request that hits an entry after its landing | high     | The landing step marks the entry LANDED. A   | test=landing, model/pipeline.m | pipeline passed. test=landing passed     |
 |      | step has granted the fill could still ask for  |          | later hit becomes a deferred probe released  |                                | with a landing in every cycle around the |
