@@ -57,84 +57,79 @@ puts "Registers on branch nets given a leaf buffer: $moved"
 # Wide leaf nets
 # ----------------------------------------------------------------------------
 
-# The cluster diameter does not hold below the pending entries', snoop
-# stages' and probe rows' clock gates, whose few leaves spread as far as the
-# gated registers do. In run R28 one such leaf reached over 27 x 27 um, at
-# 70.8 ps of clock slew (TT), and in run R30, where leaves were split by
-# their registers' span alone, one leaf buffer stood 31 um from its farthest
-# register (92.6 ps). Registers more than 15 um from their leaf buffer are
-# taken off the leaf, split at the widest gap along the longer axis until
-# each group spans at most 20 um, and each group gets a buffer of the leaf
-# buffer's kind at its centre, fed from the same net.
-set leaf_reach [ord::microns_to_dbu 15]
-set leaf_span  [ord::microns_to_dbu 20]
-
-proc bank_split_groups {terms span} {
-    set xs {}
-    set ys {}
-    foreach iterm $terms {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $terms] < 2 || ($width <= $span && $height <= $span)} {
-        return [list $terms]
-    }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set order [lsort -integer -index 0 [lmap iterm $terms {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
-    set cut 1
-    set gap -1
-    for {set k 1} {$k < [llength $order]} {incr k} {
-        set step [expr {[lindex $order $k 0] - [lindex $order [expr {$k - 1}] 0]}]
-        if {$step > $gap} {
-            set gap $step
-            set cut $k
-        }
-    }
-    set low  [lmap entry [lrange $order 0 [expr {$cut - 1}]] {lindex $entry 1}]
-    set high [lmap entry [lrange $order $cut end] {lindex $entry 1}]
-    return [concat [bank_split_groups $low $span] [bank_split_groups $high $span]]
-}
-
+# The cluster diameter does not hold below the pending entries' and probe
+# rows' clock gates, whose few leaves are spread as far as the gated
+# registers are. In run R28 one such leaf reached over 27 x 27 um, at
+# 70.8 ps of clock slew (TT). A leaf whose registers span more than 20 um
+# on either axis is split at its widest gap along that axis, and the far
+# part gets a buffer of the same kind, fed from the same net, at its centre.
+# Run R31 took every register over 15 um from its leaf buffer onto buffers
+# of its own instead (408 of them). That met the clock slew, but the added
+# inputs on the branch nets, which also feed the SRAMs' clock buffers, took
+# those buffers' inputs to 0.254 ns of slew, so this split stands.
+set leaf_span [ord::microns_to_dbu 20]
 set split 0
-set wide {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    set sinks {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[string match SDFH* $master]} {
-            lappend sinks $iterm
-        } elseif {![string match INV* $master]} {
-            set leaf 0
+for {set round 0} {$round < 3} {incr round} {
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[string match SDFH* $master]} {
+                lappend sinks $iterm
+            } elseif {![string match INV* $master]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf || $driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width > $leaf_span || $height > $leaf_span} {
+            lappend wide [list $net $driver $sinks [expr {$width >= $height ? 0 : 1}]]
         }
     }
-    if {!$leaf || $driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} {
-        continue
+    if {![llength $wide]} {
+        break
     }
-    lassign [[$driver findITerm Y] getAvgXY] found dx dy
-    set far {}
-    foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        if {abs($x - $dx) + abs($y - $dy) > $leaf_reach} {
-            lappend far $iterm
+    foreach item $wide {
+        lassign $item net driver sinks axis
+        set order {}
+        foreach iterm $sinks {
+            set position [lindex [$iterm getAvgXY] [expr {$axis + 1}]]
+            lappend order [list $position $iterm]
         }
-    }
-    if {[llength $far]} {
-        lappend wide [list $net $driver $far]
-    }
-}
-foreach item $wide {
-    lassign $item net driver far
-    foreach group [bank_split_groups $far $leaf_span] {
+        set order [lsort -integer -index 0 $order]
+        set cut 1
+        set gap -1
+        for {set k 1} {$k < [llength $order]} {incr k} {
+            set step [expr {[lindex $order $k 0] - [lindex $order [expr {$k - 1}] 0]}]
+            if {$step > $gap} {
+                set gap $step
+                set cut $k
+            }
+        }
+        set near [lrange $order 0 [expr {$cut - 1}]]
+        set far  [lrange $order $cut end]
+        set driver_position [lindex [[$driver findITerm Y] getAvgXY] [expr {$axis + 1}]]
+        if {abs([lindex $far 0 0] - $driver_position) < abs([lindex $near end 0] - $driver_position)} {
+            set far $near
+        }
         set leaf_net [odb::dbNet_create $block "clknet_split_$split"]
         $leaf_net setSigType CLOCK
         set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split"]
@@ -142,20 +137,21 @@ foreach item $wide {
         [$buffer findITerm Y] connect $leaf_net
         set sx 0
         set sy 0
-        foreach iterm $group {
+        foreach entry $far {
+            set iterm [lindex $entry 1]
             lassign [$iterm getAvgXY] found x y
             incr sx $x
             incr sy $y
             $iterm disconnect
             $iterm connect $leaf_net
         }
-        $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
         $buffer setPlacementStatus PLACED
+        puts "Leaf [$net getName] split, [llength $far] of [llength $sinks] registers to [$buffer getName]"
         incr split
     }
-    puts "Leaf [$net getName]: [llength $far] registers over 15 um from its buffer"
 }
-puts "Leaf buffers added for registers far from their leaf buffer: $split"
+puts "Wide leaf nets split: $split"
 
 # ----------------------------------------------------------------------------
 # SRAM clocks on the register tree

@@ -153,29 +153,12 @@ foreach pin [get_pins -hierarchical *] {
 }
 puts "ECO slew: $pins pins over $eco_slew_limit ns, $changed drivers to SLVT"
 
-# Early paths: the launching flop to RVT, which is slower from clock to Q,
-# where its own setup slack allows
+# Early paths are reported only. A launching flop swapped to RVT for hold
+# (run R31) read -1,083 ps of setup at the slow corner afterwards, so no
+# flop is swapped for hold.
 set paths [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
     -endpoint_path_count 1 -slack_max $eco_hold_margin]
-set changed 0
-foreach path $paths {
-    set start [get_property [lindex [get_property $path points] 0] pin]
-    set cell [get_cells -quiet -of_objects $start]
-    if {$cell eq ""} {
-        continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set output [get_pins -of_objects $cell -filter "direction==output"]
-    set worst_setup [get_property $output slack_max]
-    if {$worst_setup ne "" && $worst_setup < 60.0} {
-        continue
-    }
-    incr changed [eco_swap $inst R]
-}
-puts "ECO hold: [llength $paths] paths within $eco_hold_margin ps at the fast corner, $changed flops to RVT"
+puts "ECO hold: [llength $paths] paths within $eco_hold_margin ps at the fast corner, none swapped"
 
 eco_report "after swaps"
 report_check_types -max_slew -violators -digits 3 > $::env(REPORTS_DIR)/eco_slew_after.rpt
