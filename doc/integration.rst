@@ -452,24 +452,22 @@ Clock entry and insertion delay
 clk enters the top on the west edge on M4, at y = 121.36 um, next to the five domain clock gates.
 Each partition's clk pin is driven by its domain gate (u_cg_bank0 to u_cg_bank3) and is the M5
 pin at the centre of the partition's pin edge. The partition's insertion delay, from its clk pin
-to its registers, is given in the following table for run R25, with the clock-tree arcs of the
-Liberty views written after it. The sign-off figures are the same in func, shift and capture.
-The Liberty figures are the shortest and longest rising paths that the views carry on clk.
+to its port registers, is given in the following table for run R30, as the mean arrival that
+sign-off reads at the port registers, with the largest offset of one of them from that mean. The figures are the same in
+func, shift and capture.
 
-======  ================  ======================  =====================
-Corner  Sign-off (ps)     Liberty shortest (ps)   Liberty longest (ps)
-======  ================  ======================  =====================
-SS      264.5             192.8                   340.2
-TT      193.1             144.3                   258.3
-FF      153.6             116.6                   212.7
-======  ================  ======================  =====================
+======  ===================  ======================
+Corner  Mean arrival (ps)    Largest offset
+======  ===================  ======================
+SS      279.1                52.2 ps
+TT      203.8                42.8 ps
+FF      161.9                37.1 ps
+======  ===================  ======================
 
-In R25 the partition's clock skew was 96.8 ps, the port registers' clock arrivals were within
-26.7 ps of their mean, and the clock slew at the register pins was 44.1 ps. The top's flow and
-sign-off see the partition's tree only through these Liberty arcs, so the skew between the top's
-registers and the partition's is shown by flat timing alone. The top's insertion delay and skew
-at each corner are those of its final run, which is named in the run table of the Corwen-CA Run
-Records.
+The Liberty views carry the partition's tree in their arcs, so the top's flow and sign-off see
+it only through them, and the skew between the top's registers and the partition's is shown by
+flat timing alone. The top's insertion delay and skew at each corner are those of its final run,
+which is named in the run table of the Corwen-CA Run Records.
 
 IR drop share
 -------------
@@ -482,13 +480,13 @@ workloads, the snoop storm and scan shift.
 ===========  =========  ==========  ==================================
 Level        At 1.0 x   At 1.25 x   Sign-off figure
 ===========  =========  ==========  ==================================
-corwen_bank  0.4%       0.5%        0.416% on VSS, 2.91 mV (run R25)
+corwen_bank  0.4%       0.5%        0.281% (run R30)
 corwen_ca    2.0%       2.5%        that of the top's final run
 Both         2.4%       3.0%
 ===========  =========  ==========  ==================================
 
 The partition's share runs from its M6 pins to its cells and is analysed with ideal supplies at
 its 16 VDD and 16 VSS pins. The top's share runs from the bumps to the partition pins and to the
-spine's cells. Run R25 is over the partition's share, with nearly the same drop over the whole
-partition rather than at one macro. The next partition run, with the partition's M5 straps at
-half their pitch, is under way.
+spine's cells. The project's own IR check, with the specification's SRAM power, gives the
+partition of run R28 0.275% in the storm and 0.099% in shift, and the top's clock-tree database
+of run R29 1.624% and 0.700%, which sum to 1.90% in the storm.

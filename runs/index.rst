@@ -71,6 +71,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R30 | corwen_bank| sign-off (16)        | +27.4   | 0        | +5.5      | 0        | 0   | 4,562 um2 cells    | a8c56be|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R31 | corwen_bank| sign-off (16)        | +15.3   | 0        | -7.2      | 0        | 0   | 408 leaf buffers   | 92bd6a5|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -140,4 +142,5 @@ full run is compared with it.
 .. include:: r28_bank_branch_register.rst
 .. include:: r29_top_rebuild.rst
 .. include:: r30_bank_leaf_split.rst
+.. include:: r31_bank_far_registers.rst
 .. include:: burn_down.rst

@@ -71,10 +71,11 @@ flow mode's scan constraints.
 Open:
 - Partition clocks (R30): 92.6 ps of clock slew at TT on one snoop-stage leaf whose
   buffer stands 31 um from its farthest register, and one port register 52.2 ps from the
-  port registers' mean (limit 50 ps). Four runs have attacked the class (R24, R27, R28,
-  R30), each leaving a different leaf below a clock gate over the limit. The next run
-  takes every register over 15 um from its leaf buffer onto a buffer of its own (commit
-  92bd6a5).
+  port registers' mean (limit 50 ps). Five runs have attacked the class (R24, R27, R28,
+  R30, R31), each at a cause the one before showed. R31 met it by giving every register
+  over 15 um from its leaf buffer a buffer of its own, but the 408 new buffers loaded the
+  branch nets that also feed the SRAMs' clock buffers (17 pins up to 0.254 ns) and moved
+  the SRAM clocks (hold -7.2 ps at FF), so R30 stands.
 - The top (R29): its global route had not converged after three rounds of extra
   iterations when this was written. Its tree spreads the top's registers over 261 ps at
   SS after the tree (R23: 166 ps); a trial with buffer distance and leaf diameter limits
