@@ -107,11 +107,12 @@ was written.
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
 flow/corwen_ca/layout_image.py (corwen_bank_place.png at commit 3c0b274,
-corwen_ca_place.png at commit 9a49aa9, with the ports on M7), and the small copy by
+corwen_ca_place.png from R29's placement by ``make top-place``), and the small copy by
 ImageMagick. The routed partition, corwen_bank_routed.png, was drawn by the same script
-from R20's 6_final.def. runs/signoff.csv holds the figures that the full sign-off runs
-wrote (``signoff run --record``), R20's for corwen_bank and R21's for corwen_ca; a later
-full run is compared with it.
+from R30's 6_final.def (``make bank-backend-reports``), which also wrote
+r30_bank_backend_excerpt.txt. runs/signoff.csv holds the figures that the full sign-off
+runs wrote (``signoff run --record``), R30's for corwen_bank and R21's for corwen_ca; a
+later full run is compared with it.
 
 .. include:: r01_bank_size.rst
 .. include:: r02_bank_counters.rst

@@ -35,9 +35,9 @@ following table.
 | Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 279.1 ps, port registers within 52.2 ps (R30; 25.2 ps in R28); top after the tree (R29, placement parasitics): registers 663.7 to 925.0 ps at SS, partition clk pins 500.3 to 511.0 ps, so the partitions' registers arrive near 780 ps | runs R30, R28, R29 (`make clock-tree-top` on the tree's database) |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R30 |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
-| SLVT share | at most 32% of cells | partition 0.20% (60 cells, the routed database's swaps); top 0% | `make stats-bank` on R27, `stats-top` run R21 |
+| SLVT share | at most 32% of cells | partition 0.28% (85 cells, the routed database's swaps); top 0% | `make stats-bank` on R30, `stats-top` run R21 |
 | Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.281% with the SRAMs' Liberty power (R30; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R28, storm 0.275% VDD / 0.165% VSS, shift 0.098% / 0.099%; top: own check on R29's tree database (placement parasitics, the partitions from R28), storm 1.624% VDD / 1.414% VSS at 86.3 mW, shift 0.639% / 0.700%, so the levels sum to 1.90% in the storm against 2.4% | runs R30, R28 and R29 (`make ir`), R25 |
-| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops (R27), top 16 of 678 to 679 flops; all 80 chains flushed on R28's routed partition and R29's tree netlist of the top | `make stats-bank` on R27, `scan-flush-top` on R28 and R29 |
+| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops, flushed on R30's routed netlist; top 16 of 678 to 679 flops; all 80 chains flushed on R28's routed partition and R29's tree netlist of the top | `make stats-bank`, `scan-flush-bank` on R30, `scan-flush-top` on R28 and R29 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R28's routed partition netlist with R29's tree netlist of the top (171,163 cells, 38 macros); on final netlists last in R21 | `make mbist-netlist` on R28 and R29, R21 |
 | Four-state reset | no control output unknown after reset | passes on the RTL; on the netlists last in R21 | `make reset-xcheck` (commit a8c56be); `reset-xcheck-netlist` run R21 |
 | At-speed capture | two clk pulses to every domain, captured state as the logic's next state | 126,564 register states match over four patterns, none differs; top, u_bank0 and u_bank1 take a third pulse with scan_en low, so the check fails (signoff/pending) | `make capture-netlist` on R28's partition and R29's tree database |
@@ -109,7 +109,7 @@ stand with it are given in the following table.
 | Die | 272.16 x 254.88 um | R21 |
 | Partition cells | 24,080 synthesized, 29,522 placed; 24,145 synthesized since SLVT is loaded (as don't-use) for the routed database's swaps | R20, R28 |
 | Top cells | 35,552 synthesized from the frozen RTL; 51,275 placed in R21's older build | `make top-synth` (commit 0a3e183), R21 |
-| Partition utilization | 64.3% of the core less macros and halos (R27); 72.6% by sign-off's count (R28) | `make stats-bank` on R27, R28 sign-off |
+| Partition utilization | 64.9% of the core less macros and halos (R30); 73.1% by sign-off's count (R30) | `make stats-bank` on R30, R30 sign-off |
 | Top utilization | 47.0% of the core less macros and halos, older build | R21, `make stats-top` |
 | rtl check | partition: passes on its final netlist; top: passes on a synthesis of the frozen RTL | R20, R21 |
 | Coverage | partition 100% / 100%, top 99.87% / 99.84% of lines and branches | R20, R21 |
