@@ -101,8 +101,7 @@ dropped the wires' patches (6,945 Min_Area markers in sign-off's routing check).
 Scratch run from R23's placement with a different tree, global-route parasitics with no
 repair; R23's tree on the same placement read -177.4 ps, -12,936 ps and -96.4 ps. (21) The flow's
 timing after the tree's repair, placement parasitics, with the partition's R25 views;
-global route had not converged after three rounds of extra iterations when this table
-was written.
+global route had not converged after seven rounds of extra iterations and was stopped.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and

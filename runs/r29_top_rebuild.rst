@@ -29,8 +29,12 @@ repair took setup from -144.4 to -19.8 ps and hold from -135.1 to +14.0 ps at SS
 
 Global route did not converge within its 30 extra iterations. The router then took the
 non-default rule off the forward buffer's gated clock roots, one at a time, and ran
-further rounds of 30. It was still running when this record was written, so R29 has no
-repair at global route, routing or sign-off yet.
+further rounds of 30. After seven rounds (2 hours 44 minutes) it had not converged and
+was stopped, so R29 has no repair at global route, routing or sign-off. R23's global
+route, on its own placement with the same flow, had converged after 18 extra iterations.
+The partition's views that R29 read are R25's. R30's views differ from them in the M6
+supply pins' ends (128.532 um against 128.52 um, from the M5 pitch), so the top must be
+placed again against R30's views in any case.
 
 A scratch detailed route of R23's database, taken to global route without repair, took
 100 minutes for its first pass on four threads and ended it with 26,433 violations. It was

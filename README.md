@@ -13,15 +13,17 @@ with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 The picture is the top as placed in run R29. The top has not been routed against the
 partition's final views, so there is no routed picture of it yet.
 
-The design is **not signed off**. The partition's sign-off run (R30, commit a8c56be) passes
-every check but clocks, which stands in signoff/pending: clock slew of 92.6 ps at TT on
-one snoop-stage leaf (limit 60 ps) and one port register 52.2 ps from the mean (limit 50
-ps). Setup, hold, slew, IR, routing, DRC and LVS pass. The top was rebuilt from the frozen RTL against the
-partition's views (R29): placed and its clock tree built, its global route had not
-converged when this was written, and its last sign-off run is R21's, from an older RTL
-and an early abstract. Release 1.0 has not been made. Each figure below names the run
-record (runs/index.rst) and the commit it comes from, and runs/burn_down.rst gives each
-class of miss with its cause and fix.
+The design is **not signed off**. The partition's sign-off run (R30, commit a8c56be) ended
+SIGNOFF FAIL with 26 checks passed. Clocks stands open in signoff/pending: clock slew of
+92.6 ps at TT on one snoop-stage leaf (limit 60 ps) and one port register 52.2 ps from the
+mean (limit 50 ps). Electrical failed only because its pending row had nothing left under
+it, and that row is removed. Setup, hold, slew, IR, routing, DRC and LVS pass. The top was
+rebuilt from the frozen RTL against the partition's views (R29). It was placed and its
+clock tree built, but its global route had not converged after seven rounds of extra
+iterations and was stopped, so its last sign-off run is R21's, from an older RTL and an
+early abstract. Release 1.0 has not been made. Each figure below names the run record
+(runs/index.rst) and the commit it comes from, and runs/burn_down.rst gives each class of
+miss with its cause and fix.
 
 ## Targets and results
 
@@ -76,8 +78,9 @@ Open:
   over 15 um from its leaf buffer a buffer of its own, but the 408 new buffers loaded the
   branch nets that also feed the SRAMs' clock buffers (17 pins up to 0.254 ns) and moved
   the SRAM clocks (hold -7.2 ps at FF), so R30 stands.
-- The top (R29): its global route had not converged after three rounds of extra
-  iterations when this was written. Its tree spreads the top's registers over 261 ps at
+- The top (R29): its global route had not converged after seven rounds of 30 extra
+  iterations (the router took the non-default rule off six gated clock roots in turn),
+  and it was stopped. Its tree spreads the top's registers over 261 ps at
   SS after the tree (R23: 166 ps); a trial with buffer distance and leaf diameter limits
   (R26) was worse at global route. Route, GDS, sign-off and the top's views are still to
   come, and R21's rows stand in signoff/pending.
