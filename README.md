@@ -110,7 +110,7 @@ stand with it are given in the following table.
 |---|---|---|
 | Partition outline | 129.6 x 86.4 um (core 127.44 x 84.24 um) | R20 |
 | Die | 272.16 x 254.88 um | R21 |
-| Partition cells | 24,080 synthesized, 29,522 placed; 24,145 synthesized since SLVT is loaded (as don't-use) for the routed database's swaps | R20, R28 |
+| Partition cells | 24,080 synthesized, 29,522 placed; 24,145 synthesized since SLVT is loaded (as don't-use) for the routed database's swaps | R20, R30 |
 | Top cells | 35,552 synthesized from the frozen RTL; 51,275 placed in R21's older build | `make top-synth` (commit 0a3e183), R21 |
 | Partition utilization | 64.9% of the core less macros and halos (R30); 73.1% by sign-off's count (R30) | `make stats-bank` on R30, R30 sign-off |
 | Top utilization | 47.0% of the core less macros and halos, older build | R21, `make stats-top` |
@@ -124,7 +124,7 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
 Release 1.0 has not been made. It is to be cut from a commit whose `make signoff` from
 a clean checkout gives SIGNOFF PASS at both levels, followed by `signoff run --release`
 on each. No `make signoff` has been run from a clean checkout of this commit: the
-partition's figures above come from runs in a working build (R28), and the top's
+partition's figures above come from runs in a working build (R30), and the top's
 rebuild has not been routed.
 
 ## Using the repository
