@@ -652,6 +652,22 @@ uncertainty and the capturing flop's setup, about 700 ps of the 1.0 ns period re
 8-way compare and parity. Each SRAM input needs about 50 ps of hold at all corners, so room is
 kept near the macro pins for about five hold buffers per input.
 
+Routed partition margins
+------------------------
+
+Detailed routing takes some nets of the pending table round its congestion, which the global
+route estimate does not see. The routed partition is therefore extracted with the platform's
+rules, and each cell on a path within 15 ps of its setup limit at the slow corner, and each
+driver of a pin over 0.19 ns of slew (95% of the 0.2 ns limit), is swapped to its SLVT flavour,
+which has the same layout and keeps every wire. The flow's extraction and sign-off's agreed on
+setup to 0.1 ps in runs R25, R27 and R30. The swaps took 85 cells (0.28%) in run R30, against
+the 32% that SLVT may take.
+
+Below a clock gate the tree builder's 20 um cluster diameter does not hold, and a leaf can
+spread as far as its gated registers. Clock slew on such a leaf is the wire's, so a leaf whose
+registers span more than 20 um is split after the tree is built, with a buffer of its own for
+the far part.
+
 IR drop
 -------
 
