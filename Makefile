@@ -346,8 +346,9 @@ ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-bank-flow ci-top-early \
 	    test-clock-gen ci-reset-xcheck regmap-bad
 
-# Capture pulses and shift stagger of the clock generator, on the RTL and on a
-# copy that gives three capture pulses, which must fail
+# Capture pulses and shift stagger of the clock generator, on the RTL and on
+# two copies that must fail: one gives three capture pulses, the other keeps
+# the shift order running until the synchronized scan_en falls
 test-clock-gen:
 	@mkdir -p build/clock_gen
 	@sed 's/count_q == 2.d1/count_q == 2'"'"'d2/' rtl/corwen_clock_gen.sv > build/clock_gen/corwen_clock_gen_three_pulses.sv
@@ -355,9 +356,14 @@ test-clock-gen:
 	    rtl/corwen_sync.sv rtl/corwen_clock_gen.sv tests/clock_gen/tb_clock_gen.sv > build/clock_gen/good.log 2>&1
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_clock_gen -Mdir build/clock_gen/bad \
 	    rtl/corwen_sync.sv build/clock_gen/corwen_clock_gen_three_pulses.sv tests/clock_gen/tb_clock_gen.sv > build/clock_gen/bad.log 2>&1
+	@sed 's/assign domain_enable = .*/assign domain_enable = enable_q;/' rtl/corwen_clock_gen.sv > build/clock_gen/corwen_clock_gen_late_stop.sv
+	@! cmp -s rtl/corwen_clock_gen.sv build/clock_gen/corwen_clock_gen_late_stop.sv || { echo "test-clock-gen: late-stop copy equals the RTL"; exit 1; }
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_clock_gen -Mdir build/clock_gen/late \
+	    rtl/corwen_sync.sv build/clock_gen/corwen_clock_gen_late_stop.sv tests/clock_gen/tb_clock_gen.sv > build/clock_gen/late.log 2>&1
 	@build/clock_gen/good/Vtb_clock_gen | tee build/clock_gen/good.out | grep -q "CLOCK GEN PASS" || { cat build/clock_gen/good.out; exit 1; }
 	@! build/clock_gen/bad/Vtb_clock_gen | grep -q "CLOCK GEN PASS" || { echo "clock generator check passed three capture pulses"; exit 1; }
-	@echo "clock generator: 2 capture pulses after 4 closed cycles, one-hot shift; a three-pulse copy fails"
+	@! build/clock_gen/late/Vtb_clock_gen | tee build/clock_gen/late.out | grep -q "CLOCK GEN PASS" || { echo "clock generator check passed shift pulses after scan_en fell"; exit 1; }
+	@echo "clock generator: no pulse between scan_en falling and capture, 2 capture pulses after 4 closed cycles, one-hot shift; a three-pulse copy and a copy that stops the shift order only on the synchronized scan_en fail"
 
 # ============================================================================
 # Project checks beyond sign-off

@@ -164,26 +164,25 @@ Capture
 
 A capture is started by dropping scan_en with clk running and test_mode high, and the primary
 inputs held. The pulses that follow are given in the following table, with edge 0 the first
-rising edge of clk that samples scan_en low. The domains at edges 0 to 2 are those that follow
-in the shift order, here for scan_en dropped at the start of a window.
+rising edge of clk that samples scan_en low.
 
 =========  ===============================  ==============================================
 Edge       Domains pulsed                   Cause
 =========  ===============================  ==============================================
-0, 1, 2    top, u_bank0, u_bank1, in turn   shift order, synchronized scan_en still high
-3 to 6     none                             all five gates closed
+0 to 6     none                             all five gates closed: by the scan_en port at
+                                            once, then by the controller
 7          all five                         launch at 1.0 GHz
 8          all five                         capture at 1.0 GHz
 9 onward   none                             gates closed until shift resumes
 =========  ===============================  ==============================================
 
-The shift order runs on for the 3 cycles that the synchronized scan_en takes to fall, because
-every shift cycle opens one gate. Three domains therefore take one more pulse each, with scan_en
-already low at their flops, before the two pulses of the capture controller. These pulses capture
-functional data at the shift phases, 1 ns apart, and the expected response of a pattern must
-include them. They cannot be avoided from the pins. scan_en must also reach every flop and clock
-gate of the domain pulsed at edge 0 before that edge. No mode of the constraints times this,
-because they hold scan_en constant in shift and in capture.
+While the shift order runs, the scan_en port closes every domain gate as soon as it falls, and the
+shift order itself stops 3 cycles later, once the synchronized scan_en has fallen (Corwen-CA
+Specification, Capture controller). Every domain therefore receives exactly the two
+pulses of the capture controller with scan_en low. scan_en must fall with the setup and hold of
+the clock gates' enable and of every scan flop's SE to the edge of clk before edge 0, as for any
+synchronous control; no mode of the constraints times this, because they hold scan_en constant
+in shift and in capture.
 
 Shift resumes when scan_en is raised. The top's first pulse is again the fourth rising edge of
 clk that samples scan_en high, and the unload of one pattern can be the load of the next.

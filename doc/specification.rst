@@ -473,10 +473,12 @@ shift_clk_bank3 at 1 to 4 ns, 5 ns apart. The stagger spreads the shift current.
 Capture controller
 ------------------
 
-scan_en is synchronized by two flops on clk. When the synchronized scan_en falls, all five gates
-close. After 4 cycles the controller opens all five for two clk cycles, the launch and the
-capture at 1.0 GHz, and then closes them until the synchronized scan_en is 1 again. Shift then
-restarts with the top's phase first.
+scan_en is synchronized by two flops on clk. During shift the scan_en port itself closes all
+five gates as soon as it falls, so that no domain is pulsed with scan_en low while the shift order
+runs on for the cycles that the synchronizer and the enable register take. When the synchronized
+scan_en falls, the controller keeps all five gates closed. After 4 cycles it opens all five for
+two clk cycles, the launch and the capture at 1.0 GHz, and then closes them until the
+synchronized scan_en is 1 again. Shift then restarts with the top's phase first.
 
 Ring clock mux
 --------------

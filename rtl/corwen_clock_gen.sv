@@ -78,6 +78,14 @@ module corwen_clock_gen (
     end
   end
 
-  assign domain_enable = enable_q;
+  // The shift order advances on the synchronized scan_en, which falls two
+  // cycles after the port, and the enables are registered: with the register
+  // alone, three domains took one more pulse with scan_en low before the
+  // capture controller closed the gates (make capture-netlist, three pulses
+  // to top, u_bank0 and u_bank1). During shift the port itself therefore
+  // closes every gate as soon as it falls, so that each domain's clock stops
+  // while its registers still see scan_en high, and a capture gives every
+  // domain exactly the controller's two pulses.
+  assign domain_enable = (state_q == ST_SHIFT && !scan_en) ? 5'b00000 : enable_q;
 
 endmodule

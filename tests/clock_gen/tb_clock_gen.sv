@@ -35,14 +35,16 @@ module tb_clock_gen;
   endtask
 
   // One capture: gates closed for at least 4 cycles, all five open for
-  // exactly 2 cycles, then closed until scan_en returns.
+  // exactly 2 cycles, then closed until scan_en returns. The enables are
+  // checked from the cycle in which scan_en falls: any gate open before the
+  // capture pulses gives its domain a pulse with scan_en low.
   task automatic capture_and_check();
     int closed;
     int open;
     scan_en = 1'b0;
     closed = 0;
     open   = 0;
-    repeat (3) tick();
+    #0.01;
     while (enable == 5'b00000 && closed < 20) begin
       closed++;
       tick();

@@ -695,7 +695,8 @@ def generator(scan_en):
     state, count, enable, stage1, stage2 = "hold", 0, 0, 0, 0
     pulses = []
     for pin in scan_en:
-        pulses.append(enable)
+        # During shift the port closes every gate as soon as it falls.
+        pulses.append(0 if state == "shift" and not pin else enable)
         synchronized = stage2
         stage2, stage1 = stage1, pin
         if synchronized:
@@ -833,8 +834,8 @@ if len(errors) > 20:
 # ============================================================================
 
 # The synthesized netlists get the loaded state and every pulse that the
-# generator's RTL gives once scan_en is low: the shift ring's last pulses
-# and the two capture pulses.
+# generator's RTL gives once scan_en is low, which should be the two capture
+# pulses alone.
 reference = Design(args.reference, "corwen_ca")
 reference.compile(bit_values(reference, {"test_mode": 1, "scan_en": 0, "scan_in": 0}))
 static = reference.settle({})
