@@ -180,7 +180,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
            BANK_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-inputs top-synth top-abstract top-floorplan top-place top-report ir-estimate \
-        top-cts top-route top-gds top-views
+        top-cts top-grt top-route top-gds top-views
 
 # As for the partition, ORFS reads copies of the sources that change only
 # when their content does, so that a new date alone redoes no stage.
@@ -225,11 +225,15 @@ top-place: top-abstract
 # Finishing runs on six. The detailed router's result depends on its thread
 # count, so each stage is its own target, rebuilt on the threads it was
 # built with.
-top-route: NUM_CORES := 12
+top-grt top-route: NUM_CORES := 12
 top-gds: NUM_CORES := 6
 
 top-cts: top-abstract
 	$(TOP_ORFS) cts
+
+# Global route and its repair alone, to judge a run before detailed routing
+top-grt: top-abstract
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: top-abstract
 	$(TOP_ORFS) route
