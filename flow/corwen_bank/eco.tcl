@@ -31,3 +31,60 @@ foreach line [split [string trim [read $list]] \n] {
 }
 close $list
 puts "ECO: $count cells swapped on the routed database"
+
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+
+# The buffers that the analysis asks for are inserted with only themselves
+# free to move, and the nets whose loads changed are routed again; every
+# other wire stays. The fill that routing was run with is taken out for
+# legalization to find room, and this stage places it again.
+set list [open $::env(RESULTS_DIR)/eco_buffers.txt]
+set buffers [split [string trim [read $list]] \n]
+close $list
+if {[llength $buffers] && [lindex $buffers 0] ne ""} {
+    set block [ord::get_db_block]
+    source [file join [file dirname [info script]] routing.tcl]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    global_route -start_incremental
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set touched {}
+    set count 0
+    foreach buffer $buffers {
+        lassign $buffer kind net cell x y pins
+        set loads [get_pins $pins]
+        if {[llength $loads] != [llength $pins]} {
+            error "eco.tcl: load pins of $net not found"
+        }
+        insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell $cell \
+            -location [list $x $y] -buffer_name eco_${kind}_$count -net_name eco_${kind}_net_$count
+        # The new net's name gets a number appended: take it from a load.
+        lappend touched [sta::sta_to_db_net [get_nets $net]] \
+            [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+        incr count
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    puts "ECO: $count buffers inserted and routed"
+} else {
+    puts "ECO: no buffers to insert"
+}

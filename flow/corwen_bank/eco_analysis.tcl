@@ -163,6 +163,99 @@ puts "ECO hold: [llength $paths] paths within $eco_hold_margin ps at the fast co
 eco_report "after swaps"
 report_check_types -max_slew -violators -digits 3 > $::env(REPORTS_DIR)/eco_slew_after.rpt
 
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+
+# What the swaps leave is mended with buffers, which the fill stage inserts
+# and routes (eco.tcl). In run R32, 28 pins stayed over 0.2 ns after the
+# swaps: an SDFHx1 driving three loads 25 um away (0.317 ns), and a repair
+# buffer driving ten loads over 37 x 18 um (0.290 ns); and one SRAM data
+# input missed hold by 3.5 ps at the fast corner.
+#
+# Slew: where every load of a net is slow, the driver is too weak for the
+# wire, and a BUFx4 beside the driver takes all the loads. Otherwise a
+# BUFx4 half way from the driver to the centre of the slow loads takes
+# those, as a repeater: at the loads it would only move the slow edge to
+# its own input. Clock nets are left to the tree.
+set buffers {}
+set slow_nets {}
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF" || $slew <= $eco_slew_limit * 1000.0} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+    }
+    dict lappend slow_nets [get_full_name $net] [get_full_name $pin]
+}
+dict for {name slow} $slow_nets {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+        puts "ECO slew: net $name has no cell driver or reaches a port, left as it is"
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {[llength $slow] < $loads} {
+        set cx 0
+        set cy 0
+        foreach pin_name $slow {
+            lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found px py
+            incr cx $px
+            incr cy $py
+        }
+        set x [expr {($x + $cx / [llength $slow]) / 2}]
+        set y [expr {($y + $cy / [llength $slow]) / 2}]
+    }
+    lappend buffers [list slew $name BUFx4_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $slow]
+}
+
+# Hold: an endpoint still short at the fast corner, with setup to spare at
+# the slow one, gets a BUFx2 beside it.
+set hold_margin 2.0
+set hold_setup_floor 60.0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+    }
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+    if {$setup eq "" || $setup < $hold_setup_floor} {
+        puts "ECO hold: [get_full_name $pin] has [format %.1f $setup] ps of setup, left as it is"
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[dict exists $slow_nets [get_full_name $net]]} {
+        puts "ECO hold: [get_full_name $pin] is on a net that gets a slew buffer, left as it is"
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend buffers [list hold [get_full_name $net] BUFx2_ASAP7_75t_R [ord::dbu_to_microns $x] \
+        [ord::dbu_to_microns $y] [list [get_full_name $pin]]]
+}
+
+set list [open $::env(RESULTS_DIR)/eco_buffers.txt w]
+foreach buffer $buffers {
+    puts $list $buffer
+}
+close $list
+puts "ECO buffers: [llength $buffers] to insert ($::env(RESULTS_DIR)/eco_buffers.txt)"
+
 # The list of swaps, for the fill stage and the run record
 set list [open $::env(RESULTS_DIR)/eco_swaps.txt w]
 dict for {name change} $::eco_swaps {
