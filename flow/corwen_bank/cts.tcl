@@ -54,6 +54,84 @@ foreach net [$block getNets] {
 puts "Registers on branch nets given a leaf buffer: $moved"
 
 # ----------------------------------------------------------------------------
+# Leaf buffers far from their registers
+# ----------------------------------------------------------------------------
+
+# Below a clock gate the tree builder places the few leaf buffers near the
+# gate rather than among the gated registers. In run R30 the leaf
+# clknet_3_4__leaf_u_snoop.compare_clk had its buffer at (74.8, 62.9) um and
+# 13 of its 14 registers 22 to 31 um west of it, within 9 x 2 um of each
+# other, at 92.6 ps of clock slew (TT) against sign-off's 60 ps; 64 leaves
+# had a register more than 25 um from their buffer. Such a leaf buffer moves
+# to the centre of its registers' bounding box, so that the distance is
+# carried by the branch net, which has few loads, instead of the leaf net.
+# Only leaves below a clock gate move: in run R32, where the ungated tree's
+# leaves moved too, its branch nets, which also feed the SRAMs' clock
+# buffers, grew to 0.248 ns of slew at those buffers' inputs.
+set ungated {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        dict set ungated [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set nets $next
+}
+set leaf_reach [ord::microns_to_dbu 25]
+set relocated 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $ungated [$net getName]]} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match SDFH* $master] || [string match INV* $master]} {
+            lappend sinks $iterm
+        } else {
+            set leaf 0
+        }
+    }
+    if {!$leaf || $driver eq "" || ![llength $sinks] || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [[$driver findITerm Y] getAvgXY] found dx dy
+    set xs {}
+    set ys {}
+    set reach 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$reach <= $leaf_reach} {
+        continue
+    }
+    set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$driver getBBox]
+    $driver setLocation [expr {$cx - ([$box xMax] - [$box xMin]) / 2}] [expr {$cy - ([$box yMax] - [$box yMin]) / 2}]
+    $driver setPlacementStatus PLACED
+    puts [format "Leaf %s: buffer %s moved %.1f um to its registers' centre" [$net getName] \
+        [$driver getName] [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]]]
+    incr relocated
+}
+puts "Leaf buffers moved to their registers: $relocated"
+
+# ----------------------------------------------------------------------------
 # Wide leaf nets
 # ----------------------------------------------------------------------------
 
@@ -145,7 +223,26 @@ for {set round 0} {$round < 3} {incr round} {
             $iterm disconnect
             $iterm connect $leaf_net
         }
-        $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+        # The new buffer also repeats the branch net towards the far group:
+        # in run R30, split buffers at their registers lengthened the branch
+        # nets, and a port register on one arrived 52.2 ps after the port
+        # registers' mean (SS). It stands up to 10 um, and at most half way,
+        # from the far group's centre towards the branch net's driver.
+        set cx [expr {$sx / [llength $far]}]
+        set cy [expr {$sy / [llength $far]}]
+        set feed [[$driver findITerm A] getNet]
+        foreach feed_iterm [$feed getITerms] {
+            if {[$feed_iterm isOutputSignal]} {
+                lassign [$feed_iterm getAvgXY] found fx fy
+                set reach [expr {abs($fx - $cx) + abs($fy - $cy)}]
+                if {$reach > 0} {
+                    set shift [expr {min($reach / 2.0, [ord::microns_to_dbu 10]) / $reach}]
+                    set cx [expr {round($cx + ($fx - $cx) * $shift)}]
+                    set cy [expr {round($cy + ($fy - $cy) * $shift)}]
+                }
+            }
+        }
+        $buffer setLocation $cx $cy
         $buffer setPlacementStatus PLACED
         puts "Leaf [$net getName] split, [llength $far] of [llength $sinks] registers to [$buffer getName]"
         incr split
@@ -202,6 +299,8 @@ foreach pin $::bank_sram_clocks {
     dict lappend macros $name $terminal
 }
 set count 0
+set feeds {}
+set pin_positions {}
 dict for {name terminals} $macros {
     set inst [$block findInst $name]
     set box  [[$inst findITerm [lindex $terminals 0]] getBBox]
@@ -218,7 +317,61 @@ dict for {name terminals} $macros {
             set best_distance $distance
         }
     }
-    set feed [[$best findITerm A] getNet]
+    dict set feeds $name [[$best findITerm A] getNet]
+    dict set pin_positions $name [list $x $y]
+}
+
+# Several SRAMs on one feed net stretch it: in runs R30 and R32 six SRAM
+# clock buffers along the partition's north edge hung on one branch net with
+# eleven other loads over 73 x 80 um, and their inputs reached 0.21 to
+# 0.25 ns of slew at SS (R32). Where three or more SRAMs share a feed net,
+# they get a branch buffer of their own, of the feed net driver's kind, fed
+# from that driver's input net and placed at their clock pins' centre. Their
+# clocks keep the same number of buffers.
+set groups {}
+dict for {name feed} $feeds {
+    dict lappend groups [$feed getName] $name
+}
+set branch 0
+dict for {feed_name names} $groups {
+    if {[llength $names] < 3} {
+        continue
+    }
+    set feed [$block findNet $feed_name]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set sx 0
+    set sy 0
+    foreach name $names {
+        lassign [dict get $pin_positions $name] x y
+        incr sx $x
+        incr sy $y
+    }
+    set branch_net [odb::dbNet_create $block "clknet_sram_branch_$branch"]
+    $branch_net setSigType CLOCK
+    set branch_buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_sram_branch_$branch"]
+    [$branch_buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$branch_buffer findITerm Y] connect $branch_net
+    $branch_buffer setLocation [expr {$sx / [llength $names]}] [expr {$sy / [llength $names]}]
+    $branch_buffer setPlacementStatus PLACED
+    foreach name $names {
+        dict set feeds $name $branch_net
+    }
+    puts "SRAM clock branch [$branch_buffer getName]: [llength $names] SRAMs taken off $feed_name"
+    incr branch
+}
+
+dict for {name terminals} $macros {
+    set inst [$block findInst $name]
+    lassign [dict get $pin_positions $name] x y
+    set feed [dict get $feeds $name]
 
     # Placed just outside the SRAM's pin edge, for detailed placement to legalize
     set macro_box [$inst getBBox]
@@ -238,8 +391,7 @@ dict for {name terminals} $macros {
     foreach terminal $terminals {
         [$inst findITerm $terminal] connect $clock_net
     }
-    puts [format "SRAM clock %s on %s, fed from %s %.1f um away" $name [$clock_net getName] \
-        [$feed getName] [ord::dbu_to_microns $best_distance]]
+    puts [format "SRAM clock %s on %s, fed from %s" $name [$clock_net getName] [$feed getName]]
     incr count
 }
 global_connect
