@@ -292,6 +292,11 @@ if {![llength $leaves]} {
 # which clocked them up to 150 ps after their registers. Each SRAM gets a
 # buffer of its own beside its clock pins instead, fed from the net that
 # feeds the nearest leaf buffer, so it sits one buffer below the same level.
+# Six of them share one branch net over 73 x 80 um, and their inputs reach
+# 0.2475 ns of slew at SS (R34). Run R35 gave three or more SRAMs on one
+# feed net a branch buffer of their own; its detailed route ended with one
+# violation and its routed-database stage stopped on a flop pin with no
+# access point (DRT-1231), so R34's tree stands.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set macros {}
 foreach pin $::bank_sram_clocks {
@@ -299,8 +304,6 @@ foreach pin $::bank_sram_clocks {
     dict lappend macros $name $terminal
 }
 set count 0
-set feeds {}
-set pin_positions {}
 dict for {name terminals} $macros {
     set inst [$block findInst $name]
     set box  [[$inst findITerm [lindex $terminals 0]] getBBox]
@@ -317,61 +320,7 @@ dict for {name terminals} $macros {
             set best_distance $distance
         }
     }
-    dict set feeds $name [[$best findITerm A] getNet]
-    dict set pin_positions $name [list $x $y]
-}
-
-# Several SRAMs on one feed net stretch it: in runs R30 and R32 six SRAM
-# clock buffers along the partition's north edge hung on one branch net with
-# eleven other loads over 73 x 80 um, and their inputs reached 0.21 to
-# 0.25 ns of slew at SS (R32). Where three or more SRAMs share a feed net,
-# they get a branch buffer of their own, of the feed net driver's kind, fed
-# from that driver's input net and placed at their clock pins' centre. Their
-# clocks keep the same number of buffers.
-set groups {}
-dict for {name feed} $feeds {
-    dict lappend groups [$feed getName] $name
-}
-set branch 0
-dict for {feed_name names} $groups {
-    if {[llength $names] < 3} {
-        continue
-    }
-    set feed [$block findNet $feed_name]
-    set driver ""
-    foreach iterm [$feed getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        continue
-    }
-    set sx 0
-    set sy 0
-    foreach name $names {
-        lassign [dict get $pin_positions $name] x y
-        incr sx $x
-        incr sy $y
-    }
-    set branch_net [odb::dbNet_create $block "clknet_sram_branch_$branch"]
-    $branch_net setSigType CLOCK
-    set branch_buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_sram_branch_$branch"]
-    [$branch_buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$branch_buffer findITerm Y] connect $branch_net
-    $branch_buffer setLocation [expr {$sx / [llength $names]}] [expr {$sy / [llength $names]}]
-    $branch_buffer setPlacementStatus PLACED
-    foreach name $names {
-        dict set feeds $name $branch_net
-    }
-    puts "SRAM clock branch [$branch_buffer getName]: [llength $names] SRAMs taken off $feed_name"
-    incr branch
-}
-
-dict for {name terminals} $macros {
-    set inst [$block findInst $name]
-    lassign [dict get $pin_positions $name] x y
-    set feed [dict get $feeds $name]
+    set feed [[$best findITerm A] getNet]
 
     # Placed just outside the SRAM's pin edge, for detailed placement to legalize
     set macro_box [$inst getBBox]
@@ -391,7 +340,8 @@ dict for {name terminals} $macros {
     foreach terminal $terminals {
         [$inst findITerm $terminal] connect $clock_net
     }
-    puts [format "SRAM clock %s on %s, fed from %s" $name [$clock_net getName] [$feed getName]]
+    puts [format "SRAM clock %s on %s, fed from %s %.1f um away" $name [$clock_net getName] \
+        [$feed getName] [ord::dbu_to_microns $best_distance]]
     incr count
 }
 global_connect

@@ -228,18 +228,37 @@ dict for {name slow} $slow_nets {
 # the slow one, gets a BUFx2 beside it.
 set hold_margin 2.0
 set hold_setup_floor 60.0
+# The endpoints are taken first: a later find_timing_paths frees the paths
+# of the one before. Ports are left to the top.
+set hold_pins {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
         -endpoint_path_count 1 -slack_max $hold_margin] {
+    if {$path in {"" NULL}} {
+        continue
+    }
     set pin [get_property $path endpoint]
-    if {[get_cells -quiet -of_objects $pin] eq ""} {
+    if {$pin in {"" NULL} || [string first / [get_full_name $pin]] < 0} {
         continue
     }
-    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
-    if {$setup eq "" || $setup < $hold_setup_floor} {
-        puts "ECO hold: [get_full_name $pin] has [format %.1f $setup] ps of setup, left as it is"
+    lappend hold_pins $pin
+}
+foreach pin $hold_pins {
+    # An endpoint with no setup check (find_timing_paths gives NULL) is
+    # left as it is.
+    set setup_path [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0]
+    set setup ""
+    if {$setup_path ni {"" NULL}} {
+        set setup [get_property $setup_path slack]
+    }
+    if {$setup eq "" || $setup eq "INF" || $setup < $hold_setup_floor} {
+        puts "ECO hold: [get_full_name $pin] has no setup path or [format %s $setup] ps of setup, left as it is"
         continue
     }
-    set net [get_nets -of_objects $pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+        puts "ECO hold: [get_full_name $pin] has no net, left as it is"
+        continue
+    }
     if {[dict exists $slow_nets [get_full_name $net]]} {
         puts "ECO hold: [get_full_name $pin] is on a net that gets a slew buffer, left as it is"
         continue
