@@ -73,6 +73,14 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R31 | corwen_bank| sign-off (16)        | +15.3   | 0        | -7.2      | 0        | 0   | 408 leaf buffers   | 92bd6a5|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R32 | corwen_bank| sign-off (16)        | +21.0   | 0        | -3.5      | 0        | 0   | 162 leaves moved   | f8fa60a|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R33 | corwen_ca  | global route (22)    | +10.0   | n/a      | -8.3      | 0 (22)   | n/a | +2,617 cells (GRT) | a7e65d4|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R34 | corwen_bank| sign-off (16)        | +21.7   | 0        | +4.8      | 0        | 0   | 7 ECO buffers      | 35aae6b|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R35 | corwen_bank| fill stage (23)      | +20.7   | n/a      | -7.8      | 0        | 1   | withdrawn          | f8fa60a|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -102,6 +110,13 @@ Scratch run from R23's placement with a different tree, global-route parasitics 
 repair; R23's tree on the same placement read -177.4 ps, -12,936 ps and -96.4 ps. (21) The flow's
 timing after the tree's repair, placement parasitics, with the partition's R25 views;
 global route had not converged after seven rounds of extra iterations and was stopped.
+(22) The flow's timing at global route (global-route parasitics) after two rounds of
+repair with the placed cells locked, the second in a session of its own on the first
+round's database; R33's own stage (one round of stock repair) stopped with GRT-0232. The
+tree's repair had inserted 10,377 hold buffers, and the two rounds added 2,563 and 54
+cells. (23) The fill stage's own
+extraction after its swaps; detailed route had ended with one violation, and the stage
+stopped (DRT-1231) before writing a database.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -143,4 +158,8 @@ later full run is compared with it.
 .. include:: r29_top_rebuild.rst
 .. include:: r30_bank_leaf_split.rst
 .. include:: r31_bank_far_registers.rst
+.. include:: r32_bank_leaf_moves.rst
+.. include:: r33_top_rebuild.rst
+.. include:: r34_bank_eco_buffers.rst
+.. include:: r35_bank_sram_branch.rst
 .. include:: burn_down.rst
