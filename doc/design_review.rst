@@ -101,8 +101,8 @@ against the partition's final views. The findings are given in the following tab
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | F10  | The storm's 1.7 W/mm2 on a 50 um checkerboard  | high     | The 2.4% is split as 2.0% top and 0.4%       | signoff run --only ir on both  | make ir-estimate gave 1.14% to 1.58%     |
 |      | puts about 12 mA on each bump, twice that of   |          | partition. The top feeds each bump over its  | levels in the storm and shift  | before the outlines froze. Sign-off ir   |
-|      | an ASAP7 grid that dropped 1.3%, so the top's  |          | pad with dense M8 and M9 straps, functional  | workloads, make ir-estimate    | passes on the partition, 0.281% with the |
-|      | drop projects to about 2.7% against its former |          | clock gates cut clock power, and a top-level |                                | SRAMs' Liberty power (run R30). The      |
+|      | an ASAP7 grid that dropped 1.3%, so the top's  |          | pad with dense M8 and M9 straps, functional  | workloads, make ir-estimate    | passes on the partition, 0.292% with the |
+|      | drop projects to about 2.7% against its former |          | clock gates cut clock power, and a top-level |                                | SRAMs' Liberty power (run R34). The      |
 |      | 1.5% share. The partition's 0.9% share was     |          | IR estimate runs before the outlines freeze. |                                | project's own IR check passes on both    |
 |      | several times what its grid needs.             |          |                                              |                                | levels at 1.0 times power: the partition |
 |      |                                                |          |                                              |                                | of run R28 drops 0.275% in the storm and |
@@ -113,14 +113,15 @@ against the partition's final views. The findings are given in the following tab
 |      |                                                |          |                                              |                                | 2.4%. The routed top has not been        |
 |      |                                                |          |                                              |                                | analysed.                                |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
-| F11  | A ring-domain chain on the 10 ns ring_clk      | medium   | In test mode a static clock mux clocks the   | make check-floorplan-bank,     | make stats-bank passed on run R27 with   |
-|      | takes 1.8 times as long to load as the top's   |          | ring-domain flops from the top's domain      | make stats-top, make           | 16 chains of 333 to 334 flops. The top's |
-|      | other chains, or must be 50% shorter to keep   |          | clock, and they are stitched into the top's  | scan-flush-top                 | 16 chains of 678 to 679 flops hold the   |
-|      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  |                                | ring-domain flops, and make scan-flush-  |
-|      | clock outside the stagger.                     |          | in func only.                                |                                | top passed on all 80 chains of run R28's |
-|      |                                                |          |                                              |                                | routed partition with run R29's clock-   |
-|      |                                                |          |                                              |                                | tree netlist of the top. The routed top  |
-|      |                                                |          |                                              |                                | has not been run.                        |
+| F11  | A ring-domain chain on the 10 ns ring_clk      | medium   | In test mode a static clock mux clocks the   | make check-floorplan-bank,     | make stats-bank passed on run R34 with   |
+|      | takes 1.8 times as long to load as the top's   |          | ring-domain flops from the top's domain      | make stats-top, make           | 16 chains of 333 to 334 flops, and make  |
+|      | other chains, or must be 50% shorter to keep   |          | clock, and they are stitched into the top's  | scan-flush-top                 | scan-flush-bank on its routed netlist.   |
+|      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  |                                | The top's 16 chains of 678 to 679 flops  |
+|      | clock outside the stagger.                     |          | in func only.                                |                                | hold the ring-domain flops, and make     |
+|      |                                                |          |                                              |                                | scan-flush-top passed on all 80 chains   |
+|      |                                                |          |                                              |                                | of run R28's routed partition with run   |
+|      |                                                |          |                                              |                                | R29's clock-tree netlist of the top. The |
+|      |                                                |          |                                              |                                | routed top has not been run.             |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R1   | A request that hits an entry after its landing | high     | The landing step marks the entry LANDED. A   | test=landing, model/pipeline.m | pipeline passed. test=landing passed     |
 |      | step has granted the fill could still ask for  |          | later hit becomes a deferred probe released  |                                | with a landing in every cycle around the |
@@ -151,27 +152,31 @@ against the partition's final views. The findings are given in the following tab
 |      |                                                |          | of the top, so it can deliver one probe per  |                                |                                          |
 |      |                                                |          | cycle and a backlog drains.                  |                                |                                          |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
-| R6   | With five staggered gates, a capture begun     | medium   | The capture controller closes all five gates | test=shift, make               | test=shift passed. make test-clock-gen   |
-|      | while the one-hot ring is mid-rotation gives   |          | when the synchronized scan_en falls, opens   | test-clock-gen, make           | passed. Every capture closes all five    |
-|      | the domains their launch and capture pulses at |          | them together for two clk cycles after 4     | scan-flush-top                 | gates for at least four cycles, opens    |
-|      | different times, so paths between domains are  |          | cycles, and restarts shift with the top's    |                                | them together for exactly two cycles and |
-|      | not tested at 1 ns.                            |          | phase.                                       |                                | keeps them closed until shift resumes    |
-|      |                                                |          |                                              |                                | with the top's phase first. A copy with  |
-|      |                                                |          |                                              |                                | three capture pulses fails it. make      |
-|      |                                                |          |                                              |                                | scan-flush-top shifts all 80 chains      |
+| R6   | With five staggered gates, a capture begun     | medium   | The capture controller closes all five gates | test=shift, make test-clock-   | test=shift passed. make test-clock-gen   |
+|      | while the one-hot ring is mid-rotation gives   |          | when the synchronized scan_en falls, opens   | gen, make scan-flush-top, make | passed: from the cycle in which scan_en  |
+|      | the domains their launch and capture pulses at |          | them together for two clk cycles after 4     | capture-netlist                | falls no gate opens until the capture,   |
+|      | different times, so paths between domains are  |          | cycles, and restarts shift with the top's    |                                | all five open together for exactly two   |
+|      | not tested at 1 ns.                            |          | phase. During shift the scan_en port itself  |                                | cycles and stay closed until shift       |
+|      |                                                |          | closes all five gates as soon as it falls,   |                                | resumes with the top's phase first; a    |
+|      |                                                |          | so that no domain takes a shift-order pulse  |                                | copy with three capture pulses and a     |
+|      |                                                |          | with scan_en low (commit a7e65d4).           |                                | copy that stops the shift order only on  |
+|      |                                                |          |                                              |                                | the synchronized scan_en both fail it.   |
+|      |                                                |          |                                              |                                | make scan-flush-top shifts all 80 chains |
 |      |                                                |          |                                              |                                | through the five staggered domains on    |
-|      |                                                |          |                                              |                                | the netlists. make capture-netlist ran   |
-|      |                                                |          |                                              |                                | at netlist level on the routed partition |
-|      |                                                |          |                                              |                                | of run R28 and the top's clock-tree      |
-|      |                                                |          |                                              |                                | database of run R29: every domain took   |
-|      |                                                |          |                                              |                                | the controller's two pulses and 126,564  |
-|      |                                                |          |                                              |                                | captured register states matched the     |
-|      |                                                |          |                                              |                                | synthesized logic, but top, u_bank0 and  |
-|      |                                                |          |                                              |                                | u_bank1 also take one pulse from the     |
-|      |                                                |          |                                              |                                | shift order with scan_en already low at  |
-|      |                                                |          |                                              |                                | their flops, before the synchronized     |
-|      |                                                |          |                                              |                                | scan_en falls, so the check fails        |
-|      |                                                |          |                                              |                                | (signoff/pending).                       |
+|      |                                                |          |                                              |                                | the netlists (run R28's partition, run   |
+|      |                                                |          |                                              |                                | R29's tree netlist of the top). make     |
+|      |                                                |          |                                              |                                | capture-netlist passed at netlist level  |
+|      |                                                |          |                                              |                                | on run R34's routed partition and run    |
+|      |                                                |          |                                              |                                | R33's clock-tree database of the top:    |
+|      |                                                |          |                                              |                                | every domain took exactly two pulses     |
+|      |                                                |          |                                              |                                | (edges 7 and 8) and 127,082 captured     |
+|      |                                                |          |                                              |                                | register states matched the synthesized  |
+|      |                                                |          |                                              |                                | logic; make capture-netlist-bad fails on |
+|      |                                                |          |                                              |                                | a gate with one pulse and on an inverted |
+|      |                                                |          |                                              |                                | flop input. Before commit a7e65d4, top,  |
+|      |                                                |          |                                              |                                | u_bank0 and u_bank1 took a third pulse   |
+|      |                                                |          |                                              |                                | from the shift order, and the check      |
+|      |                                                |          |                                              |                                | failed.                                  |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R7   | The top synthesized to 35,455 cells, about     | high     | The spine is 77.76 um (288 rows) and the die | runs R11 and R13, make         | Placed top cells take 38% of the spine.  |
 |      | twice the plan's 17,000. In the plan's 51.84   |          | 272.16 x 254.88 um. The partition outline    | ir-estimate                    | IR estimate 1.71% against the top's 2.0% |

@@ -196,22 +196,23 @@ is computed from the synthesized netlists of both levels, before scan insertion,
 same state and given the same inputs and pulses. Each cell is evaluated from its Liberty function
 in three-valued logic, so the expected state shares neither netlist nor simulator with the
 result that it checks. A register whose next state depends on an SRAM output or on the
-unscanned clock generator is unknown there and is not compared. The result on the partition of
-run R22 and the top of run R23 is given in the following table, with each register counted once
-per pattern. Every domain took the pulses of the table above in all four captures.
+unscanned clock generator is unknown there and is not compared. The result on the routed
+partition of run R34 and the top's clock-tree database of run R33 is given in the following
+table, with each register counted once per pattern. Every domain took the pulses of the table
+above, at edges 7 and 8 only, in all four captures.
 
 =======  =====  ========  ============  =======  ==========
 Domain   Flops  Compared  Not compared  Changed  Mismatches
 =======  =====  ========  ============  =======  ==========
-top      10857  40697     2731          5106     0
-u_bank0  5332   21257     71            1825     0
-u_bank1  5332   21294     34            1641     0
-u_bank2  5332   21235     93            1846     0
-u_bank3  5332   21273     55            1915     0
+top      10857  42234     1194          5944     0
+u_bank0  5332   21217     111           1626     0
+u_bank1  5332   21234     94            2054     0
+u_bank2  5332   21243     85            1847     0
+u_bank3  5332   21154     174           2117     0
 =======  =====  ========  ============  =======  ==========
 
 A changed register is one whose expected state differs from the state loaded into it. The run
-took 5 minutes, most of it to build the simulation. ``make capture-netlist-bad`` passes only if
+took about 3 minutes, most of it to build the simulation. ``make capture-netlist-bad`` passes only if
 the check fails and names the fault in two copies: a top netlist in which u_cg_bank2 passes only
 the first capture pulse must fail on u_bank2 alone, and a partition netlist with the D input of
 one flop inverted must fail on that flop in all four partitions.
@@ -305,7 +306,10 @@ GDS files hold them as black boxes. The top's GDS contains the partition's layou
 partition's final GDS.
 
 The partition's views come from its latest sign-off run, named in the run table of the Corwen-CA
-Run Records, and are written by ``make bank-views`` after it. The top's views are built by
+Run Records, and are written by ``make bank-views`` after it; the current ones are run R34's.
+Sign-off's corners check on the partition (``signoff run signoff/corwen_bank.toml --only
+corners``) passed 14 of 14 items on R34. The same check on the top, which reads the partition's
+Liberty views at SS, TT and FF, needs the top's final database and has not run on the rebuild. The top's views are built by
 ``make top-views`` after the top's sign-off run, which has not yet been made on the rebuilt top.
 
 
@@ -451,16 +455,16 @@ Clock entry and insertion delay
 clk enters the top on the west edge on M4, at y = 121.36 um, next to the five domain clock gates.
 Each partition's clk pin is driven by its domain gate (u_cg_bank0 to u_cg_bank3) and is the M5
 pin at the centre of the partition's pin edge. The partition's insertion delay, from its clk pin
-to its port registers, is given in the following table for run R30, as the mean arrival that
+to its port registers, is given in the following table for run R34, as the mean arrival that
 sign-off reads at the port registers, with the largest offset of one of them from that mean. The figures are the same in
 func, shift and capture.
 
 ======  ===================  ======================
 Corner  Mean arrival (ps)    Largest offset
 ======  ===================  ======================
-SS      279.1                52.2 ps
-TT      203.8                42.8 ps
-FF      161.9                37.1 ps
+SS      280.1                29.2 ps
+TT      205.0                23.0 ps
+FF      163.2                23.1 ps
 ======  ===================  ======================
 
 The Liberty views carry the partition's tree in their arcs, so the top's flow and sign-off see
@@ -479,7 +483,7 @@ workloads, the snoop storm and scan shift.
 ===========  =========  ==========  ==================================
 Level        At 1.0 x   At 1.25 x   Sign-off figure
 ===========  =========  ==========  ==================================
-corwen_bank  0.4%       0.5%        0.281% (run R30)
+corwen_bank  0.4%       0.5%        0.292% (run R34)
 corwen_ca    2.0%       2.5%        that of the top's final run
 Both         2.4%       3.0%
 ===========  =========  ==========  ==================================

@@ -23,15 +23,22 @@ port registers       59 of 60 probe, 37 of 52      the global placer pulls each 
 global route         converged (R20)               with the registers at the pins the pending    lower adjustments on M2 to M6, no clock non-  converged after 23 extra
                                                    table's fan-out overflowed below way 3        default rule (commit 55dbaca)                 iterations (R22), 10 (R25)
 slack                +6.9 ps (R20); -54.2 ps on    routing detours in the pending table that     setup margin 40 ps (R24, withdrawn); SLVT     +27.4 ps setup, +5.5 ps hold
-                     one clock-gate enable (R22)   the global-route estimate does not see        swaps on the routed database from its own     (R30)
-                                                                                                 extraction (commits f51b699, 3311838)
-clocks               passed (R20); 74.5 ps at 11   leaves below clock gates spread as far as     leaf clusters within 20 um (R24, f51b699);    open: 92.6 ps at 14 pins of
-                     pins at TT (R22)              their registers; one register left on a       leaf buffer for a register on a branch        one leaf, port skew 52.2 ps
-                                                   branch net (R27); a leaf buffer 31 um from a  (3f071a3); wide leaves split (a8c56be); far   (R30)
-                                                   register (R30)                                registers on buffers of their own (92bd6a5)
-electrical           none (R20); 49 pins up to     nets detoured round the pending table         slew margin 40% (R24, withdrawn); SLVT swaps  4 pins up to 0.2076 ns (R28),
-                     0.267 ns at SS (R22)                                                        of the drivers on the routed database         none (R30)
-                                                                                                 (f51b699)
+                     one clock-gate enable (R22)   the global-route estimate does not see        swaps on the routed database from its own     (R30); -3.5 ps hold at an SRAM
+                                                                                                 extraction (commits f51b699, 3311838); a      input (R32); +21.7 ps setup,
+                                                                                                 BUFx2 routed on the routed database before    +4.8 ps hold (R34)
+                                                                                                 an endpoint short of hold (35aae6b)
+clocks               passed (R20); 74.5 ps at 11   leaves below clock gates spread as far as     leaf clusters within 20 um (R24, f51b699);    92.6 ps at 14 pins, port skew
+                     pins at TT (R22)              their registers; one register left on a       leaf buffer for a register on a branch        52.2 ps (R30); met: 31.7 ps,
+                                                   branch net (R27); leaf buffers below clock    (3f071a3); wide leaves split (a8c56be); far   port skew 29.1 ps (R32, R34)
+                                                   gates left near the gate, 22 to 31 um from    registers on buffers of their own (92bd6a5,
+                                                   their registers, and split buffers at far     withdrawn); far leaf buffers moved to their
+                                                   registers lengthening the branch nets (R30)   registers' centre, split buffers as branch
+                                                                                                 repeaters (f8fa60a)
+electrical           none (R20); 49 pins up to     nets detoured round the pending table; a      slew margin 40% (R24, withdrawn); SLVT swaps  none (R30); 28 pins (R32);
+                     0.267 ns at SS (R22)          weak driver on a long net; six SRAM clock     of the drivers on the routed database         open: 8 pins up to 0.2475 ns,
+                                                   buffers and eleven others on one branch net   (f51b699); BUFx4 routed on the routed         SRAM clock buffer inputs (R34);
+                                                   over 73 x 80 um                               database (35aae6b); a branch buffer for the   R35 withdrawn
+                                                                                                 SRAM group (R35, withdrawn)
 routing, drc, lvs    passed (R20)                  R25 only: the fill stage's extraction         extraction in a session of its own (commit    pass (R27, R28, R30)
                                                    dropped patches, and a stale KLayout          3311838)
                                                    technology file left SLVT cells out of the
@@ -53,7 +60,7 @@ macros               abstract differs in 10        the top was built against an 
                      layers                        of the partition, whose extent and implant    views (commit 66d09cc), whose obstructions
                                                    layers follow its contents                    cover M1 to M6 over the full area (commit
                                                                                                  3311838)
-levels               partition open (R20)          partition's own run not PASS                  partition runs R22 to R30                     open: partition clocks (R30)
+levels               partition open (R20)          partition's own run not PASS                  partition runs R22 to R35                     open: partition electrical (R34)
 slack, setup         -284 ps at snp_addr           early abstract: the partition's registers     registers at the partition's pins (R22),      +72.4 ps (R23), +49.9 ps (R29)
                                                    far from its pins                             views from the routed partition               at placement; -19.8 ps after
                                                                                                                                                the tree (R29)
@@ -63,9 +70,17 @@ clocks               port skew 80 ps, slew 168 ps  the partitions' clock gates 1
 hold buffers         9,553 (R21 scratch build)     tree spread; scan links                       gates at the pins, views of the routed        8,254 (R23), 6,005 inserted by
                                                                                                  partition; a tree with buffer distance        the tree's repair (R29)
                                                                                                  limits was worse (R26)
-repair settings      no repair at global route     scan links timed at 1 ns in the flow's mode   five cycles for scan ports and links in the   in the flow since R23; R29's
-                                                                                                 flow's mode, read again before global route   global route had not converged
-                                                                                                 (commits 66d09cc, ba83e3b, a868737)
+repair settings      no repair at global route     scan links timed at 1 ns in the flow's mode   five cycles for scan ports and links in the   in the flow since R23; setup
+                                                   (R15); in R33 the stock repair's              flow's mode, read again before global route   +10.0 ps, hold -8.3 ps at global
+                                                   legalization moved cells all over the spine,  (commits 66d09cc, ba83e3b, a868737); repair   route after two rounds (R33)
+                                                   and its incremental route gave up (GRT-0232)  in rounds with the placed cells locked
+                                                                                                 (6be31fc)
+global route         converged (R21, R23)          horizontal layers beside the buffer SRAMs;    the double spacing taken off the units'       converged after 14 extra
+                                                   the tree's double spacing on 592 forward-     gated clock nets, less adjustment on M4 to    iterations (R33)
+                                                   buffer clock nets (R29: not converged)        M7 at global route (794c0c0)
+electrical (top)     786 pins over 0.2 ns (R21)    output port buffers next to their registers,  port buffers at the spine's edge below their  open: 309 output ports at global
+                                                   deep in the spine, driving across a           pins (not yet run)                            route (R33)
+                                                   partition on M7
 routing, drc         83 violations, 53 markers     top wires met the partition's pin-edge metal  full abstract of the routed partition         not yet routed (R29)
                                                    that the early abstract lacked
 lvs                  1,500 n-wells without tap, 2  rows beside the partitions; shorts from the   every row of R23's tree database holds a tap   not yet routed (R29)

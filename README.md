@@ -8,22 +8,24 @@ forward buffer with SEC-DED. It is implemented in ASAP7 at 1.0 GHz as a top leve
 (`corwen_ca`) and four hardened bank partitions (`corwen_bank`, `u_bank0` to `u_bank3`),
 with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
-![Placed top level of run R29: four partitions around the spine with the two buffer SRAMs](runs/corwen_ca_place_small.png)
+![Placed top level of run R33: four partitions around the spine with the two buffer SRAMs](runs/corwen_ca_place_small.png)
 
-The picture is the top as placed in run R29. The top has not been routed against the
-partition's final views, so there is no routed picture of it yet.
+The picture is the top as placed in run R33, the rebuild from the current RTL against the
+partition's views. The top has not yet been routed to completion, so there is no routed
+picture of it.
 
-The design is **not signed off**. The partition's sign-off run (R30, commit a8c56be) ended
-SIGNOFF FAIL with 26 checks passed. Clocks stands open in signoff/pending: clock slew of
-92.6 ps at TT on one snoop-stage leaf (limit 60 ps) and one port register 52.2 ps from the
-mean (limit 50 ps). Electrical failed only because its pending row had nothing left under
-it, and that row is removed. Setup, hold, slew, IR, routing, DRC and LVS pass. The top was
-rebuilt from the frozen RTL against the partition's views (R29). It was placed and its
-clock tree built, but its global route had not converged after seven rounds of extra
-iterations and was stopped, so its last sign-off run is R21's, from an older RTL and an
-early abstract. Release 1.0 has not been made. Each figure below names the run record
-(runs/index.rst) and the commit it comes from, and runs/burn_down.rst gives each class of
-miss with its cause and fix.
+The design is **not signed off**. The partition's last full sign-off run (R34, commit
+35aae6b) ended SIGNOFF FAIL with 26 checks passed: electrical stands open in
+signoff/pending, 8 pins at 0.2475 ns of slew (limit 0.2 ns), all inputs of the buffers on
+one branch net of the clock tree that feeds six SRAM clock buffers. Clocks, setup, hold,
+IR, routing, DRC and LVS pass; clocks failed only on its pending row, under which nothing
+failed any more, and that row is removed. The top was rebuilt from the current RTL (the
+clock generator's fix, commit a7e65d4) against the partition's views (R33). Its global
+route now converges, and two rounds of repair at global route gave setup +10.0 ps and hold
+-8.3 ps at global route with 309 slow output ports (R33); its last sign-off run is still
+R21's, from an older RTL and an early abstract. Release 1.0 has not been made. Each figure
+below names the run record (runs/index.rst) and the commit it comes from, and
+runs/burn_down.rst gives each class of miss with its cause and fix.
 
 ## Targets and results
 
@@ -32,23 +34,23 @@ following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +27.4 ps at SS, hold +5.5 ps at FF in all three modes (R30); -54.2 ps in R22 before the routed-database swaps | run R30 (commit a8c56be) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | R29 against the partition's views: +49.9 ps at placement, -19.8 ps at SS and +15.0 ps hold at FF after the tree's repair (placement parasitics); not routed. Last sign-off: setup -284 ps, hold -53 ps (R21, older RTL and abstract) | run R29 (commit 3311838), R21 |
-| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 279.1 ps, port registers within 52.2 ps (R30; 25.2 ps in R28); top after the tree (R29, placement parasitics): registers 663.7 to 925.0 ps at SS, partition clk pins 500.3 to 511.0 ps, so the partitions' registers arrive near 780 ps | runs R30, R28, R29 (`make clock-tree-top` on the tree's database) |
-| Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R30 |
+| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.7 ps at SS, hold +4.8 ps at FF in all three modes (R34); -54.2 ps in R22 before the routed-database swaps | run R34 (commit 35aae6b) |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | R33 against the partition's views: +25.9 ps at placement; at global route after two rounds of repair +10.0 ps setup at SS and -8.3 ps hold at FF (global-route parasitics, the second round in a scratch session); not yet routed to sign-off. Last sign-off: setup -284 ps, hold -53 ps (R21, older RTL and abstract) | run R33 (commits a7e65d4, 6be31fc), R21 |
+| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 280.1 ps at SS, 205.0 ps at TT, 163.2 ps at FF, clock slew 31.7 ps at TT, port registers within 29.2 ps (R34); top after the tree (R33, placement parasitics): registers 646.5 to 896.6 ps at SS (mean 778.3), partition clk pins 483.4 to 495.4 ps, so the partitions' registers arrive near 770 ps | runs R34, R33 (`make clock-tree-top` on the tree's database) |
+| Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R34 |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
-| SLVT share | at most 32% of cells | partition 0.28% (85 cells, the routed database's swaps); top 0% | `make stats-bank` on R30, `stats-top` run R21 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.281% with the SRAMs' Liberty power (R30; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R28, storm 0.275% VDD / 0.165% VSS, shift 0.098% / 0.099%; top: own check on R29's tree database (placement parasitics, the partitions from R28), storm 1.624% VDD / 1.414% VSS at 86.3 mW, shift 0.639% / 0.700%, so the levels sum to 1.90% in the storm against 2.4% | runs R30, R28 and R29 (`make ir`), R25 |
-| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops, flushed on R30's routed netlist; top 16 of 678 to 679 flops; all 80 chains flushed on R28's routed partition and R29's tree netlist of the top | `make stats-bank`, `scan-flush-bank` on R30, `scan-flush-top` on R28 and R29 |
+| SLVT share | at most 32% of cells | partition 0.62% (187 of 30,215 cells, the routed database's swaps); top 0% | `make stats-bank` on R34, `stats-top` run R21 |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.292% with the SRAMs' Liberty power (R34; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R28, storm 0.275% VDD / 0.165% VSS, shift 0.098% / 0.099%; top: own check on R29's tree database (placement parasitics, the partitions from R28), storm 1.624% VDD / 1.414% VSS at 86.3 mW, shift 0.639% / 0.700%, so the levels sum to 1.90% in the storm against 2.4% | runs R34, R28 and R29 (`make ir`), R25 |
+| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops, flushed on R34's routed netlist; top 16 of 678 to 679 flops; all 80 chains flushed on R28's routed partition and R29's tree netlist of the top | `make stats-bank`, `scan-flush-bank` on R34, `scan-flush-top` on R28 and R29 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R28's routed partition netlist with R29's tree netlist of the top (171,163 cells, 38 macros); on final netlists last in R21 | `make mbist-netlist` on R28 and R29, R21 |
-| Four-state reset | no control output unknown after reset | passes on the RTL; on the netlists last in R21 | `make reset-xcheck` (commit a8c56be); `reset-xcheck-netlist` run R21 |
-| At-speed capture | two clk pulses to every domain, captured state as the logic's next state | 126,564 register states match over four patterns, none differs; top, u_bank0 and u_bank1 take a third pulse with scan_en low, so the check fails (signoff/pending) | `make capture-netlist` on R28's partition and R29's tree database |
-| Register map | every register's reset, write and read back, and both resets alone | passes through the ring at both levels' benches (`test=reset_ring,regmap`) | sign-off bench R30 |
-| Bench on netlists | every run passes from random starts and all ones | partition 24 of 24 (sign-off gatesim R30), top 24 of 24 (R21) | runs R30, R21 |
-| Coverage | 90% of lines and branches | partition 100% and 100% (R30); top 99.9% and 99.8% | sign-off R30; bench of commit 14d3cdd |
-| Mutants | 85% of 30, 70% of 20 in control | partition passes (R30); top 29 of 30 and 20 of 20 (R21) | runs R30, R21 |
-| Cells | about 121,000 placed in all | partition 29,974 placed and 24,145 synthesized (R30); top 35,552 synthesized; 120,980 over both levels in R21 | runs R30, R21 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: clocks open, 26 checks pass (R30). Top: R21's SIGNOFF FAIL stands; its rebuild R29 has not reached sign-off | runs R30, R21 |
+| Four-state reset | no control output unknown after reset | passes on the RTL; on the netlists last in R21 | `make reset-xcheck`; `reset-xcheck-netlist` run R21 |
+| At-speed capture | two clk pulses to every domain, captured state as the logic's next state | passes: every domain pulsed at edges 7 and 8 only, 127,082 register states compared over four patterns, none differs; fails on its two bad inputs | `make capture-netlist`, `capture-netlist-bad` on R34's partition and R33's tree database |
+| Register map | every register's reset, write and read back, and both resets alone | passes through the ring at both levels' benches (`test=reset_ring,regmap`) | sign-off bench R34; top bench at commit a7e65d4 |
+| Bench on netlists | every run passes from random starts and all ones | partition 24 of 24 (sign-off gatesim R34), top 24 of 24 (R21) | runs R34, R21 |
+| Coverage | 90% of lines and branches | partition 100% and 100% (R34); top 99.9% and 99.8% | sign-off R34; bench of commit 14d3cdd |
+| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100% (R34); top 29 of 30 and 20 of 20 (R21) | runs R34, R21 |
+| Cells | about 121,000 placed in all | partition 30,215 placed and 24,145 synthesized (R34); top 35,541 synthesized (R33); 120,980 over both levels in R21 | runs R34, R33, R21 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: electrical open, 26 checks pass (R34). Top: R21's SIGNOFF FAIL stands; its rebuild R33 has not reached sign-off | runs R34, R21 |
 
 ## What is closed and what is open
 
@@ -64,30 +66,31 @@ each failing on its bad input. The integration notes give the views, pins, block
 supply, clock entry and test setup (doc/integration.rst), and the register map gives
 every field with its reset and what each reset alone does (doc/interface.rst).
 
-Closed since the first pass, at the partition: IR drop (0.281%, R30), port registers
-within 10 um of their pins, setup, hold and slew (the routed database's threshold-voltage
-swaps, R25 onward; slew since R30), routing, DRC and LVS with no violation. At the top:
-the flow builds against the partition's own views, with repair at global route and the
-flow mode's scan constraints.
+Closed since the first pass, at the partition: IR drop (0.292%, R34), port registers
+within 10 um of their pins, setup, hold and the signal pins' slew (the routed database's
+threshold-voltage swaps from R25, and buffers inserted and routed on the routed database
+from R34), clocks (clock slew 31.7 ps at TT and port skew 29.2 ps since R32, where far leaf
+buffers below clock gates moved to their registers), routing, DRC and LVS with no
+violation. At the top: the flow builds against the partition's own views; global route
+converges once the tree's double spacing comes off the units' gated clock nets, and repair
+at global route runs in rounds with the placed cells locked (R33); the at-speed capture
+gives every domain exactly two pulses (the clock generator's fix, commit a7e65d4).
 
 Open:
-- Partition clocks (R30): 92.6 ps of clock slew at TT on one snoop-stage leaf whose
-  buffer stands 31 um from its farthest register, and one port register 52.2 ps from the
-  port registers' mean (limit 50 ps). Five runs have attacked the class (R24, R27, R28,
-  R30, R31), each at a cause the one before showed. R31 met it by giving every register
-  over 15 um from its leaf buffer a buffer of its own, but the 408 new buffers loaded the
-  branch nets that also feed the SRAMs' clock buffers (17 pins up to 0.254 ns) and moved
-  the SRAM clocks (hold -7.2 ps at FF), so R30 stands.
-- The top (R29): its global route had not converged after seven rounds of 30 extra
-  iterations (the router took the non-default rule off six gated clock roots in turn),
-  and it was stopped. Its tree spreads the top's registers over 261 ps at
-  SS after the tree (R23: 166 ps); a trial with buffer distance and leaf diameter limits
-  (R26) was worse at global route. Route, GDS, sign-off and the top's views are still to
-  come, and R21's rows stand in signoff/pending.
-- The at-speed capture check fails: the shift order gives top, u_bank0 and u_bank1 one
-  more pulse after scan_en falls at the pin, before the capture controller's two. The
-  path from scan_en to those flops is timed in no mode (scan_en is held by case analysis
-  in capture), with at most one clk period.
+- Partition electrical (R34): 8 pins at up to 0.2475 ns of slew at SS, the inputs of the
+  buffers on one branch net of the ungated tree (six SRAM clock buffers along the north
+  edge and eleven other buffers over 73 x 80 um, from one BUFx12). R30 met it narrowly on
+  the same net. R35 gave those SRAMs a branch buffer of their own; its detailed route left
+  one violation and its routed-database stage stopped on a flop pin with no access point
+  (DRT-1231), so it was withdrawn and R34 stands.
+- The top (R33): routed after two rounds of repair at global route; see the run table for
+  how far the route got. 309 output ports are over 0.2 ns of slew at global route, because
+  their port buffers stand next to the registers that feed them, deep in the spine, and
+  each drives across a partition on M7 to its pin; they belong at the spine's edge below
+  their pins, which needs placement again. The tree's repair inserted 10,377 hold buffers
+  (R29: 6,005), as R30's views ask 8 to 12 ps more hold at the partition inputs at FF than
+  R25's. GDS, sign-off and the top's views are still to come, and R21's rows stand in
+  signoff/pending.
 - Two behaviours that a bench probe found and that no bench run checks yet: a foreign
   request that hits a pending entry whose tag write stored bad parity (ERR_INJECT) is
   answered 0x17 where the reference model expects 0x10, and after a 3 ns core reset pulse
@@ -95,27 +98,35 @@ Open:
   The likely cause is that the output is its flop ANDed with rst_n, and the flop is
   cleared only once the synchronized reset arrives.
 - The project's own checks that need the routed top (flat timing, the top's IR in both
-  workloads, netlist reset) wait for it. Scan flush, at-speed capture and memory BIST ran
-  on R28's routed partition with R29's tree netlist of the top, not on a final top.
+  workloads, netlist reset, statistics) wait for it. Scan flush and memory BIST ran on
+  R28's routed partition with R29's tree netlist of the top, and the at-speed capture on
+  R34's partition with R33's tree netlist, not on a final top.
+- scan_en must fall with the setup and hold of the clock gates' enable and the scan flops'
+  SE to clk, as any synchronous control; no mode of the constraints times that edge,
+  because they hold scan_en constant in shift and capture (Corwen-CA Integration Notes,
+  Test setup).
 - The shift clock generator has no reset. The test setup holds scan_en low for 8 clk
   cycles before the first shift, and one edge is enough from every power-up state
   (Corwen-CA Integration Notes, Test setup).
 
 ## RTL freeze
 
-The RTL is frozen at commit 1ea161b, the last commit to change rtl/. The figures that
-stand with it are given in the following table.
+The RTL was frozen at commit 1ea161b. One change followed, with its reason: commit
+a7e65d4 makes the scan_en port close every domain gate during shift, because
+`make capture-netlist` failed its pulse rule (top, u_bank0 and u_bank1 took a third pulse
+with scan_en low); it touches only the top's clock generator, and the partition's RTL is
+unchanged. The figures that stand with the RTL are given in the following table.
 
 | Figure | Value | Run |
 |---|---|---|
 | Partition outline | 129.6 x 86.4 um (core 127.44 x 84.24 um) | R20 |
 | Die | 272.16 x 254.88 um | R21 |
-| Partition cells | 24,080 synthesized, 29,522 placed; 24,145 synthesized since SLVT is loaded (as don't-use) for the routed database's swaps | R20, R30 |
-| Top cells | 35,552 synthesized from the frozen RTL; 51,275 placed in R21's older build | `make top-synth` (commit 0a3e183), R21 |
-| Partition utilization | 64.9% of the core less macros and halos (R30); 73.1% by sign-off's count (R30) | `make stats-bank` on R30, R30 sign-off |
+| Partition cells | 24,080 synthesized, 29,522 placed; 24,145 synthesized since SLVT is loaded (as don't-use) for the routed database's swaps; 30,215 placed in R34 | R20, R34 |
+| Top cells | 35,541 synthesized from the RTL of commit a7e65d4; 51,275 placed in R21's older build | `make top-synth` (R33), R21 |
+| Partition utilization | 65.1% of the core less macros and halos; 73.3% by sign-off's count | `make stats-bank` on R34, R34 sign-off |
 | Top utilization | 47.0% of the core less macros and halos, older build | R21, `make stats-top` |
-| rtl check | partition: passes on its final netlist; top: passes on a synthesis of the frozen RTL | R20, R21 |
-| Coverage | partition 100% / 100%, top 99.87% / 99.84% of lines and branches | R20, R21 |
+| rtl check | partition: passes on its final netlist (R34); top: passes on a synthesis of the frozen RTL, not yet run on the rebuild | R34, R21 |
+| Coverage | partition 100% / 100%, top 99.87% / 99.84% of lines and branches | R34, R21 |
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
@@ -124,8 +135,8 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
 Release 1.0 has not been made. It is to be cut from a commit whose `make signoff` from
 a clean checkout gives SIGNOFF PASS at both levels, followed by `signoff run --release`
 on each. No `make signoff` has been run from a clean checkout of this commit: the
-partition's figures above come from runs in a working build (R30), and the top's
-rebuild has not been routed.
+partition's figures above come from runs in a working build (R34), and the top's
+rebuild has not reached sign-off.
 
 ## Using the repository
 
