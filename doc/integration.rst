@@ -491,5 +491,5 @@ Both         2.4%       3.0%
 The partition's share runs from its M6 pins to its cells and is analysed with ideal supplies at
 its 16 VDD and 16 VSS pins. The top's share runs from the bumps to the partition pins and to the
 spine's cells. The project's own IR check, with the specification's SRAM power, gives the
-partition of run R28 0.275% in the storm and 0.099% in shift, and the top's clock-tree database
-of run R29 1.624% and 0.700%, which sum to 1.90% in the storm.
+partition of run R34 0.293% in the storm and 0.114% in shift, and the top's clock-tree database
+of run R29 1.624% and 0.700%, which sum to 1.92% in the storm.
