@@ -76,8 +76,8 @@ against the partition's final views. The findings are given in the following tab
 |      | tags (X in simulation, false hits or parity    |          | all 2,048 tag words in the odd slots (512    | the first cycle after reset),  | request right after BIST, and an         |
 |      | errors in silicon). BIST leaves March patterns |          | cycles), with l2_req_ready low until it      | test=mbist (request right      | injected stuck bit sets exactly that     |
 |      | with the same effect.                          |          | ends.                                        | after BIST)                    | macro's fail bit. make mbist-netlist     |
-|      |                                                |          |                                              |                                | passed on run R28's routed partition     |
-|      |                                                |          |                                              |                                | with run R29's clock-tree netlist of the |
+|      |                                                |          |                                              |                                | passed on run R34's routed partition     |
+|      |                                                |          |                                              |                                | with run R33's clock-tree netlist of the |
 |      |                                                |          |                                              |                                | top (38 macros). make reset-xcheck       |
 |      |                                                |          |                                              |                                | passed on the RTL (1,216 clk edges,      |
 |      |                                                |          |                                              |                                | l2_req_ready high 519 edges after        |
@@ -119,8 +119,8 @@ against the partition's final views. The findings are given in the following tab
 |      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  |                                | The top's 16 chains of 678 to 679 flops  |
 |      | clock outside the stagger.                     |          | in func only.                                |                                | hold the ring-domain flops, and make     |
 |      |                                                |          |                                              |                                | scan-flush-top passed on all 80 chains   |
-|      |                                                |          |                                              |                                | of run R28's routed partition with run   |
-|      |                                                |          |                                              |                                | R29's clock-tree netlist of the top. The |
+|      |                                                |          |                                              |                                | of run R34's routed partition with run   |
+|      |                                                |          |                                              |                                | R33's clock-tree netlist of the top. The |
 |      |                                                |          |                                              |                                | routed top has not been run.             |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R1   | A request that hits an entry after its landing | high     | The landing step marks the entry LANDED. A   | test=landing, model/pipeline.m | pipeline passed. test=landing passed     |
