@@ -81,8 +81,9 @@ against the partition's final views. The findings are given in the following tab
 |      |                                                |          |                                              |                                | top (38 macros). make reset-xcheck       |
 |      |                                                |          |                                              |                                | passed on the RTL (1,216 clk edges,      |
 |      |                                                |          |                                              |                                | l2_req_ready high 519 edges after        |
-|      |                                                |          |                                              |                                | release), and reset-xcheck-netlist on    |
-|      |                                                |          |                                              |                                | run R21's netlists.                      |
+|      |                                                |          |                                              |                                | release), and make reset-xcheck-netlist  |
+|      |                                                |          |                                              |                                | on the synthesized netlists of runs R33  |
+|      |                                                |          |                                              |                                | and R34.                                 |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | F8   | The buffer kept only the 256 data bits and     | high     | The received check bits and a poison bit     | test=ecc (single and double    | test=ecc passed.                         |
 |      | re-encoded them on the way out, so a beat that |          | stay in flops beside the buffer. Each beat   | errors and poison on lines to  |                                          |

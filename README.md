@@ -43,7 +43,7 @@ following table.
 | Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.292% with the SRAMs' Liberty power (R34; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R34, storm 0.293% VDD / 0.182% VSS at 17.69 mW, shift 0.089% / 0.114%; top: own check on R29's tree database (placement parasitics, the partitions from R28), storm 1.624% VDD / 1.414% VSS at 86.3 mW, shift 0.639% / 0.700%, so the levels sum to 1.92% in the storm against 2.4% | runs R34 and R29 (`make ir`), R25 |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops, flushed on R34's routed netlist; top 16 of 678 to 679 flops; all 80 chains flushed on R34's routed partition and R33's tree netlist of the top | `make stats-bank`, `scan-flush-bank` on R34, `scan-flush-top` on R34 and R33 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R34's routed partition netlist with R33's tree netlist of the top (174,211 cells, 38 macros); on final netlists last in R21 | `make mbist-netlist` on R34 and R33, R21 |
-| Four-state reset | no control output unknown after reset | passes on the RTL; on the netlists last in R21 | `make reset-xcheck`; `reset-xcheck-netlist` run R21 |
+| Four-state reset | no control output unknown after reset | passes on the RTL and on the synthesized netlists of both levels (the top's from commit a7e65d4): 1,216 clk edges, l2_req_ready first high 519 edges after release | `make reset-xcheck`, `reset-xcheck-netlist` (R33's and R34's synthesis) |
 | At-speed capture | two clk pulses to every domain, captured state as the logic's next state | passes: every domain pulsed at edges 7 and 8 only, 127,082 register states compared over four patterns, none differs; fails on its two bad inputs | `make capture-netlist`, `capture-netlist-bad` on R34's partition and R33's tree database |
 | Register map | every register's reset, write and read back, and both resets alone | passes through the ring at both levels' benches (`test=reset_ring,regmap`) | sign-off bench R34; top bench at commit a7e65d4 |
 | Bench on netlists | every run passes from random starts and all ones | partition 24 of 24 (sign-off gatesim R34), top 24 of 24 (R21) | runs R34, R21 |
@@ -98,7 +98,7 @@ Open:
   The likely cause is that the output is its flop ANDed with rst_n, and the flop is
   cleared only once the synchronized reset arrives.
 - The project's own checks that need the routed top (flat timing, the top's IR in both
-  workloads, netlist reset, statistics) wait for it. Scan flush, memory BIST and the
+  workloads, statistics) wait for it. Scan flush, memory BIST and the
   at-speed capture ran on R34's routed partition with R33's tree netlist of the top, not on
   a final top.
 - scan_en must fall with the setup and hold of the clock gates' enable and the scan flops'
