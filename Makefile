@@ -148,6 +148,7 @@ bank-backend-reports:
 	klayout -zz -rd routed=$(BANK_BUILD)/results/6_final.def \
 	    -rd lefs="$$(ls $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	        $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef \
+	        $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	        $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef \
 	        $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef)" \
 	    -rd image=$(BANK_BACKEND_OUT)/corwen_bank_routed.png -r flow/corwen_bank/layout_image.py
@@ -179,7 +180,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(NUM_CORES) \
            BANK_VIEWS=$(TOP_VIEWS)
 
-.PHONY: top-inputs top-synth top-abstract top-floorplan top-place top-report ir-estimate \
+.PHONY: top-inputs top-synth top-abstract top-floorplan top-place top-report top-routed-image ir-estimate \
         top-cts top-grt top-route top-gds top-views
 
 # As for the partition, ORFS reads copies of the sources that change only
@@ -284,6 +285,17 @@ top-report: top-inputs
 	        $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_VIEWS)/corwen_bank.lef)" \
 	    -rd image=$(TOP_REPORTS)/corwen_ca_place.png -r flow/corwen_ca/layout_image.py
 	@cat $(TOP_REPORTS)/timing.txt
+
+# Picture of the routed top, from its final DEF
+top-routed-image: top-inputs
+	@mkdir -p $(TOP_REPORTS)
+	@test -f $(TOP_RESULTS)/6_final.def || { echo "top-routed-image: no $(TOP_RESULTS)/6_final.def"; exit 1; }
+	klayout -zz -rd routed=$(TOP_RESULTS)/6_final.def \
+	    -rd lefs="$$(ls $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	        $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef \
+	        $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	        $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_VIEWS)/corwen_bank.lef)" \
+	    -rd image=$(TOP_REPORTS)/corwen_ca_routed.png -r flow/corwen_ca/routed_image.py
 
 # Static drop of the top's grid with estimated currents; needs no netlist.
 ir-estimate: top-abstract

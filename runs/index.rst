@@ -121,12 +121,13 @@ stopped (DRT-1231) before writing a database.
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
 flow/corwen_ca/layout_image.py (corwen_bank_place.png at commit 3c0b274,
-corwen_ca_place.png from R29's placement by ``make top-place``), and the small copy by
-ImageMagick. The routed partition, corwen_bank_routed.png, was drawn by the same script
-from R30's 6_final.def (``make bank-backend-reports``), which also wrote
-r30_bank_backend_excerpt.txt. runs/signoff.csv holds the figures that the full sign-off
-runs wrote (``signoff run --record``), R30's for corwen_bank and R21's for corwen_ca; a
-later full run is compared with it.
+corwen_ca_place.png from R33's placement by ``make top-place``), and the small copy by
+ImageMagick. The routed partition, corwen_bank_routed.png, was drawn by
+flow/corwen_bank/layout_image.py from R34's 6_final.def (``make bank-backend-reports``),
+which also wrote r34_bank_backend_excerpt.txt (R30's is r30_bank_backend_excerpt.txt).
+runs/signoff.csv holds the figures that the full sign-off runs wrote (``signoff run
+--record``), R34's for corwen_bank and the latest top run's for corwen_ca; a later full run
+is compared with it.
 
 .. include:: r01_bank_size.rst
 .. include:: r02_bank_counters.rst
