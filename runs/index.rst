@@ -75,7 +75,7 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R32 | corwen_bank| sign-off (16)        | +21.0   | 0        | -3.5      | 0        | 0   | 162 leaves moved   | f8fa60a|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
-| R33 | corwen_ca  | global route (22)    | +10.0   | n/a      | -8.3      | 0 (22)   | n/a | +2,617 cells (GRT) | a7e65d4|
+| R33 | corwen_ca  | detailed route (22)  | +10.0   | n/a      | -8.3      | 0 (22)   | 53  | +2,617 cells (GRT) | 6be31fc|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R34 | corwen_bank| sign-off (16)        | +21.7   | 0        | +4.8      | 0        | 0   | 7 ECO buffers      | 35aae6b|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
@@ -114,7 +114,8 @@ global route had not converged after seven rounds of extra iterations and was st
 repair with the placed cells locked, the second in a session of its own on the first
 round's database; R33's own stage (one round of stock repair) stopped with GRT-0232. The
 tree's repair had inserted 10,377 hold buffers, and the two rounds added 2,563 and 54
-cells. (23) The fill stage's own
+cells. Detailed route ended its 30 passes with 53 violations (the router's count), all on
+M5 at the south partitions' pin edge; the database was finished to GDS. (23) The fill stage's own
 extraction after its swaps; detailed route had ended with one violation, and the stage
 stopped (DRT-1231) before writing a database.
 

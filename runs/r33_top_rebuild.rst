@@ -90,5 +90,21 @@ at (153.4, 102.9) um for a pin at (180.4, 254.7) um), so each drives the whole w
 partition on M7 to the die edge, and repair cannot place a buffer over the partition. The
 port buffers belong at the spine's edge below their pins; that needs placement again.
 
-That database went on to detailed routing (``make top-route``, twelve threads), to learn
-the route's figures; its result is given in the README.
+Detailed route and finishing
+----------------------------
+
+That database went on to detailed routing (``make top-route``, twelve threads, 72 minutes)
+and finishing (``make top-gds``), to learn the route's figures. The router's count after
+each of its 31 passes:
+
+::
+
+    28932 7418 6181 1374 772 637 448 394 321 165 127 110 110 103 96 83 83 93 88 86 86 80 80
+    79 78 78 78 77 77 77 53
+
+It ended its bound of 30 passes with 53 violations, so R33's route is a failed run. All 53
+lie on M5 along y = 80 to 90 um, the pin edge of the south partitions (y = 88.56 um), from
+x = 20 to 235 um: 27 shorts, 15 spacing and 11 end-of-line markers. The shorts join signal
+nets (probe_addr[51], csr_rdata[3] and others at the partitions' pins) to VDD on M5 at
+y = 88.66 to 88.74 um, just above the partitions' edge, the same place as R21's 83. runs/corwen_ca_routed.png is drawn
+from the finished database (``make top-routed-image``).

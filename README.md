@@ -8,11 +8,12 @@ forward buffer with SEC-DED. It is implemented in ASAP7 at 1.0 GHz as a top leve
 (`corwen_ca`) and four hardened bank partitions (`corwen_bank`, `u_bank0` to `u_bank3`),
 with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
-![Placed top level of run R33: four partitions around the spine with the two buffer SRAMs](runs/corwen_ca_place_small.png)
+![Routed top level of run R33: four partitions around the spine, with the north-south buses on M7](runs/corwen_ca_routed_small.png)
 
-The picture is the top as placed in run R33, the rebuild from the current RTL against the
-partition's views. The top has not yet been routed to completion, so there is no routed
-picture of it.
+The picture is the top as routed in run R33, the rebuild from the current RTL against the
+partition's views, drawn with the partitions as their abstracts; its detailed route ended
+with 53 violations, so it is a failed run (runs/corwen_ca_routed.png is the full size,
+runs/corwen_bank_routed.png the routed partition of R34).
 
 The design is **not signed off**. The partition's last full sign-off run (R34, commit
 35aae6b) ended SIGNOFF FAIL with 26 checks passed: electrical stands open in
