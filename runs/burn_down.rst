@@ -53,36 +53,39 @@ The top's classes are given in the following table.
 ===================  ============================  ============================================  ============================================  ==============================
 Class                Before (R21)                  Cause                                         Fix                                           After
 ===================  ============================  ============================================  ============================================  ==============================
-rtl                  3,265 registers unproved      synthesis merged the registered reset copies  each copy a kept register (commit a453be0)    a scratch synthesis passes;
-                                                                                                                                               the rebuilt top (R29) not yet
-                                                                                                                                               signed off
-macros               abstract differs in 10        the top was built against an early abstract   the top is built against the partition's own  not yet judged (R29)
-                     layers                        of the partition, whose extent and implant    views (commit 66d09cc), whose obstructions
-                                                   layers follow its contents                    cover M1 to M6 over the full area (commit
+rtl                  3,265 registers unproved      synthesis merged the registered reset copies  each copy a kept register (commit a453be0)    passes (R33)
+macros               abstract differs in 10        the top was built against an early abstract   the top is built against the partition's own  open: only the M6 obstruction,
+                     layers                        of the partition, whose extent and implant    views (commit 66d09cc), whose obstructions    which the flow takes out on
+                                                   layers follow its contents                    cover M1 to M6 over the full area (commit     purpose (R33)
                                                                                                  3311838)
-levels               partition open (R20)          partition's own run not PASS                  partition runs R22 to R35                     open: partition electrical (R34)
-slack, setup         -284 ps at snp_addr           early abstract: the partition's registers     registers at the partition's pins (R22),      +72.4 ps (R23), +49.9 ps (R29)
-                                                   far from its pins                             views from the routed partition               at placement; -19.8 ps after
-                                                                                                                                               the tree (R29)
-clocks               port skew 80 ps, slew 168 ps  the partitions' clock gates 135 um from       gates at the pins (commit a89ed63)            partition clk pins within 11
-                                                   their pins                                                                                  ps (R29); top registers over
-                                                                                                                                               261 ps at SS
-hold buffers         9,553 (R21 scratch build)     tree spread; scan links                       gates at the pins, views of the routed        8,254 (R23), 6,005 inserted by
-                                                                                                 partition; a tree with buffer distance        the tree's repair (R29)
-                                                                                                 limits was worse (R26)
-repair settings      no repair at global route     scan links timed at 1 ns in the flow's mode   five cycles for scan ports and links in the   in the flow since R23; setup
-                                                   (R15); in R33 the stock repair's              flow's mode, read again before global route   +10.0 ps, hold -8.3 ps at global
-                                                   legalization moved cells all over the spine,  (commits 66d09cc, ba83e3b, a868737); repair   route after two rounds (R33)
+levels               partition open (R20)          partition's own run not PASS                  partition runs R22 to R35                     open: partition electrical
+                                                                                                                                               (R34)
+slack, setup         -284 ps at snp_addr           early abstract: the partition's registers     registers at the partition's pins (R22),      -36.1 ps at SS on 25
+                                                   far from its pins                             views from the routed partition               endpoints, bank to bank
+                                                                                                                                               through the arbiter (R33)
+slack, hold          -53 ps at FF                  partition outputs into u_l2_path; tree        views of the routed partition, repair at      -21.8 ps at SS on 6
+                                                   spread                                        global route in rounds (6be31fc)              endpoints, an input port (R33)
+clocks               port skew 80 ps, slew 168 ps  the partitions' clock gates 135 um from       gates at the pins (commit a89ed63)            partition clk pins within 12
+                                                   their pins; the top's port registers clocked                                                ps (R33); open: port skew
+                                                   up to 134 ps before the mean (R33)                                                          134.2 ps, slew 82.0 ps (R33)
+hold buffers         9,553 (R21 scratch build)     tree spread; scan links; R30's views ask 8    gates at the pins, views of the routed        8,254 (R23), 6,005 (R29),
+                                                   to 12 ps more hold at the partition inputs    partition; a tree with buffer distance        10,377 inserted by the tree's
+                                                   than R25's                                    limits was worse (R26)                        repair (R33)
+repair settings      no repair at global route     scan links timed at 1 ns in the flow's mode   five cycles for scan ports and links in the   setup +10.0 ps, hold -8.3 ps
+                                                   (R15); in R33 the stock repair's              flow's mode, read again before global route   at global route after two
+                                                   legalization moved cells all over the spine,  (commits 66d09cc, ba83e3b, a868737); repair   rounds (R33)
                                                    and its incremental route gave up (GRT-0232)  in rounds with the placed cells locked
                                                                                                  (6be31fc)
 global route         converged (R21, R23)          horizontal layers beside the buffer SRAMs;    the double spacing taken off the units'       converged after 14 extra
                                                    the tree's double spacing on 592 forward-     gated clock nets, less adjustment on M4 to    iterations (R33)
                                                    buffer clock nets (R29: not converged)        M7 at global route (794c0c0)
-electrical (top)     786 pins over 0.2 ns (R21)    output port buffers next to their registers,  port buffers at the spine's edge below their  open: 309 output ports at global
-                                                   deep in the spine, driving across a           pins (not yet run)                            route (R33)
-                                                   partition on M7
-routing, drc         83 violations, 53 markers     top wires met the partition's pin-edge metal  full abstract of the routed partition         not yet routed (R29)
-                                                   that the early abstract lacked
-lvs                  1,500 n-wells without tap, 2  rows beside the partitions; shorts from the   every row of R23's tree database holds a tap   not yet routed (R29)
-                     shorts                        early abstract                                (650 rows); the routed top is still to come
+electrical           786 pins over 0.2 ns at SS    output port buffers beside the registers      port buffers at the spine's edge below their  open: 495 pins at SS, worst
+                                                   that feed them, deep in the spine, driving    pins (not yet run)                            0.587 ns (R33)
+                                                   across a partition on M7
+routing, drc         83 violations, 53 markers     top wires met the partition's pin-edge metal  full abstract of the routed partition         open: 53 violations, 47
+                                                   that the early abstract lacked; in R33 top    (commit 3311838); the M5 shorts to VDD at     markers (R33)
+                                                   M5 wires against VDD just above the south     the pin edge are still to be found
+                                                   partitions' pin edge
+lvs                  1,500 n-wells without tap, 2  rows beside the partitions; shorts from the   every row of R23's tree database holds a tap  open: 1,556 wells, 1 short
+                     shorts                        early abstract and the routing violations     (650 rows)                                    (R33)
 ===================  ============================  ============================================  ============================================  ==============================

@@ -75,7 +75,7 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R32 | corwen_bank| sign-off (16)        | +21.0   | 0        | -3.5      | 0        | 0   | 162 leaves moved   | f8fa60a|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
-| R33 | corwen_ca  | detailed route (22)  | +10.0   | n/a      | -8.3      | 0 (22)   | 53  | +2,617 cells (GRT) | 6be31fc|
+| R33 | corwen_ca  | sign-off (22)        | -55.7   | n/a      | -22.7     | 0        | 47  | 121,038 cells (14) | 6be31fc|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R34 | corwen_bank| sign-off (16)        | +21.7   | 0        | +4.8      | 0        | 0   | 7 ECO buffers      | 35aae6b|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
@@ -110,12 +110,13 @@ Scratch run from R23's placement with a different tree, global-route parasitics 
 repair; R23's tree on the same placement read -177.4 ps, -12,936 ps and -96.4 ps. (21) The flow's
 timing after the tree's repair, placement parasitics, with the partition's R25 views;
 global route had not converged after seven rounds of extra iterations and was stopped.
-(22) The flow's timing at global route (global-route parasitics) after two rounds of
-repair with the placed cells locked, the second in a session of its own on the first
-round's database; R33's own stage (one round of stock repair) stopped with GRT-0232. The
-tree's repair had inserted 10,377 hold buffers, and the two rounds added 2,563 and 54
-cells. Detailed route ended its 30 passes with 53 violations (the router's count), all on
-M5 at the south partitions' pin edge; the database was finished to GDS. (23) The fill stage's own
+(22) Sign-off's own extraction and timer, worst over modes and corners (setup: a shift-mode
+output port; func setup -36.1 ps); overflow is global route's after two rounds of repair
+with the placed cells locked, the second in a session of its own (setup +10.0 ps, hold
+-8.3 ps there); DRC is sign-off's count in the deck's 146 windows, and the detailed router
+left 53 violations after its 30 passes. R33's own stage, with the stock repair, stopped
+with GRT-0232. The tree's repair had inserted 10,377 hold buffers, and the two rounds added
+2,563 and 54 cells. (23) The fill stage's own
 extraction after its swaps; detailed route had ended with one violation, and the stage
 stopped (DRT-1231) before writing a database.
 

@@ -108,3 +108,43 @@ x = 20 to 235 um: 27 shorts, 15 spacing and 11 end-of-line markers. The shorts j
 nets (probe_addr[51], csr_rdata[3] and others at the partitions' pins) to VDD on M5 at
 y = 88.66 to 88.74 um, just above the partitions' edge, the same place as R21's 83. runs/corwen_ca_routed.png is drawn
 from the finished database (``make top-routed-image``).
+
+Sign-off
+--------
+
+``signoff run signoff/corwen_ca.toml -j 12 --record`` on the finished database, with the
+partition's views and GDS of R34, ended SIGNOFF FAIL with 19 checks passed. The figures
+against R21's, the top's last full run before the rebuild, are given in the following table.
+
+=======================  ==========================================  ==========================================
+Class                    R21                                         R33
+=======================  ==========================================  ==========================================
+rtl                      3,265 registers unproved                    passes (7 of 7 items; only its stale
+                                                                     pending row failed)
+slack, setup             -284 ps at SS (48 endpoints)                -36.1 ps at SS (25 endpoints, u_bank3/out_valid
+                                                                     to u_bank1/out_pop); output setup -37.0 ps on
+                                                                     3 ports; shift output setup -55.7 ps on 2
+                                                                     scan_out ports
+slack, hold              -53 ps at FF (343 to 685 endpoints)         -21.8 ps at SS, -13.9 ps at FF (6 to 10
+                                                                     endpoints, net_din[40] to in_data_q[40])
+clocks                   port skew 80 ps, slew 168 ps                port skew 134.2 ps at SS (465 of 1,421), slew
+                                                                     82.0 ps at TT on 8 pins
+electrical               786 pins over 0.2 ns at SS                  495 pins at SS (worst net_dout[115] 0.587 ns)
+routing                  83 violations                               53 violations
+drc                      53 markers                                  47 markers (146 of 728 windows)
+lvs                      1,500 wells without tap, 2 shorts           1,556 wells without tap, 1 short
+ir                       passed                                      1.899% (limit 2.0%)
+cells, both levels       120,980                                     121,038
+=======================  ==========================================  ==========================================
+
+Crossings failed on one new crossing: the stitching by location ends a top chain on
+``u_ring_node.ring_out`` rather than ``access_wdata``, so the configuration's entry for that
+scan path no longer matched. The entry now names ``u_ring_node.ring_out`` (commit after this
+run), and ``signoff run --only crossings`` passes with it. Macros reports the partition's LEF
+without its M6 obstruction, which the top's flow reads on purpose (signoff/pending).
+
+The setup misses are the bank-to-bank path through the top's issue arbiter and three
+net_req ports; the port register skew is the top's own port registers, which the tree
+clocks up to 134 ps before their mean; the slow pins are the output ports; the routing, DRC
+and LVS shorts lie at the south partitions' pin edge. Each stands in signoff/pending with
+its figure.

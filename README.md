@@ -21,10 +21,12 @@ signoff/pending, 8 pins at 0.2475 ns of slew (limit 0.2 ns), all inputs of the b
 one branch net of the clock tree that feeds six SRAM clock buffers. Clocks, setup, hold,
 IR, routing, DRC and LVS pass; clocks failed only on its pending row, under which nothing
 failed any more, and that row is removed. The top was rebuilt from the current RTL (the
-clock generator's fix, commit a7e65d4) against the partition's views (R33). Its global
-route now converges, and two rounds of repair at global route gave setup +10.0 ps and hold
--8.3 ps at global route with 309 slow output ports (R33); its last sign-off run is still
-R21's, from an older RTL and an early abstract. Release 1.0 has not been made. Each figure
+clock generator's fix, commit a7e65d4) against the partition's views and routed (R33): its
+global route converges, its detailed route ended its 30 passes with 53 violations, and its
+sign-off run ended SIGNOFF FAIL with 19 checks passed (rtl, IR at 1.899% and the project's
+bench among them); slack (setup -36.1 ps, hold -21.8 ps at SS), clocks, electrical,
+routing, DRC, LVS, macros and levels stand open in signoff/pending with their figures.
+Release 1.0 has not been made. Each figure
 below names the run record (runs/index.rst) and the commit it comes from, and
 runs/burn_down.rst gives each class of miss with its cause and fix.
 
@@ -36,22 +38,22 @@ following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.7 ps at SS, hold +4.8 ps at FF in all three modes (R34); -54.2 ps in R22 before the routed-database swaps | run R34 (commit 35aae6b) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | R33 against the partition's views: +25.9 ps at placement; at global route after two rounds of repair +10.0 ps setup at SS and -8.3 ps hold at FF (global-route parasitics, the second round in a scratch session); not yet routed to sign-off. Last sign-off: setup -284 ps, hold -53 ps (R21, older RTL and abstract) | run R33 (commits a7e65d4, 6be31fc), R21 |
-| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 280.1 ps at SS, 205.0 ps at TT, 163.2 ps at FF, clock slew 31.7 ps at TT, port registers within 29.2 ps (R34); top after the tree (R33, placement parasitics): registers 646.5 to 896.6 ps at SS (mean 778.3), partition clk pins 483.4 to 495.4 ps, so the partitions' registers arrive near 770 ps | runs R34, R33 (`make clock-tree-top` on the tree's database) |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R33: setup -36.1 ps at SS in func (25 endpoints, bank to bank through the arbiter), -55.7 ps on 2 scan_out ports in shift; hold -21.8 ps at SS, -13.9 ps at FF (6 to 10 endpoints); R21 had -284 ps and -53 ps | run R33 (commits a7e65d4, 6be31fc), R21 |
+| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 280.1 ps at SS, 205.0 ps at TT, 163.2 ps at FF, clock slew 31.7 ps at TT, port registers within 29.2 ps (R34); top after the tree (R33, placement parasitics): registers 646.5 to 896.6 ps at SS (mean 778.3), partition clk pins 483.4 to 495.4 ps, so the partitions' registers arrive near 770 ps; top sign-off: clock latency 779.1 ps at SS, port registers up to 134.2 ps from their mean (limit 50 ps) | runs R34, R33 (`make clock-tree-top` on the tree's database, sign-off) |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R34 |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
 | SLVT share | at most 32% of cells | partition 0.62% (187 of 30,215 cells, the routed database's swaps); top 0% | `make stats-bank` on R34, `stats-top` run R21 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.292% with the SRAMs' Liberty power (R34; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R34, storm 0.293% VDD / 0.182% VSS at 17.69 mW, shift 0.089% / 0.114%; top: own check on R29's tree database (placement parasitics, the partitions from R28), storm 1.624% VDD / 1.414% VSS at 86.3 mW, shift 0.639% / 0.700%, so the levels sum to 1.92% in the storm against 2.4% | runs R34 and R29 (`make ir`), R25 |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.292% with the SRAMs' Liberty power (R34; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R34, storm 0.293% VDD / 0.182% VSS at 17.69 mW, shift 0.089% / 0.114%; top: sign-off 1.899% on R33 (limit 2.0%); own check on R29's tree database (placement parasitics, the partitions from R28), storm 1.624% VDD / 1.414% VSS at 86.3 mW, shift 0.639% / 0.700%, so the levels sum to 1.92% in the storm against 2.4% | runs R34, R33 and R29 (`make ir`), R25 |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops, flushed on R34's routed netlist; top 16 of 678 to 679 flops; all 80 chains flushed on R34's routed partition and R33's tree netlist of the top | `make stats-bank`, `scan-flush-bank` on R34, `scan-flush-top` on R34 and R33 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R34's routed partition netlist with R33's tree netlist of the top (174,211 cells, 38 macros); on final netlists last in R21 | `make mbist-netlist` on R34 and R33, R21 |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the synthesized netlists of both levels (the top's from commit a7e65d4): 1,216 clk edges, l2_req_ready first high 519 edges after release | `make reset-xcheck`, `reset-xcheck-netlist` (R33's and R34's synthesis) |
 | At-speed capture | two clk pulses to every domain, captured state as the logic's next state | passes: every domain pulsed at edges 7 and 8 only, 127,082 register states compared over four patterns, none differs; fails on its two bad inputs | `make capture-netlist`, `capture-netlist-bad` on R34's partition and R33's tree database |
 | Register map | every register's reset, write and read back, and both resets alone | passes through the ring at both levels' benches (`test=reset_ring,regmap`) | sign-off bench R34; top bench at commit a7e65d4 |
-| Bench on netlists | every run passes from random starts and all ones | partition 24 of 24 (sign-off gatesim R34), top 24 of 24 (R21) | runs R34, R21 |
+| Bench on netlists | every run passes from random starts and all ones | partition 24 of 24 (sign-off gatesim R34), top 24 of 24 (R33) | runs R34, R33 |
 | Coverage | 90% of lines and branches | partition 100% and 100% (R34); top 99.9% and 99.8% | sign-off R34; bench of commit 14d3cdd |
-| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100% (R34); top 29 of 30 and 20 of 20 (R21) | runs R34, R21 |
-| Cells | about 121,000 placed in all | partition 30,215 placed and 24,145 synthesized (R34); top 35,541 synthesized (R33); 120,980 over both levels in R21 | runs R34, R33, R21 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: electrical open, 26 checks pass (R34). Top: R21's SIGNOFF FAIL stands; its rebuild R33 has not reached sign-off | runs R34, R21 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100% (R34); top passes (R33) | runs R34, R33 |
+| Cells | about 121,000 placed in all | partition 30,215 placed and 24,145 synthesized (R34); top 35,541 synthesized and 55,968 placed (R33); 121,038 over both levels (sign-off's all_levels_cells, R33) | runs R34, R33 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: electrical open, 26 checks pass (R34). Top: SIGNOFF FAIL, 19 checks pass; slack, clocks, electrical, routing, DRC, LVS, macros and levels open (R33) | runs R34, R33 |
 
 ## What is closed and what is open
 
@@ -84,14 +86,17 @@ Open:
   the same net. R35 gave those SRAMs a branch buffer of their own; its detailed route left
   one violation and its routed-database stage stopped on a flop pin with no access point
   (DRT-1231), so it was withdrawn and R34 stands.
-- The top (R33): routed after two rounds of repair at global route; see the run table for
-  how far the route got. 309 output ports are over 0.2 ns of slew at global route, because
-  their port buffers stand next to the registers that feed them, deep in the spine, and
-  each drives across a partition on M7 to its pin; they belong at the spine's edge below
-  their pins, which needs placement again. The tree's repair inserted 10,377 hold buffers
-  (R29: 6,005), as R30's views ask 8 to 12 ps more hold at the partition inputs at FF than
-  R25's. GDS, sign-off and the top's views are still to come, and R21's rows stand in
-  signoff/pending.
+- The top (R33), SIGNOFF FAIL with 19 checks passed. Setup -36.1 ps at SS on 25
+  bank-to-bank endpoints through the issue arbiter and -37.0 ps on 3 net_req ports;
+  hold -21.8 ps on 6 endpoints from net_din; port register skew 134.2 ps at SS (limit
+  50 ps) and clock slew 82.0 ps at TT on 8 pins; 495 pins over 0.2 ns at SS, mostly the
+  output ports, whose port buffers stand beside the registers that feed them, deep in the
+  spine, and drive across a partition on M7 to their pins (they belong at the spine's edge
+  below their pins, which needs placement again); 53 routing violations, 47 DRC markers and
+  1 LVS short, on M5 just above the south partitions' pin edge; 1,556 n-wells without a tap.
+  The tree's repair inserted 10,377 hold buffers (R29: 6,005), as R30's views ask 8 to
+  12 ps more hold at the partition inputs at FF than R25's. The top's views
+  (`make top-views`) are written from this run, not from a signed-off one.
 - Two behaviours that a bench probe found and that no bench run checks yet: a foreign
   request that hits a pending entry whose tag write stored bad parity (ERR_INJECT) is
   answered 0x17 where the reference model expects 0x10, and after a 3 ns core reset pulse
@@ -126,7 +131,7 @@ unchanged. The figures that stand with the RTL are given in the following table.
 | Top cells | 35,541 synthesized from the RTL of commit a7e65d4; 51,275 placed in R21's older build | `make top-synth` (R33), R21 |
 | Partition utilization | 65.1% of the core less macros and halos; 73.3% by sign-off's count | `make stats-bank` on R34, R34 sign-off |
 | Top utilization | 47.0% of the core less macros and halos, older build | R21, `make stats-top` |
-| rtl check | partition: passes on its final netlist (R34); top: passes on a synthesis of the frozen RTL, not yet run on the rebuild | R34, R21 |
+| rtl check | partition: passes on its final netlist (R34); top: passes on its routed netlist (R33) | R34, R33 |
 | Coverage | partition 100% / 100%, top 99.87% / 99.84% of lines and branches | R34, R21 |
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
