@@ -308,9 +308,11 @@ partition's final GDS.
 The partition's views come from its latest sign-off run, named in the run table of the Corwen-CA
 Run Records, and are written by ``make bank-views`` after it; the current ones are run R34's.
 Sign-off's corners check on the partition (``signoff run signoff/corwen_bank.toml --only
-corners``) passed 14 of 14 items on R34. The same check on the top, which reads the partition's
-Liberty views at SS, TT and FF, needs the top's final database and has not run on the rebuild. The top's views are built by
-``make top-views`` after the top's sign-off run, which has not yet been made on the rebuilt top.
+corners``) passed 14 of 14 items on R34, and the same check in the top's sign-off run R33,
+which reads the partition's Liberty views of R34 at SS, TT and FF, passed 14 of 14. The top's views are built by
+``make top-views`` after the top's sign-off run. The current ones are written from run R33,
+whose sign-off ended SIGNOFF FAIL (Corwen-CA Run Records), so they describe a top that is
+not signed off.
 
 
 Partition placement

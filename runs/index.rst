@@ -128,7 +128,7 @@ ImageMagick. The routed partition, corwen_bank_routed.png, was drawn by
 flow/corwen_bank/layout_image.py from R34's 6_final.def (``make bank-backend-reports``),
 which also wrote r34_bank_backend_excerpt.txt (R30's is r30_bank_backend_excerpt.txt).
 runs/signoff.csv holds the figures that the full sign-off runs wrote (``signoff run
---record``), R34's for corwen_bank and the latest top run's for corwen_ca; a later full run
+--record``), R34's for corwen_bank and R33's for corwen_ca; a later full run
 is compared with it.
 
 .. include:: r01_bank_size.rst

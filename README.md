@@ -42,7 +42,7 @@ following table.
 | Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 280.1 ps at SS, 205.0 ps at TT, 163.2 ps at FF, clock slew 31.7 ps at TT, port registers within 29.2 ps (R34); top after the tree (R33, placement parasitics): registers 646.5 to 896.6 ps at SS (mean 778.3), partition clk pins 483.4 to 495.4 ps, so the partitions' registers arrive near 770 ps; top sign-off: clock latency 779.1 ps at SS, port registers up to 134.2 ps from their mean (limit 50 ps) | runs R34, R33 (`make clock-tree-top` on the tree's database, sign-off) |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R34 |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
-| SLVT share | at most 32% of cells | partition 0.62% (187 of 30,215 cells, the routed database's swaps); top 0% | `make stats-bank` on R34, `stats-top` run R21 |
+| SLVT share | at most 32% of cells | partition 0.62% (187 of 30,215 cells, the routed database's swaps); top 0% of 55,968 | `make stats-bank` on R34, `stats-top` on R33 |
 | Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.292% with the SRAMs' Liberty power (R34; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R34, storm 0.293% VDD / 0.182% VSS at 17.69 mW, shift 0.089% / 0.114%; top: sign-off 1.899% on R33 (limit 2.0%); own check on R29's tree database (placement parasitics, the partitions from R28), storm 1.624% VDD / 1.414% VSS at 86.3 mW, shift 0.639% / 0.700%, so the levels sum to 1.92% in the storm against 2.4% | runs R34, R33 and R29 (`make ir`), R25 |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops, flushed on R34's routed netlist; top 16 of 678 to 679 flops; all 80 chains flushed on R34's routed partition and R33's tree netlist of the top | `make stats-bank`, `scan-flush-bank` on R34, `scan-flush-top` on R34 and R33 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R34's routed partition netlist with R33's tree netlist of the top (174,211 cells, 38 macros); on final netlists last in R21 | `make mbist-netlist` on R34 and R33, R21 |
@@ -50,8 +50,8 @@ following table.
 | At-speed capture | two clk pulses to every domain, captured state as the logic's next state | passes: every domain pulsed at edges 7 and 8 only, 127,082 register states compared over four patterns, none differs; fails on its two bad inputs | `make capture-netlist`, `capture-netlist-bad` on R34's partition and R33's tree database |
 | Register map | every register's reset, write and read back, and both resets alone | passes through the ring at both levels' benches (`test=reset_ring,regmap`) | sign-off bench R34; top bench at commit a7e65d4 |
 | Bench on netlists | every run passes from random starts and all ones | partition 24 of 24 (sign-off gatesim R34), top 24 of 24 (R33) | runs R34, R33 |
-| Coverage | 90% of lines and branches | partition 100% and 100% (R34); top 99.9% and 99.8% | sign-off R34; bench of commit 14d3cdd |
-| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100% (R34); top passes (R33) | runs R34, R33 |
+| Coverage | 90% of lines and branches | partition 100% and 100% (R34); top 99.9% and 99.8% (R33) | sign-off R34, R33 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100% (R34); top 96.7% and 100% (R33) | runs R34, R33 |
 | Cells | about 121,000 placed in all | partition 30,215 placed and 24,145 synthesized (R34); top 35,541 synthesized and 55,968 placed (R33); 121,038 over both levels (sign-off's all_levels_cells, R33) | runs R34, R33 |
 | Sign-off | SIGNOFF PASS at both levels, all modes | partition: electrical open, 26 checks pass (R34). Top: SIGNOFF FAIL, 19 checks pass; slack, clocks, electrical, routing, DRC, LVS, macros and levels open (R33) | runs R34, R33 |
 
@@ -128,11 +128,11 @@ unchanged. The figures that stand with the RTL are given in the following table.
 | Partition outline | 129.6 x 86.4 um (core 127.44 x 84.24 um) | R20 |
 | Die | 272.16 x 254.88 um | R21 |
 | Partition cells | 24,080 synthesized, 29,522 placed; 24,145 synthesized since SLVT is loaded (as don't-use) for the routed database's swaps; 30,215 placed in R34 | R20, R34 |
-| Top cells | 35,541 synthesized from the RTL of commit a7e65d4; 51,275 placed in R21's older build | `make top-synth` (R33), R21 |
+| Top cells | 35,541 synthesized from the RTL of commit a7e65d4; 55,968 placed | `make top-synth`, sign-off (R33) |
 | Partition utilization | 65.1% of the core less macros and halos; 73.3% by sign-off's count | `make stats-bank` on R34, R34 sign-off |
-| Top utilization | 47.0% of the core less macros and halos, older build | R21, `make stats-top` |
+| Top utilization | 49.1% of the core less macros and halos | `make stats-top` on R33 |
 | rtl check | partition: passes on its final netlist (R34); top: passes on its routed netlist (R33) | R34, R33 |
-| Coverage | partition 100% / 100%, top 99.87% / 99.84% of lines and branches | R34, R21 |
+| Coverage | partition 100% / 100%, top 99.87% / 99.84% of lines and branches | R34, R33 |
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
