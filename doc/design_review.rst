@@ -77,8 +77,8 @@ against the partition's final views. The findings are given in the following tab
 |      | errors in silicon). BIST leaves March patterns |          | cycles), with l2_req_ready low until it      | test=mbist (request right      | injected stuck bit sets exactly that     |
 |      | with the same effect.                          |          | ends.                                        | after BIST)                    | macro's fail bit. make mbist-netlist     |
 |      |                                                |          |                                              |                                | passed on run R34's routed partition     |
-|      |                                                |          |                                              |                                | with run R33's clock-tree netlist of the |
-|      |                                                |          |                                              |                                | top (38 macros). make reset-xcheck       |
+|      |                                                |          |                                              |                                | with run R33's routed top (38 macros),   |
+|      |                                                |          |                                              |                                | neither signed off. make reset-xcheck    |
 |      |                                                |          |                                              |                                | passed on the RTL (1,216 clk edges,      |
 |      |                                                |          |                                              |                                | l2_req_ready high 519 edges after        |
 |      |                                                |          |                                              |                                | release), and make reset-xcheck-netlist  |
@@ -117,12 +117,13 @@ against the partition's final views. The findings are given in the following tab
 | F11  | A ring-domain chain on the 10 ns ring_clk      | medium   | In test mode a static clock mux clocks the   | make check-floorplan-bank,     | make stats-bank passed on run R34 with   |
 |      | takes 1.8 times as long to load as the top's   |          | ring-domain flops from the top's domain      | make stats-top, make           | 16 chains of 333 to 334 flops, and make  |
 |      | other chains, or must be 50% shorter to keep   |          | clock, and they are stitched into the top's  | scan-flush-top                 | scan-flush-bank on its routed netlist.   |
-|      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  |                                | The top's 16 chains of 678 to 679 flops  |
-|      | clock outside the stagger.                     |          | in func only.                                |                                | hold the ring-domain flops, and make     |
-|      |                                                |          |                                              |                                | scan-flush-top passed on all 80 chains   |
-|      |                                                |          |                                              |                                | of run R34's routed partition with run   |
-|      |                                                |          |                                              |                                | R33's clock-tree netlist of the top. The |
-|      |                                                |          |                                              |                                | routed top has not been run.             |
+|      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  |                                | make stats-top passed on run R33's       |
+|      | clock outside the stagger.                     |          | in func only.                                |                                | routed top: its 16 chains of 678 to 679  |
+|      |                                                |          |                                              |                                | flops hold the ring-domain flops, each   |
+|      |                                                |          |                                              |                                | chain within one domain. make scan-      |
+|      |                                                |          |                                              |                                | flush-top passed on all 80 chains of run |
+|      |                                                |          |                                              |                                | R34's routed partition with run R33's    |
+|      |                                                |          |                                              |                                | routed top, neither signed off.          |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R1   | A request that hits an entry after its landing | high     | The landing step marks the entry LANDED. A   | test=landing, model/pipeline.m | pipeline passed. test=landing passed     |
 |      | step has granted the fill could still ask for  |          | later hit becomes a deferred probe released  |                                | with a landing in every cycle around the |
@@ -164,20 +165,20 @@ against the partition's final views. The findings are given in the following tab
 |      |                                                |          |                                              |                                | the synchronized scan_en both fail it.   |
 |      |                                                |          |                                              |                                | make scan-flush-top shifts all 80 chains |
 |      |                                                |          |                                              |                                | through the five staggered domains on    |
-|      |                                                |          |                                              |                                | the netlists (run R28's partition, run   |
-|      |                                                |          |                                              |                                | R29's tree netlist of the top). make     |
-|      |                                                |          |                                              |                                | capture-netlist passed at netlist level  |
-|      |                                                |          |                                              |                                | on run R34's routed partition and run    |
-|      |                                                |          |                                              |                                | R33's clock-tree database of the top:    |
-|      |                                                |          |                                              |                                | every domain took exactly two pulses     |
-|      |                                                |          |                                              |                                | (edges 7 and 8) and 127,082 captured     |
-|      |                                                |          |                                              |                                | register states matched the synthesized  |
-|      |                                                |          |                                              |                                | logic; make capture-netlist-bad fails on |
-|      |                                                |          |                                              |                                | a gate with one pulse and on an inverted |
-|      |                                                |          |                                              |                                | flop input. Before commit a7e65d4, top,  |
-|      |                                                |          |                                              |                                | u_bank0 and u_bank1 took a third pulse   |
-|      |                                                |          |                                              |                                | from the shift order, and the check      |
-|      |                                                |          |                                              |                                | failed.                                  |
+|      |                                                |          |                                              |                                | the netlists (run R34's partition, run   |
+|      |                                                |          |                                              |                                | R33's routed top). make capture-netlist  |
+|      |                                                |          |                                              |                                | passed at netlist level on run R34's     |
+|      |                                                |          |                                              |                                | routed partition with run R33's clock-   |
+|      |                                                |          |                                              |                                | tree database and again with its routed  |
+|      |                                                |          |                                              |                                | top: every domain took exactly two       |
+|      |                                                |          |                                              |                                | pulses (edges 7 and 8) and 127,082       |
+|      |                                                |          |                                              |                                | captured register states matched the     |
+|      |                                                |          |                                              |                                | synthesized logic; make capture-netlist- |
+|      |                                                |          |                                              |                                | bad fails on a gate with one pulse and   |
+|      |                                                |          |                                              |                                | on an inverted flop input. Before commit |
+|      |                                                |          |                                              |                                | a7e65d4, top, u_bank0 and u_bank1 took a |
+|      |                                                |          |                                              |                                | third pulse from the shift order, and    |
+|      |                                                |          |                                              |                                | the check failed.                        |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R7   | The top synthesized to 35,455 cells, about     | high     | The spine is 77.76 um (288 rows) and the die | runs R11 and R13, make         | Placed top cells take 38% of the spine.  |
 |      | twice the plan's 17,000. In the plan's 51.84   |          | 272.16 x 254.88 um. The partition outline    | ir-estimate                    | IR estimate 1.71% against the top's 2.0% |

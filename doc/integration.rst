@@ -197,8 +197,9 @@ same state and given the same inputs and pulses. Each cell is evaluated from its
 in three-valued logic, so the expected state shares neither netlist nor simulator with the
 result that it checks. A register whose next state depends on an SRAM output or on the
 unscanned clock generator is unknown there and is not compared. The result on the routed
-partition of run R34 and the top's clock-tree database of run R33 is given in the following
-table, with each register counted once per pattern. Every domain took the pulses of the table
+partition of run R34 and the top's routed database of run R33 (the same as with R33's
+clock-tree database) is given in the following table, with each register counted once per
+pattern. Every domain took the pulses of the table
 above, at edges 7 and 8 only, in all four captures.
 
 =======  =====  ========  ============  =======  ==========

@@ -44,10 +44,10 @@ following table.
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
 | SLVT share | at most 32% of cells | partition 0.62% (187 of 30,215 cells, the routed database's swaps); top 0% of 55,968 | `make stats-bank` on R34, `stats-top` on R33 |
 | Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.292% with the SRAMs' Liberty power (R34; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R34, storm 0.293% VDD / 0.182% VSS at 17.69 mW, shift 0.089% / 0.114%; top: sign-off 1.899% on R33 (limit 2.0%); own check on R29's tree database (placement parasitics, the partitions from R28), storm 1.624% VDD / 1.414% VSS at 86.3 mW, shift 0.639% / 0.700%, so the levels sum to 1.92% in the storm against 2.4% | runs R34, R33 and R29 (`make ir`), R25 |
-| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops, flushed on R34's routed netlist; top 16 of 678 to 679 flops; all 80 chains flushed on R34's routed partition and R33's tree netlist of the top | `make stats-bank`, `scan-flush-bank` on R34, `scan-flush-top` on R34 and R33 |
-| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R34's routed partition netlist with R33's tree netlist of the top (174,211 cells, 38 macros); on final netlists last in R21 | `make mbist-netlist` on R34 and R33, R21 |
+| Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops, flushed on R34's routed netlist; top 16 of 678 to 679 flops; all 80 chains flushed on R34's routed partition and R33's routed top | `make stats-bank`, `scan-flush-bank` on R34, `stats-top`, `scan-flush-top` on R34 and R33 |
+| Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R34's routed partition netlist with R33's routed top (176,828 cells, 38 macros), neither signed off | `make mbist-netlist` on R34 and R33 |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the synthesized netlists of both levels (the top's from commit a7e65d4): 1,216 clk edges, l2_req_ready first high 519 edges after release | `make reset-xcheck`, `reset-xcheck-netlist` (R33's and R34's synthesis) |
-| At-speed capture | two clk pulses to every domain, captured state as the logic's next state | passes: every domain pulsed at edges 7 and 8 only, 127,082 register states compared over four patterns, none differs; fails on its two bad inputs | `make capture-netlist`, `capture-netlist-bad` on R34's partition and R33's tree database |
+| At-speed capture | two clk pulses to every domain, captured state as the logic's next state | passes: every domain pulsed at edges 7 and 8 only, 127,082 register states compared over four patterns, none differs; fails on its two bad inputs | `make capture-netlist` on R34's partition with R33's tree database and with its routed top; `capture-netlist-bad` |
 | Register map | every register's reset, write and read back, and both resets alone | passes through the ring at both levels' benches (`test=reset_ring,regmap`) | sign-off bench R34; top bench at commit a7e65d4 |
 | Bench on netlists | every run passes from random starts and all ones | partition 24 of 24 (sign-off gatesim R34), top 24 of 24 (R33) | runs R34, R33 |
 | Coverage | 90% of lines and branches | partition 100% and 100% (R34); top 99.9% and 99.8% (R33) | sign-off R34, R33 |
@@ -103,10 +103,9 @@ Open:
   l2_req_ready can read high in the first cycle after release, before the init sweep.
   The likely cause is that the output is its flop ANDed with rst_n, and the flop is
   cleared only once the synchronized reset arrives.
-- The project's own checks that need the routed top (flat timing, the top's IR in both
-  workloads, statistics) wait for it. Scan flush, memory BIST and the
-  at-speed capture ran on R34's routed partition with R33's tree netlist of the top, not on
-  a final top.
+- The project's own checks ran on R34's partition with R33's routed top, which is not
+  signed off: statistics, scan flush of all 80 chains, memory BIST and the at-speed
+  capture pass (see the table above for flat timing and the top's IR).
 - scan_en must fall with the setup and hold of the clock gates' enable and the scan flops'
   SE to clk, as any synchronous control; no mode of the constraints times that edge,
   because they hold scan_en constant in shift and capture (Corwen-CA Integration Notes,
@@ -156,7 +155,7 @@ and may be a link to a cache folder.
 | `make bench` | the bench at both levels |
 | `make model` | the Murphi protocol and pipeline models (rumur) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-gds`, `bank-views` | the partition's stages and hand-off views |
-| `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-gds`, `top-views` | the top's stages and hand-off views |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-gds`, `top-views`, `top-routed-image` | the top's stages (global route and its repair alone with `top-grt`), hand-off views and routed picture |
 | `make signoff` | both levels from a clean checkout, the sign-off command on each, the views and the project's own checks (hours) |
 | `make stats-bank`, `stats-top`, `clock-tree-bank`, `clock-tree-top`, `flat-timing` | SLVT share, utilization and scan chains; clock insertion and skew; flat timing in sta |
 | `make scan-flush-bank`, `scan-flush-top`, `capture-netlist`, `mbist-netlist`, `reset-xcheck-netlist` | gate-level scan flush, at-speed capture, memory BIST through the ring and four-state reset on the netlists |
