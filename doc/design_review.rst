@@ -103,16 +103,16 @@ against the partition's final views. The findings are given in the following tab
 | F10  | The storm's 1.7 W/mm2 on a 50 um checkerboard  | high     | The 2.4% is split as 2.0% top and 0.4%       | signoff run --only ir on both  | make ir-estimate gave 1.14% to 1.58%     |
 |      | puts about 12 mA on each bump, twice that of   |          | partition. The top feeds each bump over its  | levels in the storm and shift  | before the outlines froze. Sign-off ir   |
 |      | an ASAP7 grid that dropped 1.3%, so the top's  |          | pad with dense M8 and M9 straps, functional  | workloads, make ir-estimate    | passes on the partition, 0.292% with the |
-|      | drop projects to about 2.7% against its former |          | clock gates cut clock power, and a top-level |                                | SRAMs' Liberty power (run R34). The      |
-|      | 1.5% share. The partition's 0.9% share was     |          | IR estimate runs before the outlines freeze. |                                | project's own IR check passes on both    |
-|      | several times what its grid needs.             |          |                                              |                                | levels at 1.0 times power: the routed    |
-|      |                                                |          |                                              |                                | partition of run R34 drops 0.293% in the |
-|      |                                                |          |                                              |                                | storm and 0.114% in shift, and the top's |
-|      |                                                |          |                                              |                                | clock-tree database of run R29, with     |
-|      |                                                |          |                                              |                                | placement parasitics, 1.624% and 0.700%, |
-|      |                                                |          |                                              |                                | so the levels sum to 1.92% in the storm  |
-|      |                                                |          |                                              |                                | against 2.4%. The routed top has not     |
-|      |                                                |          |                                              |                                | been analysed.                           |
+|      | drop projects to about 2.7% against its former |          | clock gates cut clock power, and a top-level |                                | SRAMs' Liberty power (run R34), and on   |
+|      | 1.5% share. The partition's 0.9% share was     |          | IR estimate runs before the outlines freeze. |                                | the top, 1.899% (run R33). The project's |
+|      | several times what its grid needs.             |          |                                              |                                | own IR check passes on both levels at    |
+|      |                                                |          |                                              |                                | 1.0 times power: the routed partition of |
+|      |                                                |          |                                              |                                | run R34 drops 0.293% in the storm and    |
+|      |                                                |          |                                              |                                | 0.114% in shift, and the routed top of   |
+|      |                                                |          |                                              |                                | run R33 1.628% and 0.961%, so the levels |
+|      |                                                |          |                                              |                                | sum to 1.92% in the storm and 1.08% in   |
+|      |                                                |          |                                              |                                | shift against 2.4%. Neither level is     |
+|      |                                                |          |                                              |                                | signed off.                              |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | F11  | A ring-domain chain on the 10 ns ring_clk      | medium   | In test mode a static clock mux clocks the   | make check-floorplan-bank,     | make stats-bank passed on run R34 with   |
 |      | takes 1.8 times as long to load as the top's   |          | ring-domain flops from the top's domain      | make stats-top, make           | 16 chains of 333 to 334 flops, and make  |

@@ -487,12 +487,13 @@ workloads, the snoop storm and scan shift.
 Level        At 1.0 x   At 1.25 x   Sign-off figure
 ===========  =========  ==========  ==================================
 corwen_bank  0.4%       0.5%        0.292% (run R34)
-corwen_ca    2.0%       2.5%        that of the top's final run
+corwen_ca    2.0%       2.5%        1.899% (run R33)
 Both         2.4%       3.0%
 ===========  =========  ==========  ==================================
 
 The partition's share runs from its M6 pins to its cells and is analysed with ideal supplies at
 its 16 VDD and 16 VSS pins. The top's share runs from the bumps to the partition pins and to the
 spine's cells. The project's own IR check, with the specification's SRAM power, gives the
-partition of run R34 0.293% in the storm and 0.114% in shift, and the top's clock-tree database
-of run R29 1.624% and 0.700%, which sum to 1.92% in the storm.
+partition of run R34 0.293% in the storm and 0.114% in shift, and the routed top of run R33
+1.628% and 0.961%, which sum to 1.92% in the storm and 1.08% in shift. Sign-off's own IR check
+gave the top of run R33 1.899%.

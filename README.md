@@ -44,7 +44,7 @@ following table.
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R34 |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
 | SLVT share | at most 32% of cells | partition 0.62% (187 of 30,215 cells, the routed database's swaps); top 0% of 55,968 | `make stats-bank` on R34, `stats-top` on R33 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.292% with the SRAMs' Liberty power (R34; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R34, storm 0.293% VDD / 0.182% VSS at 17.69 mW, shift 0.089% / 0.114%; top: sign-off 1.899% on R33 (limit 2.0%); own check on R29's tree database (placement parasitics, the partitions from R28), storm 1.624% VDD / 1.414% VSS at 86.3 mW, shift 0.639% / 0.700%, so the levels sum to 1.92% in the storm against 2.4% | runs R34, R33 and R29 (`make ir`), R25 |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | partition: sign-off 0.292% with the SRAMs' Liberty power (R34; 0.416% in R25 before the M5 pitch was halved); own check with the specification's SRAM power on R34, storm 0.293% VDD / 0.182% VSS at 17.69 mW, shift 0.089% / 0.114%; top: sign-off 1.899% on R33 (limit 2.0%); own check on R33's routed top, storm 1.628% VDD / 1.596% VSS at 88.3 mW, shift 0.878% / 0.961% at 57.7 mW, so the levels sum to 1.92% in the storm and 1.08% in shift against 2.4% | runs R34 and R33 (`make ir`), R25 |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops, flushed on R34's routed netlist; top 16 of 678 to 679 flops; all 80 chains flushed on R34's routed partition and R33's routed top | `make stats-bank`, `scan-flush-bank` on R34, `stats-top`, `scan-flush-top` on R34 and R33 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R34's routed partition netlist with R33's routed top (176,828 cells, 38 macros), neither signed off | `make mbist-netlist` on R34 and R33 |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the synthesized netlists of both levels (the top's from commit a7e65d4): 1,216 clk edges, l2_req_ready first high 519 edges after release | `make reset-xcheck`, `reset-xcheck-netlist` (R33's and R34's synthesis) |
@@ -106,10 +106,9 @@ Open:
   cleared only once the synchronized reset arrives.
 - The project's own checks ran on R34's partition with R33's routed top, which is not
   signed off: statistics, scan flush of all 80 chains, memory BIST and the at-speed
-  capture pass; flat timing fails in all three modes, on hold in func and capture (-70.5 ps
+  capture pass, and so does IR in both workloads; flat timing fails in all three modes, on hold in func and capture (-70.5 ps
   at FF on 1,105 endpoints, against -13.9 ps on 10 in sign-off's run with the partition's
-  views, a gap not yet analysed) and on setup and hold in shift (see the table above, also
-  for the top's IR).
+  views, a gap not yet analysed) and on setup and hold in shift (see the table above).
 - scan_en must fall with the setup and hold of the clock gates' enable and the scan flops'
   SE to clk, as any synchronous control; no mode of the constraints times that edge,
   because they hold scan_en constant in shift and capture (Corwen-CA Integration Notes,
