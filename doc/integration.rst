@@ -298,7 +298,10 @@ hold misses at the top. The session reads the functional SDC without its set_dri
 the writer would otherwise count into every arc, and sets the source latency to 0. The Liberty
 views therefore time mode func only and carry no source latency. Shift and capture are timed
 flat, from the netlist, SPEF and SDC of each level, with the partition's SPEF read at the path of
-each instance.
+each instance. The OpenSTA of this flow keeps only the last SPEF file read for a corner, so an
+integrator timing flat must merge the top's and the four partition copies' parasitics into one
+file a corner; ``make flat-timing`` fails while more than 1,000 drivers are left without
+parasitics.
 
 The kit has one set of RC rules for all corners, so the three SPEF files of a level hold the same
 extraction. The SRAM macros have only a typical Liberty view, derated by 10% at sign-off, so the

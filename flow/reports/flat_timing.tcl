@@ -190,7 +190,14 @@ if {$unclocked} {
 # Drivers whose nets the parasitics leave out in whole or in part, which
 # the reader judges: dummy clock loads have no net at all, and a net that
 # crosses into a partition is split between two SPEF files.
+#
+# This OpenSTA's read_spef replaces the parasitics that a corner already
+# holds, so with one file for the top and one for each partition copy all
+# but the last file read are lost: on R33 with R34's partition 149,151 of
+# about 180,000 drivers had none, and the run timed most wires as ideal.
+# More than 1,000 unannotated drivers therefore fail the run.
 set annotation {}
+set unannotated_limit 1000
 if {[dict size [dict filter $parasitics value ?*]]} {
     sta::with_output_to_variable listing { report_parasitic_annotation }
     foreach kind {unannotated {partially unannotated}} {
@@ -198,6 +205,10 @@ if {[dict size [dict filter $parasitics value ?*]]} {
             fail_run "can't read the parasitic annotation summary"
         }
         lappend annotation "$count $kind"
+        if {$kind eq "unannotated" && $count > $unannotated_limit} {
+            puts "FLAT TIMING ERROR: $count drivers have no parasitics (limit $unannotated_limit), so wires are timed as ideal"
+            incr failed
+        }
     }
 }
 

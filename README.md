@@ -39,7 +39,7 @@ following table.
 |---|---|---|---|
 | Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.7 ps at SS, hold +4.8 ps at FF in all three modes (R34); -54.2 ps in R22 before the routed-database swaps | run R34 (commit 35aae6b) |
 | Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R33: setup -36.1 ps at SS in func (25 endpoints, bank to bank through the arbiter), -55.7 ps on 2 scan_out ports in shift; hold -21.8 ps at SS, -13.9 ps at FF (6 to 10 endpoints); R21 had -284 ps and -53 ps | run R33 (commits a7e65d4, 6be31fc), R21 |
-| Flat timing, both levels in one session | met in all three modes at SS and FF | R33's routed top with R34's partition: func and capture setup +19.2 ps at SS, hold -70.5 ps at FF on 1,105 and 1,107 endpoints (worst a scan input in the forward buffer, u_fwd_buffer.u_decoder.raw_data_q[43]/SI), where sign-off's run with the partition's views reads -13.9 ps on 10; shift setup -107.1 ps on 4 endpoints (net_din_credit) and hold -14.4 ps on 22 (the clock generator's scan_en synchronizer); the gap to sign-off's hold is not yet analysed | `make flat-timing` on R34 and R33 |
+| Flat timing, both levels in one session | met in all three modes at SS and FF | no valid figure: this OpenSTA's read_spef replaces what a corner already holds, so of the five SPEF files (the top and each partition copy) only the last was kept, and 149,151 of about 180,000 drivers were timed with ideal wires (R33 with R34's partition: func hold -70.5 ps at FF, shift setup -107.1 ps, figures that rest on that). The check now fails on more than 1,000 unannotated drivers (seen failing on this run); the files must be merged into one SPEF a corner | `make flat-timing` on R34 and R33 |
 | Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 280.1 ps at SS, 205.0 ps at TT, 163.2 ps at FF, clock slew 31.7 ps at TT, port registers within 29.2 ps (R34); top after the tree (R33, placement parasitics): registers 646.5 to 896.6 ps at SS (mean 778.3), partition clk pins 483.4 to 495.4 ps, so the partitions' registers arrive near 770 ps; top sign-off: clock latency 779.1 ps at SS, port registers up to 134.2 ps from their mean (limit 50 ps) | runs R34, R33 (`make clock-tree-top` on the tree's database, sign-off) |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R34 |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
@@ -106,9 +106,9 @@ Open:
   cleared only once the synchronized reset arrives.
 - The project's own checks ran on R34's partition with R33's routed top, which is not
   signed off: statistics, scan flush of all 80 chains, memory BIST and the at-speed
-  capture pass, and so does IR in both workloads; flat timing fails in all three modes, on hold in func and capture (-70.5 ps
-  at FF on 1,105 endpoints, against -13.9 ps on 10 in sign-off's run with the partition's
-  views, a gap not yet analysed) and on setup and hold in shift (see the table above).
+  capture pass, and so does IR in both workloads. Flat timing has no valid result: its
+  reader kept one SPEF file a corner, so most wires were timed as ideal; the check now
+  fails on that, and merging the files into one SPEF a corner is still to do.
 - scan_en must fall with the setup and hold of the clock gates' enable and the scan flops'
   SE to clk, as any synchronous control; no mode of the constraints times that edge,
   because they hold scan_en constant in shift and capture (Corwen-CA Integration Notes,
