@@ -233,12 +233,20 @@ set_input_delay  {*}$outside -min 0            $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0            $scan_outputs
 
-# Mode flow only: the scan ports carry data only in shift, where every
-# domain is clocked at 5 ns. Timed at 1 ns, a chain end at the far side of
-# the spine took 26 minutes of repair at global route (run R15). The flow
-# therefore gives them five cycles of clk for setup and holds them against
-# the same launch edge; sign-off's shift mode times them against the
-# staggered shift clocks.
+# Mode flow only: a chain of bank 3 has 500 ps to its scan output in shift,
+# and two such ends at the far side of the spine missed that by 56 ps at
+# sign-off when the flow gave every scan output five cycles (R33). The flow
+# times the scan outputs in one cycle against the shift budget.
+if {$mode eq "flow"} {
+    set_output_delay {*}$outside -max 500 $scan_outputs
+}
+
+# Mode flow only: the scan inputs carry data only in shift, where every
+# domain is clocked at 5 ns. Timed at 1 ns with the outputs, the chain ends
+# took 26 minutes of repair at global route (run R15). The flow therefore
+# gives the inputs five cycles of clk for setup and holds them against the
+# same launch edge. Sign-off's shift mode times them against the staggered
+# shift clocks.
 #
 # The same holds for the scan input of every flop: with scan_en free, a
 # chain link with its hold buffers was timed at 1 ns, and repair at global
@@ -247,8 +255,6 @@ set_output_delay {*}$outside -min 0            $scan_outputs
 if {$mode eq "flow"} {
     set_multicycle_path 5 -setup -from $scan_inputs
     set_multicycle_path 4 -hold  -from $scan_inputs
-    set_multicycle_path 5 -setup -to   $scan_outputs
-    set_multicycle_path 4 -hold  -to   $scan_outputs
     # Before the scan flops are swapped in there are no links.
     set chain_links [get_pins -quiet -hierarchical */SI]
     if {[llength $chain_links]} {

@@ -99,6 +99,12 @@ export POST_PDN_TCL        = $(TOP_SCRIPTS)/pdn_post.tcl
 
 export POST_FLOORPLAN_TCL  = $(TOP_SCRIPTS)/scan_flops.tcl
 
+# The partition's rows are tapped with TAPCELL_ASAP7_75t_L. Sign-off's LVS
+# counts a tap only if its master is in the top's own database, so with the
+# platform's RVT tap here it found 1,556 partition n-wells untied (R33). Both
+# levels use the same tap.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+
 # Clock wires estimated on M5, as in the partition
 export LAYER_PARASITICS_FILE = $(TOP_ROOT)/flow/common/asap7_rc.tcl
 
@@ -121,6 +127,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_SCRIPTS)/scan_chains.tcl
+export PRE_DETAIL_PLACE_TCL   = $(TOP_SCRIPTS)/port_buffers.tcl
 
 # ==============================================================================
 # Clock tree
@@ -135,7 +142,7 @@ export POST_CTS_TCL           = $(TOP_SCRIPTS)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS    = 1
 export TOP_SDC                = $(SDC_FILE)
-export SETUP_SLACK_MARGIN     = 10
+export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 15
 
 # ==============================================================================

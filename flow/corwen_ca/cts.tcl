@@ -98,6 +98,157 @@ source [file join [file dirname [info script]] constraints.tcl]
 
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Port registers held to the mean arrival
+# ------------------------------------------------------------------------------
+
+# Registers fed from an input port, or feeding an output port, through
+# buffers and inverters alone
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set nets [list $net]
+        for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set inst   [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    set pin    [[$iterm getMTerm] getName]
+                    if {[$term getIoType] eq "INPUT"} {
+                        if {![$iterm isInputSignal]} continue
+                        if {[regexp {^(BUF|INV|HB)} $master]} {
+                            lappend next [[$inst findITerm Y] getNet]
+                        } elseif {[string match SDFH* $master] && $pin eq "D"} {
+                            dict set found [$inst getName] 1
+                        }
+                    } else {
+                        if {![$iterm isOutputSignal]} continue
+                        if {[regexp {^(BUF|INV|HB)} $master]} {
+                            lappend next [[$inst findITerm A] getNet]
+                        } elseif {[string match SDFH* $master]} {
+                            dict set found [$inst getName] 1
+                        }
+                    }
+                }
+            }
+            set nets [lsearch -all -inline -not $next NULL]
+        }
+    }
+    return [dict keys $found]
+}
+
+# Clock arrival of a register at the slow corner, in ps
+proc clock_arrival {inst} {
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} { return "" }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { return "" }
+    return $arrival
+}
+
+# Mean arrival over the registers of clk, which the tree reaches through a
+# domain clock gate
+proc clk_mean_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
+        set arrival [clock_arrival $inst]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# Chain of delay buffers ahead of a clock pin
+proc delay_clock_pin {clock_pin count tag} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set gate   [$clock_pin getInst]
+    set box    [$gate getBBox]
+    set feed   [$clock_pin getNet]
+    $clock_pin disconnect
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $master "clkbuf_${tag}_$step"]
+        set net    [odb::dbNet_create $block "clknet_${tag}_$step"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set feed $net
+    }
+    $clock_pin connect $feed
+}
+
+# The tree builder balances the gated branches coarsely. In R33 the
+# net_dout registers below u_l2_path.u_cg_net_out were clocked 95 ps before
+# the mean at sign-off, and 215 of them missed the port skew limit. Each
+# leaf driver whose port registers arrive on average more than 20 ps early
+# gets one more delay buffer at its clock input in each pass. A buffer adds
+# 30 to 40 ps there, so R36's first build, which set the count from 25 ps
+# a buffer in one pass, left the net_dout registers up to 130 ps late.
+set ::top_port_registers [port_registers]
+set port_leaves [dict create]
+foreach name $::top_port_registers {
+    set inst [$block findInst $name]
+    set net  [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict lappend port_leaves [[$iterm getInst] getName] $inst }
+    }
+}
+set balanced 0
+for {set pass 0} {$pass < 8} {incr pass} {
+    set mean_arrival [clk_mean_arrival]
+    set delayed {}
+    dict for {leaf registers} $port_leaves {
+        set sum 0.0
+        set count 0
+        foreach inst $registers {
+            set arrival [clock_arrival $inst]
+            if {$arrival eq ""} continue
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+        if {!$count} continue
+        set early [expr {$mean_arrival - $sum / $count}]
+        if {$early <= 20} continue
+        set driver [$block findInst $leaf]
+        set clock_pin [$driver findITerm A]
+        if {$clock_pin eq "NULL"} { set clock_pin [$driver findITerm CLK] }
+        if {$clock_pin eq "NULL"} continue
+        delay_clock_pin $clock_pin 1 "port_${pass}_$balanced"
+        lappend delayed [format "%s %.0f ps early" $leaf $early]
+        incr balanced
+    }
+    puts [format "Port register balance, pass %d: mean arrival of clk %.1f ps, %d leaf drivers delayed" \
+        $pass $mean_arrival [llength $delayed]]
+    foreach line $delayed { puts "  $line" }
+    if {![llength $delayed]} break
+    global_connect
+    estimate_parasitics -placement
+}
+puts "Port registers: [llength $::top_port_registers] on [dict size $port_leaves] leaf drivers, $balanced delay buffers"
+if {$balanced} {
+    source [file join [file dirname [info script]] constraints.tcl]
+    estimate_parasitics -placement
+}
+
 foreach corner {slow fast} {
     puts "Before repair, $corner: setup [format %.1f [sta::worst_slack -corner $corner -max]] ps, hold [format %.1f [sta::worst_slack -corner $corner -min]] ps"
 }
@@ -127,6 +278,7 @@ estimate_parasitics -placement
 # Its registers move later with it, which their own paths, register to
 # register, can spare.
 set skew_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set mean_arrival [clk_mean_arrival]
 set delayed 0
 foreach pin [get_pins -hierarchical */ENA] {
     set slack [get_property $pin slack_max]
@@ -138,6 +290,35 @@ foreach pin [get_pins -hierarchical */ENA] {
     set clock [$gate findITerm CLK]
     set feed  [$clock getNet]
     set count [expr {int(ceil((45.0 - $slack) / 25.0))}]
+
+    # The delay may not take the gate's port registers more than 30 ps past
+    # the mean arrival: in R33 two such buffers left 232 input registers of
+    # u_fwd_buffer.u_cg_in 55 ps late at sign-off.
+    set latest ""
+    foreach name $::top_port_registers {
+        set register [$block findInst $name]
+        set net [[$register findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || $driver eq $gate} break
+            if {![string match BUF* [[$driver getMaster] getName]]} { set driver ""; break }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver ne $gate} continue
+        set arrival [clock_arrival $register]
+        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} { set latest $arrival }
+    }
+    if {$latest ne ""} {
+        set count [expr {min($count, max(0, int(($mean_arrival + 30.0 - $latest) / 25.0)))}]
+    }
+    if {!$count} {
+        puts [format "Clock gate %s: enable slack %.1f ps, no delay (port registers at %.1f ps)" \
+            [$gate getName] $slack $latest]
+        continue
+    }
     set box   [$gate getBBox]
     $clock disconnect
     for {set step 0} {$step < $count} {incr step} {

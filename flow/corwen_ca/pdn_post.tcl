@@ -106,3 +106,87 @@ foreach name {VDD VSS} {
     }
 }
 puts "pdn_post.tcl: [expr {$stacks / 2}] M6 to M8 via stacks"
+
+# ==============================================================================
+# Straps kept off the partitions
+# ==============================================================================
+
+# The core grid lays M6 over the partitions, since their abstract has no M6
+# obstruction at the top, and over the south copies, which are mirrored, it
+# missed their own straps by a few nanometres (M6 bends and spacing at
+# sign-off). The M5 straps ended 0.1 um above the south partitions' pin
+# edge, where the top's wires to pins under a strap shorted to it. Both
+# layers are cut back to a band of clearance around each partition; only
+# the partition grids' M6 to M8 via stacks stay inside.
+set clearance [expr {round(1.2 * $dbu)}]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "corwen_bank"} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [$box xMin] [expr {[$box yMin] - $clearance}] \
+                           [$box xMax] [expr {[$box yMax] + $clearance}]]
+}
+
+# Pieces of a rectangle outside one keepout
+proc outside {rect keepout} {
+    lassign $rect left bottom right top
+    lassign $keepout kl kb kr kt
+    if {$right <= $kl || $left >= $kr || $top <= $kb || $bottom >= $kt} {
+        return [list $rect]
+    }
+    set pieces {}
+    if {$left < $kl}   { lappend pieces [list $left $bottom $kl $top] }
+    if {$right > $kr}  { lappend pieces [list $kr $bottom $right $top] }
+    set middle_left  [expr {max($left, $kl)}]
+    set middle_right [expr {min($right, $kr)}]
+    if {$bottom < $kb} { lappend pieces [list $middle_left $bottom $middle_right $kb] }
+    if {$top > $kt}    { lappend pieces [list $middle_left $kt $middle_right $top] }
+    return $pieces
+}
+
+set clipped 0
+set removed_vias 0
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                set via_name [expr {$via eq "NULL" ? [[$box getTechVia] getName] : [$via getName]}]
+                if {![regexp {^VIA(23|34|45|56)} $via_name]} continue
+                lassign [$box getViaXY] x y
+                foreach keepout $keepouts {
+                    lassign $keepout kl kb kr kt
+                    if {$x > $kl && $x < $kr && $y > $kb && $y < $kt} {
+                        odb::dbSBox_destroy $box
+                        incr removed_vias
+                        break
+                    }
+                }
+                continue
+            }
+            set layer [$box getTechLayer]
+            if {[$layer getName] ni {M5 M6}} continue
+            set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            foreach keepout $keepouts {
+                set next {}
+                foreach piece $pieces {
+                    lappend next {*}[outside $piece $keepout]
+                }
+                set pieces $next
+            }
+            if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                continue
+            }
+            set type [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            foreach piece $pieces {
+                lassign $piece left bottom right top
+                if {$right - $left < [$layer getWidth] || $top - $bottom < [$layer getWidth]} continue
+                odb::dbSBox_create $wire $layer $left $bottom $right $top $type
+            }
+            incr clipped
+        }
+    }
+}
+puts "pdn_post.tcl: $clipped M5 and M6 straps cut back from the partitions, $removed_vias vias removed"
