@@ -68,8 +68,11 @@ if {[llength $buffers] && [lindex $buffers 0] ne ""} {
         insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell $cell \
             -location [list $x $y] -buffer_name eco_${kind}_$count -net_name eco_${kind}_net_$count
         # The new net's name gets a number appended: take it from a load.
-        lappend touched [sta::sta_to_db_net [get_nets $net]] \
-            [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+        set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+        if {$kind eq "clock"} {
+            $new_net setSigType CLOCK
+        }
+        lappend touched [sta::sta_to_db_net [get_nets $net]] $new_net
         incr count
     }
     detailed_placement

@@ -224,6 +224,54 @@ dict for {name slow} $slow_nets {
     lappend buffers [list slew $name BUFx4_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $slow]
 }
 
+# Clock slew: in R34 one branch net of the ungated tree, a BUFx12 at the
+# south with six SRAM clock buffers along the north edge among its 17 loads,
+# reached 0.2475 ns at those far inputs (8 pins over). A repeater of the
+# driver's own kind, half way from the driver to the centre of the slow
+# loads, takes those loads. The tree stage's own fix (R35) moved the whole
+# route and did not finish.
+set clock_nets {}
+foreach pin [get_pins -hierarchical */A] {
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF" || $slew <= $eco_slew_limit * 1000.0} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+        continue
+    }
+    dict lappend clock_nets [get_full_name $net] [get_full_name $pin]
+}
+dict for {name slow} $clock_nets {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        puts "ECO clock slew: net $name has no buffer driver, left as it is"
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set cx 0
+    set cy 0
+    foreach pin_name $slow {
+        lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found px py
+        incr cx $px
+        incr cy $py
+    }
+    set x [expr {($x + $cx / [llength $slow]) / 2}]
+    set y [expr {($y + $cy / [llength $slow]) / 2}]
+    set master [[[$driver getInst] getMaster] getName]
+    puts "ECO clock slew: net $name, [llength $slow] slow inputs to a $master repeater"
+    lappend buffers [list clock $name $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $slow]
+}
+
 # Hold: an endpoint still short at the fast corner, with setup to spare at
 # the slow one, gets a BUFx2 beside it.
 set hold_margin 2.0
