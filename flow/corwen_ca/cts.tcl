@@ -201,7 +201,7 @@ proc delay_clock_pin {clock_pin count tag} {
 # the mean at sign-off, and 215 of them missed the port skew limit. Each
 # leaf driver whose port registers arrive on average more than 20 ps early
 # gets one more delay buffer at its clock input in each pass. A buffer adds
-# 30 to 40 ps there, so R36's first build, which set the count from 25 ps
+# 30 to 40 ps there, so R37's first build, which set the count from 25 ps
 # a buffer in one pass, left the net_dout registers up to 130 ps late.
 set ::top_port_registers [port_registers]
 set port_leaves [dict create]
