@@ -61,10 +61,9 @@ foreach {corner variable} {slow FLAT_SPEF_SLOW fast FLAT_SPEF_FAST} {
 # ============================================================================
 
 # Every threshold voltage is loaded, so a swapped cell is always found. The
-# SRAMs have only a typical view, which is read again for the second corner
-# under the same library name (warning 1140).
-suppress_msg 1140 1212
-define_corners slow fast
+# SRAMs have only a typical view, which both corners share.
+suppress_msg 1212
+set libraries {}
 foreach {corner process} {slow SS fast FF} {
     foreach vt {R L SL} {
         foreach file [list \
@@ -73,11 +72,20 @@ foreach {corner process} {slow SS fast FF} {
             asap7sc7p5t_OA_${vt}VT_${process}_nldm_211120.lib.gz \
             asap7sc7p5t_SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz \
             asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib] {
-            read_liberty -corner $corner [require_file [file join $lib_dir $file]]
+            dict lappend libraries $corner [require_file [file join $lib_dir $file]]
         }
     }
-    foreach macro {fakeram7_256x34 fakeregfile_64x64 fakeram7_64x256} {
-        read_liberty -corner $corner [require_file [file join $lib_dir $macro.lib]]
+}
+foreach macro {fakeram7_256x34 fakeregfile_64x64 fakeram7_64x256} {
+    set file [require_file [file join $lib_dir $macro.lib]]
+    dict lappend libraries slow $file
+    dict lappend libraries fast $file
+}
+set loaded {}
+foreach file [concat {*}[dict values $libraries]] {
+    if {$file ni $loaded} {
+        read_liberty $file
+        lappend loaded $file
     }
 }
 
@@ -96,33 +104,35 @@ if {![link_design $top]} {
 # Parasitics and constraints
 # ============================================================================
 
-proc read_parasitics {parasitics} {
-    dict for {corner entries} $parasitics {
-        foreach entry $entries {
-            lassign $entry instance file
-            if {$instance eq ""} {
-                set annotated [read_spef -corner $corner $file]
-            } else {
-                set annotated [read_spef -corner $corner -path $instance $file]
-            }
-            if {!$annotated} {
-                fail_run "can't read $file"
-            }
+# Each corner's files go into one named parasitics set, which its scene
+# then uses. Read with -corner, every file replaces the corner's earlier
+# ones, and only the last partition copy would be annotated.
+dict for {corner entries} $parasitics {
+    foreach entry $entries {
+        lassign $entry instance file
+        set path [expr {$instance eq "" ? {} : [list -path $instance]}]
+        if {[catch {read_spef -name $corner {*}$path $file} result]} {
+            fail_run "can't read $file: $result"
+        }
+        if {!$result} {
+            fail_run "can't read $file"
         }
     }
 }
 
+foreach corner {slow fast} {
+    set spef [expr {[llength [dict get $parasitics $corner]] ? [list -spef $corner] : {}}]
+    define_scene $corner -liberty [dict get $libraries $corner] {*}$spef
+}
+
 # The SDC picks its port reference registers from propagated latencies, so
-# it is read on the built tree with parasitics. Its set_load comes after
-# the first read, so the parasitics are read once more behind it.
-read_parasitics $parasitics
+# it is read on the built tree with parasitics.
 set ::SIGNOFF_MODE    $mode
 set ::clock_tree_built 1
 if {[catch {source $sdc} message]} {
     fail_run "$sdc: $message"
 }
 set_propagated_clock [all_clocks]
-read_parasitics $parasitics
 
 # The top's SDC derates only its own SRAMs by 10%. Flat, the partition's
 # SRAMs are in the same netlist, and they also have only a typical view.
@@ -153,7 +163,7 @@ proc check {corner side} {
         }
     }
     set endpoint ""
-    set worst_path [lindex [find_timing_paths -path_delay $side -corner $corner] 0]
+    set worst_path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
     if {$worst_path ne ""} {
         set endpoint [get_full_name [$worst_path pin]]
     }
@@ -187,28 +197,67 @@ if {$unclocked} {
     incr failed
 }
 
+# A driver that connects to no other pin has no wire to extract, like the
+# output of a dummy clock load or an unused input port. The rest count
+# against the limit, and a name that can't be found counts with them.
+proc has_wire {name} {
+    set pin [get_pins -quiet [list $name]]
+    if {![llength $pin]} {
+        set port [get_ports -quiet [list $name]]
+        if {[llength $port] != 1} {
+            return 1
+        }
+        set pin [sta::get_port_pin $port]
+    }
+    if {[llength $pin] != 1} {
+        return 1
+    }
+    set iterator [$pin connected_pin_iterator]
+    set connected 0
+    while {[$iterator has_next] && $connected < 2} {
+        $iterator next
+        incr connected
+    }
+    $iterator finish
+    return [expr {$connected > 1}]
+}
+
 # Drivers whose nets the parasitics leave out in whole or in part, which
-# the reader judges: dummy clock loads have no net at all, and a net that
-# crosses into a partition is split between two SPEF files.
+# the reader judges. A net that crosses into a partition is split between
+# two SPEF files. More than 1,000 unannotated drivers with a wire at
+# either corner fail the run, because those wires are timed as ideal.
 #
-# This OpenSTA's read_spef replaces the parasitics that a corner already
-# holds, so with one file for the top and one for each partition copy all
-# but the last file read are lost: on R33 with R34's partition 149,151 of
-# about 180,000 drivers had none, and the run timed most wires as ideal.
-# More than 1,000 unannotated drivers therefore fail the run.
+# The report is run in each corner's own scene. It falls back to the
+# parasitics of the current scene for a driver that the named set lacks,
+# so with -name alone it counts a partition copy missing at one corner as
+# annotated from the other. The scene is set through sta::set_cmd_scene,
+# because set_scene calls a command that this build lacks.
 set annotation {}
 set unannotated_limit 1000
-if {[dict size [dict filter $parasitics value ?*]]} {
-    sta::with_output_to_variable listing { report_parasitic_annotation }
-    foreach kind {unannotated {partially unannotated}} {
-        if {![regexp "Found (\[0-9\]+) $kind drivers" $listing -> count]} {
-            fail_run "can't read the parasitic annotation summary"
-        }
-        lappend annotation "$count $kind"
-        if {$kind eq "unannotated" && $count > $unannotated_limit} {
-            puts "FLAT TIMING ERROR: $count drivers have no parasitics (limit $unannotated_limit), so wires are timed as ideal"
-            incr failed
-        }
+dict for {corner entries} $parasitics {
+    if {![llength $entries]} {
+        continue
+    }
+    sta::set_cmd_scene $corner
+    sta::with_output_to_variable listing [list report_parasitic_annotation -report_unannotated]
+    if {![regexp {Found ([0-9]+) unannotated drivers\.\n(.*)Found ([0-9]+) partially unannotated drivers\.} \
+            $listing -> unannotated names partial]} {
+        fail_run "can't read the parasitic annotation summary at the $corner corner"
+    }
+    set names [lmap line [split [string trim $names] \n] {string trim $line}]
+    if {[llength $names] != $unannotated} {
+        fail_run "the $corner corner lists [llength $names] of $unannotated unannotated drivers"
+    }
+
+    set wired 0
+    foreach name $names {
+        incr wired [has_wire $name]
+    }
+    lappend annotation [format "%-4s %6d unannotated (%d with a wire), %d partially unannotated drivers" \
+        $corner $unannotated $wired $partial]
+    if {$wired > $unannotated_limit} {
+        puts "FLAT TIMING ERROR: $wired drivers with a wire have no parasitics at the $corner corner (limit $unannotated_limit), so their wires are timed as ideal"
+        incr failed
     }
 }
 
@@ -229,8 +278,8 @@ dict for {corner entries} $parasitics {
         puts $channel "spef       $corner: [expr {$instance eq {} ? $top : $instance}] $file"
     }
 }
-if {[llength $annotation]} {
-    puts $channel "annotation [join $annotation {, }] drivers"
+foreach line $annotation {
+    puts $channel "annotation $line"
 }
 puts $channel "unclocked  $unclocked register clock pins"
 puts $channel [format "%-7s %-6s %-5s %-4s %12s %14s %7s  %s" \
@@ -242,6 +291,9 @@ close $channel
 
 foreach line $lines {
     puts $line
+}
+foreach line $annotation {
+    puts "annotation $line"
 }
 puts "unclocked $unclocked register clock pins"
 if {$failed} {

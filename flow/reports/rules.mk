@@ -75,14 +75,17 @@ flat-timing:
 	        FLAT_REPORT=$(FLAT_OUT)/$$mode.txt FLOW_HOME=$(FLOW_HOME) \
 	        sta -no_splash -exit -threads $(REPORTS_THREADS) flow/reports/flat_timing.tcl \
 	        > $(FLAT_OUT)/$$mode.log 2>&1 || failed=1; \
-	    grep -E '^(FLAT TIMING|unclocked|[a-z]+ +(setup|hold) )' $(FLAT_OUT)/$$mode.log || tail -5 $(FLAT_OUT)/$$mode.log; \
+	    grep -E '^(FLAT TIMING|annotation|unclocked|[a-z]+ +(setup|hold) )' $(FLAT_OUT)/$$mode.log || tail -5 $(FLAT_OUT)/$$mode.log; \
 	done; \
 	cat $(FLAT_OUT)/func.txt $(FLAT_OUT)/shift.txt $(FLAT_OUT)/capture.txt > $(FLAT_OUT)/flat_timing.txt 2>/dev/null; \
 	exit $$failed
 
 # The partition alone under a clock that no path can meet, which must fail
-# with failing endpoints counted rather than an error
+# with failing endpoints counted rather than an error, and the partition
+# with a SPEF cut after its first net, which must fail on the drivers left
+# without parasitics
 FLAT_BAD_NETLIST ?= $(BANK_BUILD)/results/6_final.v
+FLAT_BAD_SPEF    ?= $(BANK_BUILD)/results/6_final.spef
 FLAT_BAD         := $(REPORTS_BUILD)/flat_bad
 
 flat-timing-bad:
@@ -97,6 +100,19 @@ flat-timing-bad:
 	    || { echo "flat-timing-bad: no failing setup count"; tail -5 $(FLAT_BAD)/func.log; exit 1; }
 	@grep '^func    setup' $(FLAT_BAD)/func.log
 	@echo "flat_timing.tcl fails on the late clock"
+	@awk '{ print } /^\*END/ { found = 1; exit } END { exit !found }' $(FLAT_BAD_SPEF) > $(FLAT_BAD)/first_net.spef \
+	    || { echo "flat-timing-bad: no net in $(FLAT_BAD_SPEF)"; exit 1; }
+	@if SIGNOFF_MODE=func FLAT_TOP=corwen_bank FLAT_SDC=constraints/corwen_bank.sdc \
+	    FLAT_NETLISTS=$(FLAT_BAD_NETLIST) \
+	    FLAT_SPEF_SLOW=$(FLAT_BAD)/first_net.spef FLAT_SPEF_FAST=$(FLAT_BAD)/first_net.spef \
+	    FLAT_REPORT=$(FLAT_BAD)/first_net.txt FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_splash -exit -threads $(REPORTS_THREADS) flow/reports/flat_timing.tcl \
+	    > $(FLAT_BAD)/first_net.log 2>&1; then \
+	    echo "flat-timing-bad: flat_timing.tcl passed a SPEF of one net"; exit 1; fi
+	@grep -q '^FLAT TIMING ERROR: [0-9]* drivers with a wire have no parasitics at the slow corner' $(FLAT_BAD)/first_net.log \
+	    || { echo "flat-timing-bad: no count of unannotated drivers"; tail -5 $(FLAT_BAD)/first_net.log; exit 1; }
+	@grep '^annotation' $(FLAT_BAD)/first_net.log
+	@echo "flat_timing.tcl fails on a SPEF of one net"
 
 # ============================================================================
 # Clock tree insertion delay and skew
