@@ -232,11 +232,22 @@ top-gds: NUM_CORES := 6
 top-cts: top-abstract
 	$(TOP_ORFS) cts
 
-# Global route and its repair alone, to judge a run before detailed routing
+# Global route and its repair alone, to judge a run before detailed routing.
+# Each repair round is a session of its own that replaces 5_1_grt.odb; the
+# stamp keeps a later make from repairing the repaired database again.
+TOP_GRT_ROUNDS := 1 2
+
 top-grt: top-abstract
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+	@if [ ! $(TOP_RESULTS)/5_1_grt_repair.done -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
+	    for round in $(TOP_GRT_ROUNDS); do \
+	        $(TOP_ORFS) GRT_REPAIR_ROUND=$$round RUN_SCRIPT=$(TOP_INPUTS)/flow/corwen_ca/global_route_repair.tcl \
+	            RUN_LOG_NAME_STEM=5_1_grt_repair_$$round run || exit 1; \
+	    done; \
+	    touch $(TOP_RESULTS)/5_1_grt_repair.done; \
+	fi
 
-top-route: top-abstract
+top-route: top-grt
 	$(TOP_ORFS) route
 
 top-gds: top-abstract

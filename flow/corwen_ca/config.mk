@@ -155,13 +155,12 @@ export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/fill.tcl
 # within a working session; a run that ends with violations is a failed run.
 export DETAILED_ROUTE_END_ITERATION = 30
 
-# Timing is repaired at global route as well. Run R15 skipped it because
-# repair spent 26 minutes on scan inputs timed at 1 ns; the flow's mode now
-# gives the scan ports the five cycles of shift (corwen_ca.sdc). The repair
-# runs in global_route_post.tcl, followed by a full global route: the stock
-# stage's incremental route after repair did not converge in R33.
+# Timing is repaired at global route as well, but not in the stage: the
+# stock repair's incremental route did not converge (R33), and rounds of
+# repair inside the stage's session made setup worse each time (R37).
+# make top-grt runs each round in a session of its own
+# (global_route_repair.tcl) on the stage's database.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(TOP_SCRIPTS)/global_route_post.tcl
 
 # Before the final database: scan port buffers of an older placement renamed
 # without brackets, and M8 and M9 given the extraction rules' resistance.
