@@ -298,10 +298,11 @@ hold misses at the top. The session reads the functional SDC without its set_dri
 the writer would otherwise count into every arc, and sets the source latency to 0. The Liberty
 views therefore time mode func only and carry no source latency. Shift and capture are timed
 flat, from the netlist, SPEF and SDC of each level, with the partition's SPEF read at the path of
-each instance. The OpenSTA of this flow keeps only the last SPEF file read for a corner, so an
-integrator timing flat must merge the top's and the four partition copies' parasitics into one
-file a corner; ``make flat-timing`` fails while more than 1,000 drivers are left without
-parasitics.
+each instance. In the OpenSTA of this flow a read with ``-corner`` replaces what the corner
+holds, so only the last file would count. ``make flat-timing`` therefore reads every file of a
+corner into one named parasitics set (``read_spef -name``) and defines the corner as a scene
+that uses it (``define_scene``). It fails while more than 1,000 drivers with a wire are left
+without parasitics at either corner.
 
 The kit has one set of RC rules for all corners, so the three SPEF files of a level hold the same
 extraction. The SRAM macros have only a typical Liberty view, derated by 10% at sign-off, so the
@@ -310,10 +311,8 @@ GDS files hold them as black boxes. The top's GDS contains the partition's layou
 partition's final GDS.
 
 The partition's views come from its latest sign-off run, named in the run table of the Corwen-CA
-Run Records, and are written by ``make bank-views`` after it; the current ones are run R34's.
-Sign-off's corners check on the partition (``signoff run signoff/corwen_bank.toml --only
-corners``) passed 14 of 14 items on R34, and the same check in the top's sign-off run R33,
-which reads the partition's Liberty views of R34 at SS, TT and FF, passed 14 of 14. The top's views are built by
+Run Records, and are written by ``make bank-views`` after it; the current ones are run R36's,
+whose sign-off gave SIGNOFF PASS. Sign-off's corners check passed 14 of 14 items in that run. The top's views are built by
 ``make top-views`` after the top's sign-off run. The current ones are written from run R33,
 whose sign-off ended SIGNOFF FAIL (Corwen-CA Run Records), so they describe a top that is
 not signed off.
@@ -461,16 +460,16 @@ Clock entry and insertion delay
 clk enters the top on the west edge on M4, at y = 121.36 um, next to the five domain clock gates.
 Each partition's clk pin is driven by its domain gate (u_cg_bank0 to u_cg_bank3) and is the M5
 pin at the centre of the partition's pin edge. The partition's insertion delay, from its clk pin
-to its port registers, is given in the following table for run R34, as the mean arrival that
+to its port registers, is given in the following table for run R36, as the mean arrival that
 sign-off reads at the port registers, with the largest offset of one of them from that mean. The figures are the same in
 func, shift and capture.
 
 ======  ===================  ======================
 Corner  Mean arrival (ps)    Largest offset
 ======  ===================  ======================
-SS      280.1                29.2 ps
-TT      205.0                23.0 ps
-FF      163.2                23.1 ps
+SS      278.8                30.0 ps
+TT      203.9                23.9 ps
+FF      162.3                23.9 ps
 ======  ===================  ======================
 
 The Liberty views carry the partition's tree in their arcs, so the top's flow and sign-off see
@@ -489,7 +488,7 @@ workloads, the snoop storm and scan shift.
 ===========  =========  ==========  ==================================
 Level        At 1.0 x   At 1.25 x   Sign-off figure
 ===========  =========  ==========  ==================================
-corwen_bank  0.4%       0.5%        0.292% (run R34)
+corwen_bank  0.4%       0.5%        0.235% (run R36)
 corwen_ca    2.0%       2.5%        1.899% (run R33)
 Both         2.4%       3.0%
 ===========  =========  ==========  ==================================

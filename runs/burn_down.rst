@@ -25,20 +25,22 @@ global route         converged (R20)               with the registers at the pin
 slack                +6.9 ps (R20); -54.2 ps on    routing detours in the pending table that     setup margin 40 ps (R24, withdrawn); SLVT     +27.4 ps setup, +5.5 ps hold
                      one clock-gate enable (R22)   the global-route estimate does not see        swaps on the routed database from its own     (R30); -3.5 ps hold at an SRAM
                                                                                                  extraction (commits f51b699, 3311838); a      input (R32); +21.7 ps setup,
-                                                                                                 BUFx2 routed on the routed database before    +4.8 ps hold (R34)
-                                                                                                 an endpoint short of hold (35aae6b)
+                                                                                                 BUFx2 routed on the routed database before    +4.8 ps hold (R34); +21.6 ps,
+                                                                                                 an endpoint short of hold (35aae6b)           +5.8 ps (R36)
 clocks               passed (R20); 74.5 ps at 11   leaves below clock gates spread as far as     leaf clusters within 20 um (R24, f51b699);    92.6 ps at 14 pins, port skew
                      pins at TT (R22)              their registers; one register left on a       leaf buffer for a register on a branch        52.2 ps (R30); met: 31.7 ps,
-                                                   branch net (R27); leaf buffers below clock    (3f071a3); wide leaves split (a8c56be); far   port skew 29.1 ps (R32, R34)
-                                                   gates left near the gate, 22 to 31 um from    registers on buffers of their own (92bd6a5,
+                                                   branch net (R27); leaf buffers below clock    (3f071a3); wide leaves split (a8c56be); far   port skew 29.1 ps (R32, R34),
+                                                   gates left near the gate, 22 to 31 um from    registers on buffers of their own (92bd6a5,   30.0 ps (R36)
                                                    their registers, and split buffers at far     withdrawn); far leaf buffers moved to their
                                                    registers lengthening the branch nets (R30)   registers' centre, split buffers as branch
                                                                                                  repeaters (f8fa60a)
-electrical           none (R20); 49 pins up to     nets detoured round the pending table; a      slew margin 40% (R24, withdrawn); SLVT swaps  none (R30); 28 pins (R32);
-                     0.267 ns at SS (R22)          weak driver on a long net; six SRAM clock     of the drivers on the routed database         open: 8 pins up to 0.2475 ns,
-                                                   buffers and eleven others on one branch net   (f51b699); BUFx4 routed on the routed         SRAM clock buffer inputs (R34);
-                                                   over 73 x 80 um                               database (35aae6b); a branch buffer for the   R35 withdrawn
-                                                                                                 SRAM group (R35, withdrawn)
+electrical           none (R20); 49 pins up to     nets detoured round the pending table; a      slew margin 40% (R24, withdrawn); SLVT swaps  none (R30); 28 pins (R32); 8
+                     0.267 ns at SS (R22)          weak driver on a long net; six SRAM clock     of the drivers on the routed database         pins up to 0.2475 ns, SRAM
+                                                   buffers and eleven others on one branch net   (f51b699); BUFx4 routed on the routed         clock buffer inputs (R34); R35
+                                                   over 73 x 80 um                               database (35aae6b); a branch buffer for the   withdrawn; met: none over 0.2
+                                                                                                 SRAM group (R35, withdrawn); a repeater of    ns, worst 0.189 ns (R36)
+                                                                                                 the driver's kind on a slow clock branch,
+                                                                                                 routed on the routed database (f913c7b)
 routing, drc, lvs    passed (R20)                  R25 only: the fill stage's extraction         extraction in a session of its own (commit    pass (R27, R28, R30)
                                                    dropped patches, and a stale KLayout          3311838)
                                                    technology file left SLVT cells out of the

@@ -81,6 +81,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R35 | corwen_bank| fill stage (23)      | +20.7   | n/a      | -7.8      | 0        | 1   | withdrawn          | f8fa60a|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R36 | corwen_bank| sign-off (16)        | +21.6   | 0        | +5.8      | 0        | 0   | SIGNOFF PASS       | f913c7b|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -125,8 +127,8 @@ pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.p
 flow/corwen_ca/layout_image.py (corwen_bank_place.png at commit 3c0b274,
 corwen_ca_place.png from R33's placement by ``make top-place``), and the small copy by
 ImageMagick. The routed partition, corwen_bank_routed.png, was drawn by
-flow/corwen_bank/layout_image.py from R34's 6_final.def (``make bank-backend-reports``),
-which also wrote r34_bank_backend_excerpt.txt (R30's is r30_bank_backend_excerpt.txt).
+flow/corwen_bank/layout_image.py from R36's 6_final.def (``make bank-backend-reports``),
+which also wrote r36_bank_backend_excerpt.txt (R34's and R30's are kept beside it).
 runs/signoff.csv holds the figures that the full sign-off runs wrote (``signoff run
 --record``), R34's for corwen_bank and R33's for corwen_ca; a later full run
 is compared with it.
@@ -165,4 +167,5 @@ is compared with it.
 .. include:: r33_top_rebuild.rst
 .. include:: r34_bank_eco_buffers.rst
 .. include:: r35_bank_sram_branch.rst
+.. include:: r36_bank_clock_repeater.rst
 .. include:: burn_down.rst
