@@ -220,6 +220,11 @@ if {$mode eq "flow"} {
 # other modes the scan ports carry no test data and take the tightest
 # interface budget, 350 ps. A chain ends wherever its stitching order cuts
 # it, up to the far end of the spine from its west pin.
+#
+# The flow times the scan outputs in one cycle at the functional budget, as
+# func does. With five cycles, two chain ends of bank 3 missed shift's
+# 500 ps by 56 ps at sign-off (R33); timed at 500 ps, a top chain end missed
+# func's 350 ps by 31 ps (R37).
 set scan_inputs  [get_ports scan_in[*]]
 set scan_outputs [get_ports scan_out[*]]
 
@@ -232,14 +237,6 @@ set_input_delay  {*}$outside -max $scan_budget $scan_inputs
 set_input_delay  {*}$outside -min 0            $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0            $scan_outputs
-
-# Mode flow only: a chain of bank 3 has 500 ps to its scan output in shift,
-# and two such ends at the far side of the spine missed that by 56 ps at
-# sign-off when the flow gave every scan output five cycles (R33). The flow
-# times the scan outputs in one cycle against the shift budget.
-if {$mode eq "flow"} {
-    set_output_delay {*}$outside -max 500 $scan_outputs
-}
 
 # Mode flow only: the scan inputs carry data only in shift, where every
 # domain is clocked at 5 ns. Timed at 1 ns with the outputs, the chain ends
@@ -267,12 +264,14 @@ if {$mode eq "flow"} {
 # Asynchronous resets
 # ============================================================================
 
+set resets [get_ports {rst_n ring_rst_n}]
+
 # Both resets are asynchronous to every clock and enter through two-flop
 # synchronizers, and rst_n also gates the ready and credit outputs. A bound
 # of one core cycle keeps those wires short while the hold check, which has
 # no meaning for an asynchronous edge, is dropped.
-set resets [get_ports {rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
+# no hold check on an asynchronous reset edge
 set_false_path -hold -from $resets
 
 # rst_n gates l2_req_ready, l2_din_ready and net_din_credit through one gate
@@ -282,6 +281,7 @@ set_false_path -hold -from $resets
 # budget back.
 set_max_delay [expr {1000 + 450}] -ignore_clock_latency \
     -from [get_ports rst_n] -to [get_ports net_din_credit]
+# the L2 ready outputs, with their 350 ps budget added back
 set_max_delay [expr {1000 + 350}] -ignore_clock_latency \
     -from [get_ports rst_n] -to [get_ports {l2_req_ready l2_din_ready}]
 
@@ -298,7 +298,10 @@ set_max_delay [expr {1000 + 350}] -ignore_clock_latency \
 # on one pin.
 if {$mode in {func flow}} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+    # the same bound from the core to the ring
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+    # no hold check across the asynchronous boundary
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    # nor in the other direction
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 }

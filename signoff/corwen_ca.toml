@@ -145,13 +145,13 @@ from   = ["u_bank*.rsp_data"]
 to     = ["u_rsp_merge.merge_q"]
 reason = "constant 0 (Corwen-CA Interface, Snoop response)"
 
-# A top chain ends on a ring-domain register, which one depends on the
-# stitching by location (access_wdata up to R29, ring_out in R33). scan_out
-# carries the chain only in shift mode; in the other modes the SDC times it
-# against clk.
+# A top chain ends on a ring-domain register, and which one depends on the
+# stitching by location (access_wdata up to R29, ring_out in R33,
+# capture_low_q in R37). scan_out carries the chain only in shift mode; in
+# the other modes the SDC times it against clk like any output.
 [[crossing]]
 scheme = "other"
-from   = ["u_ring_node.ring_out"]
+from   = ["u_ring_node.*"]
 to     = ["scan_out"]
 modes  = ["func", "capture"]
 reason = "scan path to a scan_out port, used only in shift mode"
