@@ -197,19 +197,18 @@ same state and given the same inputs and pulses. Each cell is evaluated from its
 in three-valued logic, so the expected state shares neither netlist nor simulator with the
 result that it checks. A register whose next state depends on an SRAM output or on the
 unscanned clock generator is unknown there and is not compared. The result on the routed
-partition of run R34 and the top's routed database of run R33 (the same as with R33's
-clock-tree database) is given in the following table, with each register counted once per
-pattern. Every domain took the pulses of the table
+partition of run R36 and the top's routed database of run R37 is given in the following
+table, with each register counted once per pattern. Every domain took the pulses of the table
 above, at edges 7 and 8 only, in all four captures.
 
 =======  =====  ========  ============  =======  ==========
 Domain   Flops  Compared  Not compared  Changed  Mismatches
 =======  =====  ========  ============  =======  ==========
-top      10857  42234     1194          5944     0
-u_bank0  5332   21217     111           1626     0
-u_bank1  5332   21234     94            2054     0
-u_bank2  5332   21243     85            1847     0
-u_bank3  5332   21154     174           2117     0
+top      10857  41136     2292          6599     0
+u_bank0  5332   21220     108           1683     0
+u_bank1  5332   21234     94            2053     0
+u_bank2  5332   21242     86            1863     0
+u_bank3  5332   21163     165           2359     0
 =======  =====  ========  ============  =======  ==========
 
 A changed register is one whose expected state differs from the state loaded into it. The run
@@ -313,7 +312,7 @@ partition's final GDS.
 The partition's views come from its latest sign-off run, named in the run table of the Corwen-CA
 Run Records, and are written by ``make bank-views`` after it; the current ones are run R36's,
 whose sign-off gave SIGNOFF PASS. Sign-off's corners check passed 14 of 14 items in that run. The top's views are built by
-``make top-views`` after the top's sign-off run. The current ones are written from run R33,
+``make top-views`` after the top's sign-off run. The current ones are written from run R37,
 whose sign-off ended SIGNOFF FAIL (Corwen-CA Run Records), so they describe a top that is
 not signed off.
 
@@ -489,13 +488,13 @@ workloads, the snoop storm and scan shift.
 Level        At 1.0 x   At 1.25 x   Sign-off figure
 ===========  =========  ==========  ==================================
 corwen_bank  0.4%       0.5%        0.235% (run R36)
-corwen_ca    2.0%       2.5%        1.899% (run R33)
+corwen_ca    2.0%       2.5%        1.898% (run R37)
 Both         2.4%       3.0%
 ===========  =========  ==========  ==================================
 
 The partition's share runs from its M6 pins to its cells and is analysed with ideal supplies at
 its 16 VDD and 16 VSS pins. The top's share runs from the bumps to the partition pins and to the
 spine's cells. The project's own IR check, with the specification's SRAM power, gives the
-partition of run R34 0.293% in the storm and 0.114% in shift, and the routed top of run R33
-1.628% and 0.961%, which sum to 1.92% in the storm and 1.08% in shift. Sign-off's own IR check
-gave the top of run R33 1.899%.
+partition of run R36 0.223% in the storm and 0.114% in shift, and the routed top of run R37
+1.629% and 0.841%, which sum to 1.85% in the storm and 0.96% in shift. Sign-off's own IR check
+gave the top of run R37 1.898%.

@@ -60,34 +60,50 @@ macros               abstract differs in 10        the top was built against an 
                      layers                        of the partition, whose extent and implant    views (commit 66d09cc), whose obstructions    which the flow takes out on
                                                    layers follow its contents                    cover M1 to M6 over the full area (commit     purpose (R33)
                                                                                                  3311838)
-levels               partition open (R20)          partition's own run not PASS                  partition runs R22 to R35                     open: partition electrical
-                                                                                                                                               (R34)
+levels               partition open (R20)          partition's own run not PASS                  partition runs R22 to R36                     pass: the partition's R36 gave
+                                                                                                                                               SIGNOFF PASS (R37)
 slack, setup         -284 ps at snp_addr           early abstract: the partition's registers     registers at the partition's pins (R22),      -36.1 ps at SS on 25
                                                    far from its pins                             views from the routed partition               endpoints, bank to bank
-                                                                                                                                               through the arbiter (R33)
-slack, hold          -53 ps at FF                  partition outputs into u_l2_path; tree        views of the routed partition, repair at      -21.8 ps at SS on 6
-                                                   spread                                        global route in rounds (6be31fc)              endpoints, an input port (R33)
-clocks               port skew 80 ps, slew 168 ps  the partitions' clock gates 135 um from       gates at the pins (commit a89ed63)            partition clk pins within 12
-                                                   their pins; the top's port registers clocked                                                ps (R33); open: port skew
-                                                   up to 134 ps before the mean (R33)                                                          134.2 ps, slew 82.0 ps (R33)
+                                                                                                                                               through the arbiter (R33);
+                                                                                                                                               -22.6 ps on 21 endpoints into
+                                                                                                                                               u_l2_path.l2_dout, -31.2 ps on
+                                                                                                                                               one scan output (R37)
+slack, hold          -53 ps at FF                  partition outputs into u_l2_path; tree        views of the routed partition, repair at      -21.8 ps at SS on 6 endpoints,
+                                                   spread                                        global route in rounds (6be31fc)              an input port (R33); -2.2 ps
+                                                                                                                                               at SS on 1 input port, met at
+                                                                                                                                               FF (R37)
+clocks               port skew 80 ps, slew 168 ps  the partitions' clock gates 135 um from       gates at the pins (commit a89ed63); leaf      partition clk pins within 12
+                                                   their pins; the top's port registers clocked  drivers of early port registers delayed one   ps (R33); port skew 134.2 ps,
+                                                   up to 134 ps before the mean, the net_dout    buffer a pass, enable delay capped for gates  465 over (R33); open: 120.4
+                                                   registers as one gated branch, and an enable  of port registers (dac0551)                   ps, 77 over, registers that
+                                                   delay on the gate of the net_din registers                                                  the balance does not count,
+                                                   (R33)                                                                                       and clock slew 122.5 ps (R37)
 hold buffers         9,553 (R21 scratch build)     tree spread; scan links; R30's views ask 8    gates at the pins, views of the routed        8,254 (R23), 6,005 (R29),
-                                                   to 12 ps more hold at the partition inputs    partition; a tree with buffer distance        10,377 inserted by the tree's
-                                                   than R25's                                    limits was worse (R26)                        repair (R33)
+                                                   to 12 ps more hold at the partition inputs    partition; a tree with buffer distance        10,377 (R33), 4,406 inserted
+                                                   than R25's                                    limits was worse (R26)                        by the tree's repair (R37)
 repair settings      no repair at global route     scan links timed at 1 ns in the flow's mode   five cycles for scan ports and links in the   setup +10.0 ps, hold -8.3 ps
                                                    (R15); in R33 the stock repair's              flow's mode, read again before global route   at global route after two
-                                                   legalization moved cells all over the spine,  (commits 66d09cc, ba83e3b, a868737); repair   rounds (R33)
-                                                   and its incremental route gave up (GRT-0232)  in rounds with the placed cells locked
-                                                                                                 (6be31fc)
+                                                   legalization moved cells all over the spine,  (commits 66d09cc, ba83e3b, a868737); repair   rounds (R33); +11.1 ps, +15.0
+                                                   and its incremental route gave up (GRT-0232)  in rounds with the placed cells locked        ps (R37)
+                                                                                                 (6be31fc), each round in a session of its
+                                                                                                 own (b2db326); scan outputs in one cycle
+                                                                                                 (dac0551)
 global route         converged (R21, R23)          horizontal layers beside the buffer SRAMs;    the double spacing taken off the units'       converged after 14 extra
-                                                   the tree's double spacing on 592 forward-     gated clock nets, less adjustment on M4 to    iterations (R33)
-                                                   buffer clock nets (R29: not converged)        M7 at global route (794c0c0)
-electrical           786 pins over 0.2 ns at SS    output port buffers beside the registers      port buffers at the spine's edge below their  open: 495 pins at SS, worst
-                                                   that feed them, deep in the spine, driving    pins (not yet run)                            0.587 ns (R33)
-                                                   across a partition on M7
-routing, drc         83 violations, 53 markers     top wires met the partition's pin-edge metal  full abstract of the routed partition         open: 53 violations, 47
-                                                   that the early abstract lacked; in R33 top    (commit 3311838); the M5 shorts to VDD at     markers (R33)
-                                                   M5 wires against VDD just above the south     the pin edge are still to be found
-                                                   partitions' pin edge
-lvs                  1,500 n-wells without tap, 2  rows beside the partitions; shorts from the   every row of R23's tree database holds a tap  open: 1,556 wells, 1 short
-                     shorts                        early abstract and the routing violations     (650 rows)                                    (R33)
+                                                   the tree's double spacing on 592 forward-     gated clock nets, less adjustment on M4 to    iterations (R33); with no
+                                                   buffer clock nets (R29: not converged)        M7 at global route (794c0c0)                  overflow (R37)
+electrical           786 pins over 0.2 ns at SS    output port buffers beside the registers      port buffers moved to the spine edge below    495 pins at SS, worst 0.587 ns
+                                                   that feed them, deep in the spine, driving    their pins and output buffers raised to x4    (R33); open: 213 pins, worst
+                                                   across a partition on M7                      before detailed placement (dac0551)           0.286 ns, scan outputs, the
+                                                                                                                                               partitions' gate enables and
+                                                                                                                                               delay buffer inputs (R37)
+routing, drc         83 violations, 53 markers     top wires met the partition's pin-edge metal  full abstract of the routed partition         53 violations, 47 markers
+                                                   that the early abstract lacked; in R33 the    (commit 3311838); M5 and M6 straps cut back   (R33); pass: no violation, no
+                                                   spine's M5 straps ended 0.1 um above the      to 1.2 um around each partition (dac0551)     marker (R37)
+                                                   south partitions' pin edge, over pins, and
+                                                   core M6 lay over the mirrored partitions
+lvs                  1,500 n-wells without tap, 2  rows beside the partitions; shorts from the   every row of R23's tree database holds a tap  1,556 wells, 1 short (R33);
+                     shorts                        early abstract and the routing violations;    (650 rows); the top uses the partition's tap  pass (R37)
+                                                   in R33 sign-off counted no tap of the         master (dac0551)
+                                                   partition's LVT master, which the top did
+                                                   not use
 ===================  ============================  ============================================  ============================================  ==============================

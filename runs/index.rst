@@ -83,6 +83,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R36 | corwen_bank| sign-off (16)        | +21.6   | 0        | +5.8      | 0        | 0   | SIGNOFF PASS       | f913c7b|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R37 | corwen_ca  | sign-off (24)        | -39.8   | n/a      | -2.2      | 0        | 0   | 121,038 cells (14) | b2db326|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -100,7 +102,7 @@ router's count, as the sign-off run's routing, drc and lvs checks also found. (1
 run: timing at global route (setup) and after the tree (fast hold); not finished, the
 router's own count after its third pass (pass 2) was 3,103. (13) Sign-off's own extraction and timer with the
 partition's R18 views, worst over modes; overflow is global route's, DRC the detailed
-router's count. (14) Placed cells of both levels (sign-off's all_levels_cells). (15) Sign-off's own extraction and timer,
+router's count. (14) Logic cells of both levels (sign-off's all_levels_cells: synthesized cells, buffers and ties aside). (15) Sign-off's own extraction and timer,
 worst over modes and corners; the router ended with no violation, and sign-off's
 routing, drc and lvs checks passed. (16) As (15); the router ended with no violation.
 (17) The flow's timing after the tree's repair, placement parasitics, with the
@@ -120,17 +122,21 @@ left 53 violations after its 30 passes. R33's own stage, with the stock repair, 
 with GRT-0232. The tree's repair had inserted 10,377 hold buffers, and the two rounds added
 2,563 and 54 cells. (23) The fill stage's own
 extraction after its swaps; detailed route had ended with one violation, and the stage
-stopped (DRT-1231) before writing a database.
+stopped (DRT-1231) before writing a database. (24) Sign-off's own extraction and timer,
+worst over modes and corners (setup: a shift-mode output port; func setup -22.6 ps; hold
+at SS); overflow is global route's after two rounds of repair, each in a session of its
+own; DRC is sign-off's count in the deck's 146 windows, and the detailed router ended
+with no violation after 13 passes. The tree's repair inserted 4,406 hold buffers.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
 flow/corwen_ca/layout_image.py (corwen_bank_place.png at commit 3c0b274,
-corwen_ca_place.png from R33's placement by ``make top-place``), and the small copy by
+corwen_ca_place.png from R37's placement by ``make top-report``), and the small copy by
 ImageMagick. The routed partition, corwen_bank_routed.png, was drawn by
 flow/corwen_bank/layout_image.py from R36's 6_final.def (``make bank-backend-reports``),
 which also wrote r36_bank_backend_excerpt.txt (R34's and R30's are kept beside it).
 runs/signoff.csv holds the figures that the full sign-off runs wrote (``signoff run
---record``), R34's for corwen_bank and R33's for corwen_ca; a later full run
+--record``), R36's for corwen_bank and R37's for corwen_ca; a later full run
 is compared with it.
 
 .. include:: r01_bank_size.rst
@@ -168,4 +174,5 @@ is compared with it.
 .. include:: r34_bank_eco_buffers.rst
 .. include:: r35_bank_sram_branch.rst
 .. include:: r36_bank_clock_repeater.rst
+.. include:: r37_top_edges_and_ports.rst
 .. include:: burn_down.rst
