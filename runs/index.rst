@@ -85,6 +85,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R37 | corwen_ca  | sign-off (24)        | -39.8   | n/a      | -2.2      | 0        | 0   | 121,038 cells (14) | b2db326|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R38 | corwen_ca  | sign-off (25)        | -44.6   | n/a      | -15.0     | 0        | 0   | SIGNOFF OPEN       | bb8f791|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -126,7 +128,11 @@ stopped (DRT-1231) before writing a database. (24) Sign-off's own extraction and
 worst over modes and corners (setup: a shift-mode output port; func setup -22.6 ps; hold
 at SS); overflow is global route's after two rounds of repair, each in a session of its
 own; DRC is sign-off's count in the deck's 146 windows, and the detailed router ended
-with no violation after 13 passes. The tree's repair inserted 4,406 hold buffers.
+with no violation after 13 passes. The tree's repair inserted 4,406 hold buffers. (25) Sign-off's own
+extraction and timer, worst over modes and corners (setup: func at SS; hold at FF);
+built from R37's placement; overflow is global route's after two rounds of repair, and
+the detailed router ended with no violation after 10 passes. The tree's repair inserted
+3,241 hold buffers.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -175,4 +181,5 @@ is compared with it.
 .. include:: r35_bank_sram_branch.rst
 .. include:: r36_bank_clock_repeater.rst
 .. include:: r37_top_edges_and_ports.rst
+.. include:: r38_top_wide_port_registers.rst
 .. include:: burn_down.rst

@@ -198,5 +198,6 @@ $(RESULTS_DIR)/5_1_grt.odb: $(wildcard $(BANK_SETTINGS)/routing.mk)
 $(RESULTS_DIR)/5_2_route.odb: \
     $(wildcard $(BANK_SETTINGS)/detailed.mk) $(PRE_DETAIL_ROUTE_TCL)
 $(RESULTS_DIR)/5_3_fillcell.odb: \
-    $(wildcard $(BANK_SETTINGS)/eco.mk) $(PRE_FILLCELL_TCL) $(BANK_FLOW)/eco_analysis.tcl
+    $(wildcard $(BANK_SETTINGS)/eco.mk) $(PRE_FILLCELL_TCL) $(BANK_FLOW)/eco_analysis.tcl \
+    $(BANK_ROOT)/flow/common/eco_swaps.tcl
 $(RESULTS_DIR)/6_1_fill.odb: $(wildcard $(BANK_SETTINGS)/finishing.mk)

@@ -54,56 +54,7 @@ eco_report "before swaps"
 # Swaps
 # ----------------------------------------------------------------------------
 
-# A flavour that the swap may take, or "" where it has none of equal width
-proc eco_flavour {inst tag} {
-    set master [$inst getMaster]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem old]} {
-        return ""
-    }
-    if {$old eq $tag} {
-        return ""
-    }
-    set new [[ord::get_db] findMaster $stem$tag]
-    if {$new eq "NULL" || [$new getWidth] != [$master getWidth]} {
-        return ""
-    }
-    return [$new getName]
-}
-
-set ::eco_swaps {}
-proc eco_swap {inst tag} {
-    set new [eco_flavour $inst $tag]
-    if {$new eq ""} {
-        return 0
-    }
-    set name [$inst getName]
-    if {[dict exists $::eco_swaps $name]} {
-        set old [lindex [dict get $::eco_swaps $name] 0]
-    } else {
-        set old [[$inst getMaster] getName]
-    }
-    dict set ::eco_swaps $name [list $old $new]
-    replace_cell [get_cells [$inst getName]] $new
-    return 1
-}
-
-proc eco_path_insts {paths} {
-    set insts {}
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell eq ""} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst $cell]
-            if {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock]} {
-                dict set insts [$inst getName] $inst
-            }
-        }
-    }
-    return [dict values $insts]
-}
+source [file join [file dirname [info script]] .. common eco_swaps.tcl]
 
 # Slow register clock pins: the leaf buffer to SLVT. Sign-off's limit of
 # 60 ps is judged at TT, about 8% below the slow corner's slew.
@@ -324,9 +275,4 @@ close $list
 puts "ECO buffers: [llength $buffers] to insert ($::env(RESULTS_DIR)/eco_buffers.txt)"
 
 # The list of swaps, for the fill stage and the run record
-set list [open $::env(RESULTS_DIR)/eco_swaps.txt w]
-dict for {name change} $::eco_swaps {
-    puts $list [list $name {*}$change]
-}
-close $list
-puts "ECO: [dict size $::eco_swaps] cells to swap ($::env(RESULTS_DIR)/eco_swaps.txt)"
+eco_write_swaps $::env(RESULTS_DIR)/eco_swaps.txt

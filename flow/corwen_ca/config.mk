@@ -63,12 +63,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # prefix trees.
 export ADDER_MAP_FILE =
 
-# The first Vt gives the flops and clock buffers.
-export ASAP7_USE_VT = RVT LVT
+# The first Vt gives the flops and clock buffers. SLVT cells are loaded but
+# kept from synthesis and repair (the don't-use list below), for the swaps
+# of the ECO on the routed database (eco.tcl), as in the partition.
+export ASAP7_USE_VT = RVT LVT SLVT
 
 # DFFHQx4 has no scan twin, so flops are kept to DFFHQN for the scan swap.
 # The platform sets this list with '=', which only 'override' outranks.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 export DONT_USE_CELLS
 
 # ==============================================================================
@@ -161,6 +163,14 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # make top-grt runs each round in a session of its own
 # (global_route_repair.tcl) on the stage's database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ECO after detailed routing: what the routed database's own extraction
+# still finds late, early or slow is met by threshold-voltage swaps, by
+# stronger port drivers and by buffers, with only the new and resized cells
+# moved and their nets routed again (eco.tcl, with eco_analysis.tcl). In
+# R38 the routed top reached sign-off with setup -44.6 ps, hold -15.0 ps
+# and 190 pins over 0.2 ns of slew.
+export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/eco.tcl
 
 # Before the final database: scan port buffers of an older placement renamed
 # without brackets, and M8 and M9 given the extraction rules' resistance.
