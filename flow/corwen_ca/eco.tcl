@@ -8,10 +8,11 @@
 #
 # - threshold-voltage swaps, which keep every wire, since each ASAP7 cell has
 #   one outline in every flavour;
+# - port register clock pins moved to another leaf net of their clock gate;
 # - port and net drivers raised to a stronger buffer, and slew repeaters,
-#   clock repeaters and hold buffers inserted, with only these cells free to
-#   move in legalization; the nets whose pins changed lose their wires and
-#   are routed again, and every other wire stays.
+#   clock repeaters, clock delay buffers and hold buffers inserted, with only
+#   these cells free to move in legalization; the nets whose pins changed
+#   lose their wires and are routed again, and every other wire stays.
 #
 # The fill that routing was run with (fill.tcl) is taken out for
 # legalization to find room, and this stage places it again.
@@ -58,8 +59,9 @@ puts "ECO: $count cells swapped on the routed database"
 
 set resizes [eco_read_list eco_resizes.txt]
 set buffers [eco_read_list eco_buffers.txt]
-if {![llength $resizes] && ![llength $buffers]} {
-    puts "ECO: no cell to resize and no buffer to insert"
+set rehooks [eco_read_list eco_rehooks.txt]
+if {![llength $resizes] && ![llength $buffers] && ![llength $rehooks]} {
+    puts "ECO: no cell to resize, no buffer to insert and no clock pin to move"
     return
 }
 
@@ -96,15 +98,41 @@ foreach line $resizes {
 }
 puts "ECO: $count drivers resized"
 
+# Port registers' clock pins to another leaf net of their gate
+foreach line $rehooks {
+    lassign $line name pin old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco.tcl: no $name in the routed database"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$block findNet $new]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $old || $net eq "NULL"} {
+        error "eco.tcl: $name/$pin is not on $old, or there is no net $new"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched $old 1
+    dict set touched $new 1
+}
+puts "ECO: [llength $rehooks] clock pins moved to another leaf"
+
 set count 0
 set inserted 0
 foreach line $buffers {
     lassign $line kind net cell x y chain pins
-    set loads [get_pins $pins]
+    # One name at a time: get_pins does not take a list whose names carry
+    # escaped brackets.
+    set loads {}
+    foreach pin $pins {
+        lappend loads {*}[get_pins -quiet $pin]
+    }
     if {[llength $loads] != [llength $pins]} {
         error "eco.tcl: load pins of $net not found"
     }
-    dict set touched [[sta::sta_to_db_net [get_nets $net]] getName] 1
+    # The net as it reaches the loads now (a name from the analysis can need
+    # escapes that get_nets does not take)
+    dict set touched [[sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]] getName] 1
     for {set link 0} {$link < $chain} {incr link} {
         # Each buffer of a chain goes on the net that now reaches the loads.
         set current [get_nets -of_objects [lindex $loads 0]]
@@ -113,7 +141,7 @@ foreach line $buffers {
             -net_name eco_${kind}_net_${count}_$link
         # The new net's name gets a number appended: take it from a load.
         set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
-        if {$kind eq "clock"} {
+        if {$kind in {clock skew}} {
             $new_net setSigType CLOCK
         }
         dict set touched [$new_net getName] 1

@@ -5,10 +5,11 @@
 
 # Run apart from the fill stage by eco.tcl, because extract_parasitics drops
 # the routed wires' patches from the database that it reads. It writes
-# three lists to the results folder, which eco.tcl applies to the routed
+# four lists to the results folder, which eco.tcl applies to the routed
 # database: eco_swaps.txt (threshold-voltage swaps, no wire changes),
-# eco_buffers.txt (buffers inserted and routed) and eco_resizes.txt (port
-# drivers raised to a stronger buffer).
+# eco_buffers.txt (buffers inserted and routed), eco_resizes.txt (drivers
+# raised to a stronger buffer) and eco_rehooks.txt (port registers' clock
+# pins moved to another leaf of their gate).
 #
 # In run R38 the routed top came to sign-off with what global-route repair
 # had left or detailed routing had made: setup -44.6 ps at SS on 12
@@ -78,6 +79,124 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
 }
 puts "ECO clock: leaf buffers of register clock pins over $eco_clock_slew ps to SLVT: $changed"
+
+# ----------------------------------------------------------------------------
+# Port register skew
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the port registers' clock arrivals within 50 ps of their
+# mean at every corner. In R38, 12 of 1,422 were over at SS, the latest
+# u_l2_path.fill_done[3] 107 ps after the mean. Here, at the slow corner, a
+# port register more than 35 ps late moves its clock pin to the leaf net of
+# the same clock gate whose registers arrive nearest the mean, among those
+# whose driver stands within 30 um; one more than 35 ps early gets BUFx4
+# delay buffers on its clock pin, counted in this session as the hold
+# buffers are below.
+set skew_limit    35.0
+set skew_distance 30.0
+set skew_cell     BUFx4_ASAP7_75t_R
+set rehooks {}
+set buffers {}
+source [file join $scripts clock_procs.tcl]
+
+# The gate (or port) above a clock net, through buffers
+proc eco_clock_root {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "port" }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set registers {}
+set sum 0.0
+foreach name [port_registers] {
+    set inst [$block findInst $name]
+    set arrival [clock_arrival $inst]
+    if {$arrival eq ""} continue
+    dict set registers $name $arrival
+    set sum [expr {$sum + $arrival}]
+}
+set skew_mean [expr {$sum / max(1, [dict size $registers])}]
+puts [format "ECO skew: %d port registers, mean clock arrival %.1f ps at the slow corner" \
+    [dict size $registers] $skew_mean]
+
+# Leaf nets: clock nets driven by a buffer with a register on them, with
+# the arrival at their first register, their root and their driver
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set register ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {$register eq "" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set register [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || $register eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set arrival [clock_arrival $register]
+    if {$arrival eq ""} continue
+    lassign [[$driver findITerm Y] getAvgXY] found x y
+    dict set leaves [$net getName] [list $arrival [eco_clock_root $net] $x $y]
+}
+
+set skew_count 0
+dict for {name arrival} $registers {
+    set inst  [$block findInst $name]
+    set clock [$inst findITerm CLK]
+    if {$arrival > $skew_mean + $skew_limit} {
+        set root [eco_clock_root [$clock getNet]]
+        lassign [$clock getAvgXY] found px py
+        set best ""
+        set best_gap ""
+        dict for {leaf data} $leaves {
+            lassign $data leaf_arrival leaf_root x y
+            if {$leaf_root ne $root || $leaf eq [[$clock getNet] getName]} continue
+            set distance [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]
+            if {$distance > $skew_distance} continue
+            set gap [expr {abs($leaf_arrival - $skew_mean)}]
+            if {$best eq "" || $gap < $best_gap} {
+                set best $leaf
+                set best_gap $gap
+            }
+        }
+        if {$best eq "" || $best_gap >= $arrival - $skew_mean} {
+            puts [format "ECO skew: %s %.1f ps late, no earlier leaf of %s within %.0f um, left as it is" \
+                $name [expr {$arrival - $skew_mean}] $root $skew_distance]
+            continue
+        }
+        set old [[$clock getNet] getName]
+        $clock disconnect
+        $clock connect [$block findNet $best]
+        lappend rehooks [list $name CLK $old $best]
+        puts [format "ECO skew: %s %.1f ps late, clock pin to %s (%.1f ps from the mean)" \
+            $name [expr {$arrival - $skew_mean}] $best $best_gap]
+    } elseif {$arrival < $skew_mean - $skew_limit} {
+        set pin [get_pins $name/CLK]
+        lassign [$clock getAvgXY] found x y
+        set chain 0
+        while {$chain < 4 && [clock_arrival $inst] < $skew_mean - 20.0} {
+            insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $skew_cell \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_skew_count_${skew_count}_$chain -net_name eco_skew_count_net_${skew_count}_$chain
+            incr chain
+        }
+        puts [format "ECO skew: %s %.1f ps early, %d delay buffers, then %.1f ps" $name \
+            [expr {$skew_mean - $arrival}] $chain [expr {[clock_arrival $inst] - $skew_mean}]]
+        if {$chain} {
+            lappend buffers [list skew [[$clock getNet] getName] $skew_cell [ord::dbu_to_microns $x] \
+                [ord::dbu_to_microns $y] $chain [list $name/CLK]]
+            incr skew_count
+        }
+    }
+}
 
 # Late paths: every cell on the path to SLVT
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -163,7 +282,6 @@ foreach object $slow_objects {
 # few sites). Otherwise a BUFx4 half way from the driver to the centre of
 # the slow loads takes those loads, as a repeater.
 set stronger_buffers {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
-set buffers {}
 set resizes {}
 dict for {name slow} $slow_nets {
     set net [sta::sta_to_db_net [get_nets $name]]
@@ -362,6 +480,13 @@ foreach buffer $buffers {
 }
 close $list
 puts "ECO buffers: [llength $buffers] insertions ($::env(RESULTS_DIR)/eco_buffers.txt)"
+
+set list [open $::env(RESULTS_DIR)/eco_rehooks.txt w]
+foreach rehook $rehooks {
+    puts $list $rehook
+}
+close $list
+puts "ECO rehooks: [llength $rehooks] clock pins ($::env(RESULTS_DIR)/eco_rehooks.txt)"
 
 set list [open $::env(RESULTS_DIR)/eco_resizes.txt w]
 foreach resize $resizes {

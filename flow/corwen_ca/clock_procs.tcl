@@ -1,0 +1,67 @@
+# ==============================================================================
+# clock_procs.tcl : port registers and clock arrivals of the top
+# ==============================================================================
+
+# Sourced by cts.tcl, for the port register balance after the tree, and by
+# eco_analysis.tcl, for the port register skew on the routed database.
+
+# Registers within ten levels of logic of a port: forward from each input
+# port to D pins, backward from each output port to register outputs,
+# leaving out the clock, reset and test ports and nets of over 400 loads. In
+# R37 the list followed buffers and inverters alone and missed the
+# g_probe_bank slot registers, 120 ps early at sign-off.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set controls {clk ring_clk rst_n ring_rst_n scan_en test_mode}
+    foreach term [$block getBTerms] {
+        if {[$term getName] in $controls} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set input [expr {[$term getIoType] eq "INPUT"}]
+        set nets [list $net]
+        set seen [dict create]
+        for {set depth 0} {$depth < 10 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                if {[dict exists $seen [$net getName]]} continue
+                dict set seen [$net getName] 1
+                if {[llength [$net getITerms]] > 400} continue
+                foreach iterm [$net getITerms] {
+                    set inst   [$iterm getInst]
+                    set master [$inst getMaster]
+                    set name   [$master getName]
+                    if {[$master isBlock] || [string match ICG* $name] || [string match fakeram* $name]} continue
+                    set register [string match SDFH* $name]
+                    if {$input} {
+                        if {![$iterm isInputSignal]} continue
+                        if {$register} {
+                            if {[[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] 1 }
+                            continue
+                        }
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                        }
+                    } else {
+                        if {![$iterm isOutputSignal]} continue
+                        if {$register} { dict set found [$inst getName] 1; continue }
+                        foreach input_term [$inst getITerms] {
+                            if {[$input_term isInputSignal] && [$input_term getNet] ne "NULL"} { lappend next [$input_term getNet] }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [dict keys $found]
+}
+
+# Clock arrival of a register at the slow corner, in ps
+proc clock_arrival {inst} {
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} { return "" }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { return "" }
+    return $arrival
+}
