@@ -92,6 +92,14 @@ puts "ECO clock: leaf buffers of register clock pins over $eco_clock_slew ps to 
 # whose driver stands within 30 um; one more than 35 ps early gets BUFx4
 # delay buffers on its clock pin, counted in this session as the hold
 # buffers are below.
+# Off since run R39: there the flow's extraction put the port registers'
+# mean 80 ps later than sign-off's (806.5 against 726.2 ps at SS), the 172
+# delay buffers and 61 moved clock pins left 256 of 1,420 port registers
+# over the limit at sign-off (R38: 12), the moves gave one leaf buffer a
+# fanout of 50 (limit 32), and the delayed l2_din registers missed hold from
+# their input ports by up to 43.5 ps at SS. The section stays for a version
+# that takes sign-off's arrivals.
+set eco_port_skew 0
 set skew_limit    35.0
 set skew_distance 30.0
 set skew_cell     BUFx4_ASAP7_75t_R
@@ -148,6 +156,10 @@ foreach net [$block getNets] {
 }
 
 set skew_count 0
+if {!$eco_port_skew} {
+    puts "ECO skew: port register skew is left to the tree (eco_port_skew 0)"
+    set registers {}
+}
 dict for {name arrival} $registers {
     set inst  [$block findInst $name]
     set clock [$inst findITerm CLK]
