@@ -310,9 +310,9 @@ GDS files hold them as black boxes. The top's GDS contains the partition's layou
 partition's final GDS.
 
 The partition's views come from its latest sign-off run, named in the run table of the Corwen-CA
-Run Records, and are written by ``make bank-views`` after it; the current ones are run R36's,
-whose sign-off gave SIGNOFF PASS. Sign-off's corners check passed 14 of 14 items in that run. The top's views are built by
-``make top-views`` after the top's sign-off run. The current ones are written from run R37,
+Run Records, and are written by ``make bank-views`` after it; the current ones are run R39's,
+whose sign-off gave SIGNOFF PASS, as run R36's did. Sign-off's corners check passed 14 of 14 items in that run. The top's views are built by
+``make top-views`` after the top's sign-off run. The current ones are written from run R39,
 whose sign-off ended SIGNOFF FAIL (Corwen-CA Run Records), so they describe a top that is
 not signed off.
 

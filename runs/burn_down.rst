@@ -107,3 +107,20 @@ lvs                  1,500 n-wells without tap, 2  rows beside the partitions; s
                                                    partition's LVT master, which the top did
                                                    not use
 ===================  ============================  ============================================  ============================================  ==============================
+
+Since R37, by class (runs R38 and R39; the table above stops at R37):
+
+- **slack, setup.** R38, with port registers counted up to ten levels of logic from a
+  port, read -44.6 ps at SS on 12 endpoints (poison_q to net_dout), 66 ps worse than its
+  global-route estimate. R39's ECO on the routed database (threshold-voltage swaps on late
+  paths) met func setup at +15.6 ps; two net_dout output ports miss by 46.8 ps.
+- **slack, hold.** -15.0 ps at FF on 15 endpoints (R38). R39: -58.1 ps at FF on 171 and
+  -43.5 ps at SS on 70, from the ECO's own clock delays on port registers (l2_din inputs,
+  net_dout scan links); that part of the ECO is off from commit 6cf3fe3.
+- **clocks.** Port skew 106.9 ps with 12 of 1,422 over, clock slew 100.8 ps on 6 pins
+  (R38). R39: 256 of 1,420 over, because the ECO judged the registers from the flow's
+  mean, 80 ps from sign-off's; clock slew 88.4 ps on 35 pins.
+- **hold buffers.** 3,241 inserted by the tree's repair on R37's placement (R38); 8,832 on
+  R39's new placement, cause not traced.
+- **electrical.** 190 pins over 0.2 ns at SS (R38); 13 after R39's swaps, stronger port
+  drivers and repeaters, and a fanout of 50 from the ECO's clock pin moves.

@@ -87,6 +87,10 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R38 | corwen_ca  | sign-off (25)        | -44.6   | n/a      | -15.0     | 0        | 0   | SIGNOFF OPEN       | bb8f791|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R39 | corwen_bank| sign-off (16)        | +21.6   | 0        | +5.8      | 0        | 0   | SIGNOFF PASS       | bb8f791|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R39 | corwen_ca  | sign-off (26)        | -46.8   | n/a      | -58.1     | 0        | 0   | SIGNOFF FAIL       | e57e5b4|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -132,7 +136,9 @@ with no violation after 13 passes. The tree's repair inserted 4,406 hold buffers
 extraction and timer, worst over modes and corners (setup: func at SS; hold at FF);
 built from R37's placement; overflow is global route's after two rounds of repair, and
 the detailed router ended with no violation after 10 passes. The tree's repair inserted
-3,241 hold buffers.
+3,241 hold buffers. (26) As (25), after the ECO on the routed database (setup: a func
+output port; func setup +15.6 ps; hold at FF); placement, tree and routing built anew from
+synthesis. The tree's repair inserted 8,832 hold buffers.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -182,4 +188,5 @@ is compared with it.
 .. include:: r36_bank_clock_repeater.rst
 .. include:: r37_top_edges_and_ports.rst
 .. include:: r38_top_wide_port_registers.rst
+.. include:: r39_top_eco.rst
 .. include:: burn_down.rst

@@ -8,26 +8,29 @@ forward buffer with SEC-DED. It is implemented in ASAP7 at 1.0 GHz as a top leve
 (`corwen_ca`) and four hardened bank partitions (`corwen_bank`, `u_bank0` to `u_bank3`),
 with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
-![Routed top level of run R37: four partitions around the spine, with the north-south buses on M7](runs/corwen_ca_routed_small.png)
+![Routed top level of run R39: four partitions around the spine, with the north-south buses on M7](runs/corwen_ca_routed_small.png)
 
-The picture is the top as routed in run R37, drawn with the partitions as their abstracts
+The picture is the top as routed in run R39 (after its ECO), drawn with the partitions as their abstracts
 (runs/corwen_ca_routed.png is the full size, runs/corwen_bank_routed.png the routed
 partition of R36).
 
-The design is **not signed off**. The partition is: its full sign-off run R36 (commit
-f913c7b) gave SIGNOFF PASS with 28 checks passed, setup +21.6 ps at SS and hold +5.8 ps at
-FF, and its hand-off views are written from it. The top's last run, R37 (commits dac0551
-to 7fc5f07, built against R34's views and signed off with R36's), routed with no
-violation. Its sign-off run passed 19 checks (IR at 1.898% among them), and routing, DRC,
-LVS and levels failed only on their old pending rows, under which nothing failed any more.
-It ended SIGNOFF FAIL. Slack, clocks, electrical and macros stand open in
-signoff/pending with their figures: setup -22.6 ps at SS on 21 endpoints, port register
-skew 120.4 ps on 77 registers, clock slew 122.5 ps on 10 pins, 213 pins over 0.2 ns of
-slew, and the M6 obstruction that the top's copy of the partition's abstract leaves out.
-Crossings and exceptions failed in that run on two configuration faults, mended after it
-and passed by `signoff run --only`. Release 1.0 has not been made. Each figure below names
-the run record (runs/index.rst) and the commit it comes from, and runs/burn_down.rst gives
-each class of miss with its cause and fix.
+The design is **not signed off**. The partition is: run R39 rebuilt it from synthesis in
+an empty build tree (`make signoff-bank`, commit bb8f791) and gave SIGNOFF PASS with 29
+checks passed, setup +21.6 ps at SS and hold +5.8 ps at FF, the same figures as its
+earlier run R36; its hand-off views are written from R39. The top's best run is R38
+(commit bb8f791, from R37's placement): routed with no violation and SIGNOFF OPEN, 25
+checks passed, with slack (setup -44.6 ps at SS, hold -15.0 ps at FF), clocks (port skew
+106.9 ps, 12 of 1,422 registers over; clock slew 100.8 ps on 6 pins), electrical (190 pins
+over 0.2 ns) and macros open under signoff/pending. Its database was lost with the machine
+that held it. R39 rebuilt the top from synthesis (commit e57e5b4) with a new ECO stage on
+the routed database: func setup is met (+15.6 ps) and the slow pins fell to 13, but the
+ECO's port skew moves, judged from the flow's mean rather than sign-off's, left 256 port
+registers over the skew limit, hold -58.1 ps at FF and a fanout of 50 on one leaf buffer,
+and R39 ended SIGNOFF FAIL (25 checks passed; record failed on the changed hold figure).
+That part of the ECO is off from commit 6cf3fe3, whose run had not reached sign-off when
+these figures were written. signoff/pending holds R39's figures. Release 1.0 has not been
+made. Each figure below names the run record (runs/index.rst) and the commit it comes
+from, and runs/burn_down.rst gives each class of miss with its cause and fix.
 
 ## Targets and results
 
@@ -36,8 +39,8 @@ following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.6 ps at SS, hold +5.8 ps at FF in all three modes | run R36 (commit f913c7b) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R37: setup -22.6 ps at SS in func (21 endpoints into u_l2_path.l2_dout), output setup -31.2 ps on scan_out[4]; in shift -39.8 ps on scan_out[75] and -1.9 ps from scan_in[21]; hold -2.2 ps at SS on 1 input port, met at FF. R33 had -36.1 ps and -21.8 ps | run R37 (commits dac0551, b2db326), R33 |
+| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.6 ps at SS, hold +5.8 ps at FF in all three modes | runs R36 (commit f913c7b) and R39 (commit bb8f791) |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R39 (after its ECO): func setup +15.6 ps at SS, output setup -46.8 ps on net_dout[7]; shift output -18.1 ps on scan_out[75]; capture setup -15.9 ps from scan_in[65]; hold -43.5 ps at SS (l2_din inputs, 70 endpoints) and -58.1 ps at FF (net_dout scan links, 171). R38 (no ECO): setup -44.6 ps at SS on 12 endpoints, hold -3.5 ps at SS and -15.0 ps at FF on 15 | runs R39 (commit e57e5b4), R38 (commit bb8f791) |
 | Flat timing, both levels in one session | met in all three modes at SS and FF | fails. On R37's routed top with R36's partition, every driver with a wire has parasitics (the five SPEF files of a corner are read into one named set): func setup -50.0 ps at slow on 47 endpoints (worst scan_out[4]), hold +3.5 ps at fast; shift setup -219.3 ps on 12 endpoints (the scan inputs of u_bank0's chains against the staggered bank clocks), hold +12.1 ps; capture as func. On R33 with R34's partition func setup was -112.6 ps (bank to bank) and hold -5.7 ps | `make flat-timing` on R37 with R36's partition |
 | Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, 203.9 ps at TT, 162.3 ps at FF, clock slew 31.7 ps at TT, port registers within 30.0 ps (R36); top: sign-off's clock latency 781.4 ps at SS, port registers up to 120.4 ps from their mean (77 of 1,422 over the 50 ps limit; R33: 134.2 ps, 465 over), clock slew 122.5 ps at TT on 10 pins | runs R36, R37 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R36 and R37 |
@@ -53,7 +56,7 @@ following table.
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.8% | sign-off R36, R37 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%; top 96.7% and 100% | sign-off R36, R37 |
 | Cells | about 121,000 placed in all | 121,038 logic cells over both levels (sign-off's all_levels_cells, synthesized cells with buffers and ties aside); placed: partition 30,216 (R36), top 52,347 (R37), 173,211 in all | runs R36, R37 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF PASS, 28 checks (R36). Top: SIGNOFF FAIL, 19 checks pass; slack, clocks, electrical and macros open, crossings and exceptions mended after the run (R37) | runs R36, R37 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF PASS, 29 checks (R39; 28 in R36). Top: SIGNOFF OPEN, 25 checks pass, slack, clocks, electrical and macros open (R38); SIGNOFF FAIL, 25 pass, the same four open and record failed on the changed hold figure (R39) | runs R36, R38, R39 |
 
 ## What is closed and what is open
 
@@ -83,18 +86,18 @@ one round a session, hold the tree's hold buffers to 4,406 (R33: 10,377); the at
 capture gives every domain exactly two pulses (the clock generator's fix, commit a7e65d4).
 
 Open:
-- The top (R37), SIGNOFF FAIL. Setup -22.6 ps at SS on 21 endpoints from
-  u_fwd_buffer.u_decoder.poison_q into u_l2_path.l2_dout, -31.2 ps on scan_out[4] (the
-  flow timed the scan outputs at shift's 500 ps where func allows 350 ps; the flow now uses
-  350 ps, not yet run), -39.8 ps on scan_out[75] in shift, and hold -2.2 ps at SS on one
-  input port. Port register skew 120.4 ps at SS on 77 registers: the g_probe_bank[3] slot
-  registers and probe_pop, which the tree's balance does not count as port registers, as it
-  follows only buffers and inverters from a port. Clock slew 122.5 ps at TT on 10 register
-  clock pins below u_issue_arb.req_q's leaves, and 213 pins over 0.2 ns of slew at SS
-  (scan outputs, the scan_en input of the partitions' clock gates, and inputs of the
-  balance's delay buffers). The top reads the partition's abstract without its M6
-  obstruction on purpose (macros). The top's views (`make top-views`) are written from
-  R37, which is not signed off.
+- The top, not signed off. R38 (SIGNOFF OPEN, 25 passed): setup -44.6 ps at SS on 12
+  endpoints (u_fwd_buffer.u_decoder.poison_q to u_l2_path.net_dout), hold -15.0 ps at FF on
+  15 and -3.5 ps at SS on one input, port register skew 106.9 ps (12 of 1,422 over), clock
+  slew 100.8 ps at TT on 6 pins, 190 pins over 0.2 ns. R39 (SIGNOFF FAIL, with the ECO on
+  the routed database): func setup met, 13 slow pins, but port skew 95.7 ps with 256 of
+  1,420 over, hold -58.1 ps at FF and -43.5 ps at SS, output setup -46.8 ps on two
+  net_dout ports and a fanout of 50 on one leaf, which came from the ECO's port skew moves
+  (off from commit 6cf3fe3, not yet run to sign-off). R39's placement needed 8,832 hold
+  buffers in the tree's repair against R38's 3,241 on R37's placement; the cause was not
+  traced. The top reads the partition's abstract without its M6 obstruction on purpose
+  (macros). The top's views (`make top-views`) are written from R39, which is not signed
+  off. The project's own checks ran on R37's top, not on R38's or R39's.
 - Flat timing (`make flat-timing`) on R37 with R36's partition: func and capture setup
   -50.0 ps at slow on 47 endpoints, shift setup -219.3 ps on 12 endpoints from the
   partition chains' scan inputs of u_bank0; hold passes in all three modes. Earlier flat
@@ -141,8 +144,8 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
 
 Release 1.0 has not been made. It is to be cut from a commit whose `make signoff` from
 a clean checkout gives SIGNOFF PASS at both levels, followed by `signoff run --release`
-on each. No `make signoff` has been run from a clean checkout: the partition's figures
-above come from R36 in a working build, and the top does not pass.
+on each. No `make signoff` has been run from a clean checkout. The partition's R39 ran its part
+(`make signoff-bank`) in an empty build tree at commit bb8f791, and the top does not pass.
 
 ## Using the repository
 
