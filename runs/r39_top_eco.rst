@@ -63,7 +63,9 @@ sign-off's 726.2 ps, so the registers that it judged early or late were not the 
 sign-off does. Its clock pin moves gave one leaf buffer 50 loads, and the delayed clocks
 of the u_l2_path input and net_dout registers made the new hold misses from the l2_din
 inputs and on the net_dout scan links. How much of the port skew was already there before
-the ECO, on this new placement and tree, was not measured. The port skew section is off
+the ECO was not measured in this run. The fill stage run again on R39's routed database
+with the port skew section off (commit 6cf3fe3) still had 178 of 1,420 port registers
+over at SS (89.1 ps) at sign-off, so most of it came with the new placement and tree. The port skew section is off
 from commit 6cf3fe3. Hold from input ports is left to their external budget by the
 analysis, so the l2_din misses were not repaired. The project's own checks were not run on
 R39's top.

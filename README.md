@@ -27,8 +27,11 @@ the routed database: func setup is met (+15.6 ps) and the slow pins fell to 13, 
 ECO's port skew moves, judged from the flow's mean rather than sign-off's, left 256 port
 registers over the skew limit, hold -58.1 ps at FF and a fanout of 50 on one leaf buffer,
 and R39 ended SIGNOFF FAIL (25 checks passed; record failed on the changed hold figure).
-That part of the ECO is off from commit 6cf3fe3, whose run had not reached sign-off when
-these figures were written. signoff/pending holds R39's figures. Release 1.0 has not been
+That part of the ECO is off from commit 6cf3fe3. Its run, R40 (the fill stage again on
+R39's routed database), also ended SIGNOFF FAIL with 25 passed: port skew 89.1 ps with 178
+of 1,420 over, so most of R39's port skew came with its new placement and tree rather
+than the ECO; hold -36.2 ps at SS on 79 and -23.5 ps at FF on 149; output setup -39.4 ps
+on net_dout[7]; 4 slow pins and no fanout miss. R40 is not yet in the run records. signoff/pending holds R39's figures. Release 1.0 has not been
 made. Each figure below names the run record (runs/index.rst) and the commit it comes
 from, and runs/burn_down.rst gives each class of miss with its cause and fix.
 
@@ -92,8 +95,8 @@ Open:
   slew 100.8 ps at TT on 6 pins, 190 pins over 0.2 ns. R39 (SIGNOFF FAIL, with the ECO on
   the routed database): func setup met, 13 slow pins, but port skew 95.7 ps with 256 of
   1,420 over, hold -58.1 ps at FF and -43.5 ps at SS, output setup -46.8 ps on two
-  net_dout ports and a fanout of 50 on one leaf, which came from the ECO's port skew moves
-  (off from commit 6cf3fe3, not yet run to sign-off). R39's placement needed 8,832 hold
+  net_dout ports and a fanout of 50 on one leaf, part of which came from the ECO's port skew moves
+  (off from commit 6cf3fe3: R40 still had 178 over and hold -36.2 ps at SS). R39's placement needed 8,832 hold
   buffers in the tree's repair against R38's 3,241 on R37's placement; the cause was not
   traced. The top reads the partition's abstract without its M6 obstruction on purpose
   (macros). The top's views (`make top-views`) are written from R39, which is not signed
