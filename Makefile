@@ -408,16 +408,29 @@ include flow/ir/rules.mk
 
 # Both levels from a clean checkout to GDS, the sign-off command on each, the
 # hand-off views and the project's own checks. Hours long; outside CI.
-.PHONY: signoff signoff-bank signoff-top signoff-scripts
+.PHONY: signoff signoff-clear signoff-bank signoff-top signoff-scripts
 
-signoff: signoff-bank signoff-top signoff-scripts
+# A sign-off FAIL or a failed script does not stop the run: each miss is
+# written to $(SIGNOFF_MISSES), the rest still runs, and 'signoff' fails at the
+# end if that file is not empty. Build steps still stop the run.
+SIGNOFF_MISSES := $(CHECK_OUT)/make_signoff_misses.txt
+
+signoff: signoff-clear signoff-bank signoff-top signoff-scripts
+	@if test -s $(SIGNOFF_MISSES); then \
+	    echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; \
+	else echo "make signoff: both levels SIGNOFF PASS and every script passed"; fi
+
+signoff-clear:
+	@mkdir -p $(CHECK_OUT) && rm -f $(SIGNOFF_MISSES)
 
 signoff-bank:
 	$(MAKE) --no-print-directory bank-place
 	$(MAKE) --no-print-directory bank-cts
 	$(MAKE) --no-print-directory bank-route
 	$(MAKE) --no-print-directory bank-gds
-	$(SIGNOFF) signoff/corwen_bank.toml -j $(SIGNOFF_J) --out $(BANK_SIGNOFF)
+	@mkdir -p $(CHECK_OUT)
+	$(SIGNOFF) signoff/corwen_bank.toml -j $(SIGNOFF_J) --out $(BANK_SIGNOFF) || \
+	    echo "corwen_bank: signoff run did not pass ($(BANK_SIGNOFF)/report.txt)" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory bank-views
 
 # The top is built against the partition's own views, written above.
@@ -426,15 +439,24 @@ signoff-top: signoff-bank
 	$(MAKE) --no-print-directory top-cts TOP_BANK_RESULTS=$(BANK_VIEWS)
 	$(MAKE) --no-print-directory top-route TOP_BANK_RESULTS=$(BANK_VIEWS)
 	$(MAKE) --no-print-directory top-gds TOP_BANK_RESULTS=$(BANK_VIEWS)
-	$(SIGNOFF) signoff/corwen_ca.toml -j $(SIGNOFF_J) --out $(TOP_SIGNOFF)
+	@mkdir -p $(CHECK_OUT)
+	$(SIGNOFF) signoff/corwen_ca.toml -j $(SIGNOFF_J) --out $(TOP_SIGNOFF) || \
+	    echo "corwen_ca: signoff run did not pass ($(TOP_SIGNOFF)/report.txt)" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory top-views TOP_BANK_RESULTS=$(BANK_VIEWS)
 
+SIGNOFF_SCRIPTS := stats-bank stats-top stats-bad \
+                   clock-tree-bank clock-tree-top clock-tree-bad \
+                   flat-timing flat-timing-bad \
+                   reset-xcheck reset-xcheck-netlist reset-xcheck-bad \
+                   scan-flush-bank scan-flush-top scan-flush-bank-bad scan-flush-top-bad \
+                   mbist-netlist mbist-netlist-bad \
+                   ir ir-bad \
+                   capture-netlist-bad capture-netlist
+
 signoff-scripts: signoff-top
-	$(MAKE) --no-print-directory stats-bank stats-top stats-bad
-	$(MAKE) --no-print-directory clock-tree-bank clock-tree-top clock-tree-bad
-	$(MAKE) --no-print-directory flat-timing flat-timing-bad
-	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-netlist reset-xcheck-bad
-	$(MAKE) --no-print-directory scan-flush-bank scan-flush-top scan-flush-bank-bad scan-flush-top-bad
-	$(MAKE) --no-print-directory mbist-netlist mbist-netlist-bad
-	$(MAKE) --no-print-directory ir ir-bad
-	$(MAKE) --no-print-directory capture-netlist-bad capture-netlist
+	@mkdir -p $(CHECK_OUT)
+	@for t in $(SIGNOFF_SCRIPTS); do \
+	    echo "== make $$t"; \
+	    $(MAKE) --no-print-directory $$t TOP_BANK_RESULTS=$(BANK_VIEWS) || \
+	        echo "script $$t failed" >> $(SIGNOFF_MISSES); \
+	done
