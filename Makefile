@@ -181,7 +181,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
            BANK_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-inputs top-synth top-abstract top-floorplan top-place top-report top-routed-image ir-estimate \
-        top-cts top-grt top-route top-gds top-views
+        top-cts top-grt top-route top-gds top-views top-port-skew
 
 # As for the partition, ORFS reads copies of the sources that change only
 # when their content does, so that a new date alone redoes no stage.
@@ -285,6 +285,20 @@ top-views: top-abstract
 	    corwen_ca_func.sdc corwen_ca_shift.sdc corwen_ca_capture.sdc; do \
 	    test -s $(TOP_HANDOFF)/$$view || { echo "top-views: $$view was not written"; exit 1; }; \
 	done
+
+# Port register clock arrivals against the mean, as sign-off takes them, on
+# a stage's database: PORT_SKEW_PARASITICS = signoff (a sign-off folder's
+# SPEF), rcx (the flow's extraction) or placement. A diagnostic only.
+PORT_SKEW_ODB         ?= 6_final.odb
+PORT_SKEW_PARASITICS  ?= signoff
+
+top-port-skew: top-abstract
+	@mkdir -p $(TOP_REPORTS)
+	$(TOP_ORFS) PORT_SKEW_ODB=$(PORT_SKEW_ODB) PORT_SKEW_PARASITICS=$(PORT_SKEW_PARASITICS) \
+	    PORT_SKEW_SPEF_DIR=$(CURDIR)/$(TOP_SIGNOFF)/parasitics \
+	    PORT_SKEW_OUT=$(TOP_REPORTS)/port_skew_$(basename $(PORT_SKEW_ODB))_$(PORT_SKEW_PARASITICS).txt \
+	    RUN_SCRIPT=$(TOP_INPUTS)/flow/corwen_ca/port_skew_report.tcl RUN_LOG_NAME_STEM=port_skew run
+	@head -8 $(TOP_REPORTS)/port_skew_$(basename $(PORT_SKEW_ODB))_$(PORT_SKEW_PARASITICS).txt
 
 top-report: top-inputs
 	@mkdir -p $(TOP_REPORTS)
@@ -430,7 +444,7 @@ signoff-bank:
 	$(MAKE) --no-print-directory bank-gds
 	@mkdir -p $(CHECK_OUT)
 	$(SIGNOFF) signoff/corwen_bank.toml -j $(SIGNOFF_J) --out $(BANK_SIGNOFF) || \
-	    echo "corwen_bank: signoff run did not pass ($(BANK_SIGNOFF)/report.txt)" >> $(SIGNOFF_MISSES)
+	    echo "corwen_bank: signoff run did not pass ($(BANK_SIGNOFF)/report.json)" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory bank-views
 
 # The top is built against the partition's own views, written above.
@@ -441,7 +455,7 @@ signoff-top: signoff-bank
 	$(MAKE) --no-print-directory top-gds TOP_BANK_RESULTS=$(BANK_VIEWS)
 	@mkdir -p $(CHECK_OUT)
 	$(SIGNOFF) signoff/corwen_ca.toml -j $(SIGNOFF_J) --out $(TOP_SIGNOFF) || \
-	    echo "corwen_ca: signoff run did not pass ($(TOP_SIGNOFF)/report.txt)" >> $(SIGNOFF_MISSES)
+	    echo "corwen_ca: signoff run did not pass ($(TOP_SIGNOFF)/report.json)" >> $(SIGNOFF_MISSES)
 	$(MAKE) --no-print-directory top-views TOP_BANK_RESULTS=$(BANK_VIEWS)
 
 SIGNOFF_SCRIPTS := stats-bank stats-top stats-bad \

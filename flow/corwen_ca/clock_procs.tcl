@@ -65,3 +65,59 @@ proc clock_arrival {inst} {
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { return "" }
     return $arrival
 }
+
+# Clock arrivals as sign-off takes them: each register's latency midway
+# between early and late, by the procedures of the sign-off SDC helper
+# (/opt/signoff/sdc.tcl, which the top's SDC sources), and their mean over
+# every register of the clock at each corner. Returns a dict: mean {corner
+# ps} and pins {register {corner ps}}, with registers by instance name.
+# The flow's own clock_arrival above takes the late arrival with its 5%
+# derate and the mean of the gated registers alone; in R39 that put the
+# port registers' mean 80 ps after sign-off's at SS.
+proc signoff_arrivals {clock} {
+    if {[info commands ::clock_arrival::measure] eq ""} {
+        error "signoff_arrivals: the SDC helper is not loaded (source the SDC first)"
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        error "signoff_arrivals: clock $clock is not propagated or reaches no register"
+    }
+    set result [dict create mean {} pins {}]
+    dict for {corner seconds} $means {
+        dict set result mean $corner [expr {$seconds * 1e12}]
+    }
+    dict for {pin corners} $pins {
+        # The database's name, as port_registers gives it (the timer's
+        # escapes brackets differently)
+        set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+        dict for {corner seconds} $corners {
+            dict set result pins $inst $corner [expr {$seconds * 1e12}]
+        }
+    }
+    return $result
+}
+
+# The first instance above a register's clock pin that is not a buffer: a
+# clock gate, or "port" at the clock port.
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "port" }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+    return "port"
+}
+
+# The buffer (or gate) that drives a register's clock pin
+proc clock_leaf_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return "port"
+}
