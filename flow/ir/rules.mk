@@ -135,7 +135,7 @@ ir-top-storm ir-top-shift: ir-top-%: $(IR_BUILD)/top/%.saif $(foreach bank,$(IR_
 # ----------------------------------------------------------------------------
 
 # The partition's check must fail, by its verdict and not by an error, on its
-# grid with three M6 supply pins in four removed.
+# grid with five M6 supply pins in six removed.
 ir-bad: $(IR_BUILD)/bank/storm.saif
 	@mkdir -p $(IR_BUILD)/cases
 	@rm -f $(IR_BUILD)/cases/thin_grid.txt

@@ -74,7 +74,11 @@ foreach inst [lsort -unique [concat {*}[dict values [port_registers $block]]]] {
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
     dict lappend groups "port registers" $arrival
 }
-if {![dict size $groups]} {
+# The port register group takes arrivals without asking for a clock, so
+# only a group of clocked registers counts here (make signoff of R41 found
+# the report passing constraints with no clock on the port registers'
+# arrivals alone).
+if {![llength [lsearch -all -glob [dict keys $groups] "registers on *"]]} {
     fail_run "no register reached by a clock"
 }
 

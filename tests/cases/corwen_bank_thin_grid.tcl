@@ -1,12 +1,16 @@
 # ============================================================================
-# corwen_bank_thin_grid.tcl : bank with three M6 supply pins in four removed
+# corwen_bank_thin_grid.tcl : bank with five M6 supply pins in six removed
 # ============================================================================
 
 # Writes THIN_ODB from the bank database in ODB. Of each net's M6 straps,
-# which are also its supply pins, only every fourth is kept. The straps go
+# which are also its supply pins, only every sixth is kept (3 of 16). The straps go
 # with their pins and the vias that land on them, so the grid stays
-# connected through its M5 straps but is fed from a quarter of the pins.
-# The partition's IR check must fail on that database.
+# connected through its M5 straps but is fed from a sixth of the pins.
+# The partition's IR check must fail on that database. With every fourth
+# kept, the grid of R41 dropped 0.343% (VDD) and 0.359% (VSS) in the storm,
+# under the 0.4% limit, and the bad case no longer failed; with every
+# eighth, part of the grid lost its feed and the check stopped (PSM-0069)
+# before its verdict. With every sixth R41's grid drops 0.476% and 0.502%.
 proc dropped_row {box dropped} {
     set centre [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach row $dropped {
@@ -34,7 +38,7 @@ foreach name {VDD VSS} {
     set rows [lsort -unique -integer -index 0 $rows]
     set dropped {}
     foreach row $rows index [lsearch -all $rows *] {
-        if {$index % 4 != 0} {
+        if {$index % 6 != 0} {
             lappend dropped $row
         }
     }
