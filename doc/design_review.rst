@@ -76,14 +76,14 @@ against the partition's final views. The findings are given in the following tab
 |      | tags (X in simulation, false hits or parity    |          | all 2,048 tag words in the odd slots (512    | the first cycle after reset),  | request right after BIST, and an         |
 |      | errors in silicon). BIST leaves March patterns |          | cycles), with l2_req_ready low until it      | test=mbist (request right      | injected stuck bit sets exactly that     |
 |      | with the same effect.                          |          | ends.                                        | after BIST)                    | macro's fail bit. make mbist-netlist     |
-|      |                                                |          |                                              |                                | passed on run R34's routed partition     |
-|      |                                                |          |                                              |                                | with run R33's routed top (38 macros),   |
-|      |                                                |          |                                              |                                | neither signed off. make reset-xcheck    |
-|      |                                                |          |                                              |                                | passed on the RTL (1,216 clk edges,      |
-|      |                                                |          |                                              |                                | l2_req_ready high 519 edges after        |
-|      |                                                |          |                                              |                                | release), and make reset-xcheck-netlist  |
-|      |                                                |          |                                              |                                | on the synthesized netlists of runs R33  |
-|      |                                                |          |                                              |                                | and R34.                                 |
+|      |                                                |          |                                              |                                | passed on run R41's routed partition and |
+|      |                                                |          |                                              |                                | top (38 macros; the top is not signed    |
+|      |                                                |          |                                              |                                | off), and its bad case failed. make      |
+|      |                                                |          |                                              |                                | reset-xcheck passed on the RTL and make  |
+|      |                                                |          |                                              |                                | reset-xcheck-netlist on the synthesized  |
+|      |                                                |          |                                              |                                | netlists of both levels in run R41.      |
+|      |                                                |          |                                              |                                |                                          |
+|      |                                                |          |                                              |                                |                                          |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | F8   | The buffer kept only the 256 data bits and     | high     | The received check bits and a poison bit     | test=ecc (single and double    | test=ecc passed.                         |
 |      | re-encoded them on the way out, so a beat that |          | stay in flops beside the buffer. Each beat   | errors and poison on lines to  |                                          |
@@ -102,28 +102,29 @@ against the partition's final views. The findings are given in the following tab
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | F10  | The storm's 1.7 W/mm2 on a 50 um checkerboard  | high     | The 2.4% is split as 2.0% top and 0.4%       | signoff run --only ir on both  | make ir-estimate gave 1.14% to 1.58%     |
 |      | puts about 12 mA on each bump, twice that of   |          | partition. The top feeds each bump over its  | levels in the storm and shift  | before the outlines froze. Sign-off ir   |
-|      | an ASAP7 grid that dropped 1.3%, so the top's  |          | pad with dense M8 and M9 straps, functional  | workloads, make ir-estimate    | passes on the partition, 0.292% with the |
-|      | drop projects to about 2.7% against its former |          | clock gates cut clock power, and a top-level |                                | SRAMs' Liberty power (run R34), and on   |
-|      | 1.5% share. The partition's 0.9% share was     |          | IR estimate runs before the outlines freeze. |                                | the top, 1.899% (run R33). The project's |
-|      | several times what its grid needs.             |          |                                              |                                | own IR check passes on both levels at    |
-|      |                                                |          |                                              |                                | 1.0 times power: the routed partition of |
-|      |                                                |          |                                              |                                | run R34 drops 0.293% in the storm and    |
-|      |                                                |          |                                              |                                | 0.114% in shift, and the routed top of   |
-|      |                                                |          |                                              |                                | run R33 1.628% and 0.961%, so the levels |
-|      |                                                |          |                                              |                                | sum to 1.92% in the storm and 1.08% in   |
-|      |                                                |          |                                              |                                | shift against 2.4%. Neither level is     |
-|      |                                                |          |                                              |                                | signed off.                              |
+|      | an ASAP7 grid that dropped 1.3%, so the top's  |          | pad with dense M8 and M9 straps, functional  | workloads, make ir-estimate    | passes on the partition, 0.235% with the |
+|      | drop projects to about 2.7% against its former |          | clock gates cut clock power, and a top-level |                                | SRAMs' Liberty power, and on the top,    |
+|      | 1.5% share. The partition's 0.9% share was     |          | IR estimate runs before the outlines freeze. |                                | 1.898% (run R41). The project's own IR   |
+|      | several times what its grid needs.             |          |                                              |                                | check passes on both levels at 1.0 times |
+|      |                                                |          |                                              |                                | power in run R41: the partition drops    |
+|      |                                                |          |                                              |                                | 0.223% (VDD) and 0.169% (VSS) in the     |
+|      |                                                |          |                                              |                                | storm and 0.089% and 0.114% in shift,    |
+|      |                                                |          |                                              |                                | the top 1.629% and 1.418% in the storm   |
+|      |                                                |          |                                              |                                | and 0.758% and 0.820% in shift, so the   |
+|      |                                                |          |                                              |                                | levels sum to 1.85% (VDD) in the storm   |
+|      |                                                |          |                                              |                                | and 0.93% (VSS) in shift against 2.4%.   |
+|      |                                                |          |                                              |                                | The top is not signed off.               |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
-| F11  | A ring-domain chain on the 10 ns ring_clk      | medium   | In test mode a static clock mux clocks the   | make check-floorplan-bank,     | make stats-bank passed on run R34 with   |
+| F11  | A ring-domain chain on the 10 ns ring_clk      | medium   | In test mode a static clock mux clocks the   | make check-floorplan-bank,     | make stats-bank passed on run R41 with   |
 |      | takes 1.8 times as long to load as the top's   |          | ring-domain flops from the top's domain      | make stats-top, make           | 16 chains of 333 to 334 flops, and make  |
-|      | other chains, or must be 50% shorter to keep   |          | clock, and they are stitched into the top's  | scan-flush-top                 | scan-flush-bank on its routed netlist.   |
-|      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  |                                | make stats-top passed on run R33's       |
-|      | clock outside the stagger.                     |          | in func only.                                |                                | routed top: its 16 chains of 678 to 679  |
-|      |                                                |          |                                              |                                | flops hold the ring-domain flops, each   |
-|      |                                                |          |                                              |                                | chain within one domain. make scan-      |
-|      |                                                |          |                                              |                                | flush-top passed on all 80 chains of run |
-|      |                                                |          |                                              |                                | R34's routed partition with run R33's    |
-|      |                                                |          |                                              |                                | routed top, neither signed off.          |
+|      | other chains, or must be 50% shorter to keep   |          | clock, and they are stitched into the top's  | scan-flush-top                 | stats-top with 16 chains of 678 to 679   |
+|      | pace. ring_clk would also be a sixth shift     |          | chains. ring_clk and the ring budgets apply  |                                | flops that hold the ring-domain flops,   |
+|      | clock outside the stagger.                     |          | in func only.                                |                                | each chain within one domain. make scan- |
+|      |                                                |          |                                              |                                | flush-bank passed on the partition's 16  |
+|      |                                                |          |                                              |                                | chains and make scan-flush-top on all 80 |
+|      |                                                |          |                                              |                                | chains of run R41's routed databases     |
+|      |                                                |          |                                              |                                | (the top is not signed off).             |
+|      |                                                |          |                                              |                                |                                          |
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | R1   | A request that hits an entry after its landing | high     | The landing step marks the entry LANDED. A   | test=landing, model/pipeline.m | pipeline passed. test=landing passed     |
 |      | step has granted the fill could still ask for  |          | later hit becomes a deferred probe released  |                                | with a landing in every cycle around the |

@@ -310,11 +310,13 @@ GDS files hold them as black boxes. The top's GDS contains the partition's layou
 partition's final GDS.
 
 The partition's views come from its latest sign-off run, named in the run table of the Corwen-CA
-Run Records, and are written by ``make bank-views`` after it; the current ones are run R39's,
-whose sign-off gave SIGNOFF PASS, as run R36's did. Sign-off's corners check passed 14 of 14 items in that run. The top's views are built by
-``make top-views`` after the top's sign-off run. The current ones are written from run R39,
-whose sign-off ended SIGNOFF FAIL (Corwen-CA Run Records), so they describe a top that is
-not signed off.
+Run Records, and are written by ``make bank-views`` after it; the current ones are run R41's
+(``make signoff`` from a clean checkout of commit ed5af3a), whose sign-off gave SIGNOFF PASS,
+as runs R36 and R39 did. Sign-off's corners check passed 14 of 14 items on the partition in
+that run. The top's views are built by ``make top-views`` after the top's sign-off run. The
+current ones are written from run R41, in the same ``make signoff``, whose sign-off of the
+top ended SIGNOFF FAIL (Corwen-CA Run Records), so they describe a top that is not signed
+off.
 
 
 Partition placement
@@ -487,14 +489,14 @@ workloads, the snoop storm and scan shift.
 ===========  =========  ==========  ==================================
 Level        At 1.0 x   At 1.25 x   Sign-off figure
 ===========  =========  ==========  ==================================
-corwen_bank  0.4%       0.5%        0.235% (run R36)
-corwen_ca    2.0%       2.5%        1.898% (run R37)
+corwen_bank  0.4%       0.5%        0.235% (run R41)
+corwen_ca    2.0%       2.5%        1.898% (run R41)
 Both         2.4%       3.0%
 ===========  =========  ==========  ==================================
 
 The partition's share runs from its M6 pins to its cells and is analysed with ideal supplies at
 its 16 VDD and 16 VSS pins. The top's share runs from the bumps to the partition pins and to the
 spine's cells. The project's own IR check, with the specification's SRAM power, gives the
-partition of run R36 0.223% in the storm and 0.114% in shift, and the routed top of run R37
-1.629% and 0.841%, which sum to 1.85% in the storm and 0.96% in shift. Sign-off's own IR check
-gave the top of run R37 1.898%.
+partition of run R41 0.223% in the storm and 0.114% in shift (worst rail), and the routed top of
+run R41 1.629% and 0.820%, which sum to 1.85% in the storm and 0.93% in shift. Sign-off's own IR
+check gave the top of run R41 1.898%.

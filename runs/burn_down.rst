@@ -108,19 +108,37 @@ lvs                  1,500 n-wells without tap, 2  rows beside the partitions; s
                                                    not use
 ===================  ============================  ============================================  ============================================  ==============================
 
-Since R37, by class (runs R38 and R39; the table above stops at R37):
+Since R37, by class (runs R38 to R46; the table above stops at R37):
 
 - **slack, setup.** R38, with port registers counted up to ten levels of logic from a
   port, read -44.6 ps at SS on 12 endpoints (poison_q to net_dout), 66 ps worse than its
   global-route estimate. R39's ECO on the routed database (threshold-voltage swaps on late
-  paths) met func setup at +15.6 ps; two net_dout output ports miss by 46.8 ps.
-- **slack, hold.** -15.0 ps at FF on 15 endpoints (R38). R39: -58.1 ps at FF on 171 and
-  -43.5 ps at SS on 70, from the ECO's own clock delays on port registers (l2_din inputs,
-  net_dout scan links); that part of the ECO is off from commit 6cf3fe3.
-- **clocks.** Port skew 106.9 ps with 12 of 1,422 over, clock slew 100.8 ps on 6 pins
-  (R38). R39: 256 of 1,420 over, because the ECO judged the registers from the flow's
-  mean, 80 ps from sign-off's; clock slew 88.4 ps on 35 pins.
+  paths) met func setup at +15.6 ps. Left in R41 (``make signoff`` from a clean
+  checkout): output setup -39.4 ps on net_dout[7], whose register is among the late port
+  registers; R43's earlier port registers took it to -6.3 ps. Shift output -22.9 ps on
+  scan_out[75] from u_bank3 and capture setup -11.1 ps from scan_in[65]: the flow times
+  scan outputs at func's budget and gives scan inputs five cycles, so neither is repaired.
+- **slack, hold.** -15.0 ps at FF on 15 endpoints (R38). R39: -58.1 ps at FF and -43.5 ps
+  at SS from the ECO's clock delays on port registers; that part is off from 6cf3fe3.
+  R40/R41: -36.2 ps at SS on 79 endpoints (skid_q to the l2_dout registers), which the
+  ECO's own extraction of the unchanged database read as met; its swaps of the skid gate
+  and registers to SLVT made the miss, and the flow's constraints with sign-off's
+  parasitics of the final database give the same -36.2 ps. A second ECO round on the
+  changed database (R44, R45) stopped in its analysis. -23.5 ps at FF on 149 scan links.
+- **clocks, port skew.** 106.9 ps with 12 of 1,422 over (R38, R37's placement); 256 over
+  in R39, where the ECO judged from its own mean; 178 over without that (R40, R41).
+  Sign-off's own measure of the placement estimate (``make top-port-skew``) shows the
+  port registers below the u_l2_path din and out gates, u_fwd_buffer.u_cg_in and the
+  u_req_fanout gates 23 to 41 ps late after the tree, below tree-builder delay buffers,
+  where the balance's own measure had called them within 20 ps. Moving those gates up
+  the tree (R42) centred them on the estimate but broke the global-route budgets through
+  the SDC's reference register, and copies of late leaf drivers in the ECO (R43) made
+  396 over through wires the analysis did not see. Open.
+- **clocks, slew.** 100.8 ps on 6 pins (R38); 130.0 ps at TT on 36 pins in R41
+  (u_issue_arb.req_q[3]). Open.
 - **hold buffers.** 3,241 inserted by the tree's repair on R37's placement (R38); 8,832 on
-  R39's new placement, cause not traced.
+  R39's and R41's placement, cause not traced.
 - **electrical.** 190 pins over 0.2 ns at SS (R38); 13 after R39's swaps, stronger port
-  drivers and repeaters, and a fanout of 50 from the ECO's clock pin moves.
+  drivers and repeaters; 4 in R41, the worst the SE tie of u_cg_bank3.u_icg (0.305 ns),
+  left behind when the partition gates move before the tree. The ECO moves a tie whose
+  single load is slow to that load (met in R43).

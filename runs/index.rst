@@ -91,6 +91,22 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R39 | corwen_ca  | sign-off (26)        | -46.8   | n/a      | -58.1     | 0        | 0   | SIGNOFF FAIL       | e57e5b4|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R40 | corwen_ca  | sign-off (27)        | -39.4   | n/a      | -36.2     | 0        | 0   | SIGNOFF FAIL       | 6cf3fe3|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R41 | corwen_bank| sign-off (16)        | +21.6   | 0        | +5.8      | 0        | 0   | SIGNOFF PASS       | ed5af3a|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R41 | corwen_ca  | sign-off (28)        | -39.4   | n/a      | -36.2     | 0        | 0   | SIGNOFF FAIL       | ed5af3a|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R42 | corwen_ca  | global route (29)    | -166.3  | n/a      | -69.2     | 0        | n/a | stopped            |ed5af3a+|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R43 | corwen_ca  | sign-off (30)        | -20.5   | n/a      | -65.9     | 0        | 0   | SIGNOFF FAIL       |2a0cd38+|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R44 | corwen_ca  | fill stage (31)      | -43.3   | n/a      | -103.6    | n/a      | n/a | stopped            |2a0cd38+|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R45 | corwen_ca  | fill stage (31)      | -82.0   | n/a      | -61.0     | n/a      | n/a | stopped            |2a0cd38+|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R46 | corwen_ca  | sign-off (32)        | -41.1   | n/a      | -36.1     | 0        | 0   | SIGNOFF OPEN       | (33)   |
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -138,7 +154,22 @@ built from R37's placement; overflow is global route's after two rounds of repai
 the detailed router ended with no violation after 10 passes. The tree's repair inserted
 3,241 hold buffers. (26) As (25), after the ECO on the routed database (setup: a func
 output port; func setup +15.6 ps; hold at FF); placement, tree and routing built anew from
-synthesis. The tree's repair inserted 8,832 hold buffers.
+synthesis. The tree's repair inserted 8,832 hold buffers. (27) As (26), the fill stage run
+again on R39's routed database with the ECO's port skew section off; the worst setup is a
+func output port (net_dout[7]), hold at SS. (28) As (27), built by ``make signoff`` from a
+clean checkout, which reproduced R39's placement, tree and route and R40's ECO; hold at
+SS. (29) R41's placement with clock gates moved up the tree before the balance (not
+committed); the flow's timing after the first of the two repair rounds at global route
+(setup at slow, hold at fast), and the run was stopped. (30) R41's routed database through
+an ECO that copied late port registers' leaf drivers; the worst setup is a shift output
+port (scan_out[75]), hold at SS. (31) The second ECO round's own reading of the database
+that the first round left (setup and hold at slow), before the analysis stopped; R44 with
+the leaf driver copies, R45 without. (32) R41's routed database through the ECO of the
+current commit, one round, with the tie move and the port skew section off. A commit
+with + is that of the sources with the trial's changes of the record, run before they were
+committed or instead of committing them. (33) The commit that records R46, whose ECO
+it ran on R41's routed database (built at ed5af3a); the worst setup is a capture output
+port (net_dout[7]), hold at SS.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -148,8 +179,8 @@ ImageMagick. The routed partition, corwen_bank_routed.png, was drawn by
 flow/corwen_bank/layout_image.py from R36's 6_final.def (``make bank-backend-reports``),
 which also wrote r36_bank_backend_excerpt.txt (R34's and R30's are kept beside it).
 runs/signoff.csv holds the figures that the full sign-off runs wrote (``signoff run
---record``), R36's for corwen_bank and R37's for corwen_ca; a later full run
-is compared with it.
+--record``), R36's for corwen_bank and R46's for corwen_ca; a later full run is compared
+with it.
 
 .. include:: r01_bank_size.rst
 .. include:: r02_bank_counters.rst
@@ -189,4 +220,9 @@ is compared with it.
 .. include:: r37_top_edges_and_ports.rst
 .. include:: r38_top_wide_port_registers.rst
 .. include:: r39_top_eco.rst
+.. include:: r40_top_eco_without_skew.rst
+.. include:: r41_make_signoff_clean.rst
+.. include:: r42_top_gate_moves.rst
+.. include:: r43_top_eco_signoff_arrivals.rst
+.. include:: r46_top_eco_tie.rst
 .. include:: burn_down.rst

@@ -1,12 +1,12 @@
 R42 Top: clock gates moved up the tree before the balance (stopped at global route)
-=================================================================================
+===================================================================================
 
 Trial of a fix at the tree for the port register skew of R39 to R41, on R41's placement
 (the clean-checkout build of commit ed5af3a) with R41's partition views. Not committed;
 the change is described here.
 
 **What was read first.** ``make top-port-skew`` (flow/corwen_ca/port_skew_report.tcl, new
-in this session) takes the registers' clock arrivals as sign-off does, midway between early
+with commit 2a0cd38) takes the registers' clock arrivals as sign-off does, midway between early
 and late, against the mean of all 10,871 registers of clk. On R41's tree, with the
 placement estimate, the port registers below u_l2_path.u_cg_din, u_cg_out,
 u_fwd_buffer.u_cg_in and the u_req_fanout slot and request gates arrived 23 to 41 ps after
@@ -35,6 +35,5 @@ script chooses when it reads the SDC, before the global-route parasitics are est
 It chose u_l2_path.skid_q[129], whose leaf net (clkbuf_leaf_12_u_l2_path.skid_clk) reads
 310 ps of wire on the global route, so the register, and with it every input and output
 budget, stood about 300 ps after the mean. The same order holds in R41's flow, where the
-chosen register happened to lie near the mean. The trial was not pursued further in this
-session; the gate moves stay a candidate, with the reference register chosen after the
+chosen register happened to lie near the mean. The trial was not pursued further; the gate moves stay a candidate, with the reference register chosen after the
 parasitics (global_route_repair.tcl reads the SDC before estimate_parasitics).

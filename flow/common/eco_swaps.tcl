@@ -52,6 +52,11 @@ proc eco_path_insts {paths} {
                 continue
             }
             set inst [sta::sta_to_db_inst $cell]
+            # A cell with no database instance is left out (seen once, in a
+            # second ECO round at the top that had made leaf driver copies).
+            if {$inst in {"" NULL}} {
+                continue
+            }
             if {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock]} {
                 dict set insts [$inst getName] $inst
             }

@@ -5,11 +5,13 @@
 
 # Run apart from the fill stage by eco.tcl, because extract_parasitics drops
 # the routed wires' patches from the database that it reads. It writes
-# four lists to the results folder, which eco.tcl applies to the routed
-# database: eco_swaps.txt (threshold-voltage swaps, no wire changes),
+# six lists to the results folder, eco_rN_*.txt for round N, which eco.tcl
+# (eco_apply.tcl) applies to the routed database: eco_swaps.txt (threshold-voltage swaps, no wire changes),
 # eco_buffers.txt (buffers inserted and routed), eco_resizes.txt (drivers
-# raised to a stronger buffer) and eco_rehooks.txt (port registers' clock
-# pins moved to another leaf of their gate).
+# raised to a stronger buffer), eco_clones.txt (copies of clock leaf
+# drivers, fed from higher in the tree, for late port registers),
+# eco_ties.txt (tie cells moved to their load) and eco_rehooks.txt (clock
+# pins moved to another net; none are written now).
 #
 # In run R38 the routed top came to sign-off with what global-route repair
 # had left or detailed routing had made: setup -44.6 ps at SS on 12
@@ -20,7 +22,20 @@
 # scan outputs, whose buffers drive the crossing of a partition on M7 to
 # the die edge.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+# ECO_ANALYSIS_ODB names another database of the results folder, to try the
+# analysis on an earlier stage; the ECO itself reads the routed one.
+# ECO_ROUND (1 unless set) names the round: round N > 1 reads the database
+# that round N - 1 left, 5_2_route_eco<N-1>.odb, and the lists it writes
+# are eco_rN_*.txt.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {[info exists ::env(ECO_ANALYSIS_ODB)] && $::env(ECO_ANALYSIS_ODB) ne ""} {
+    load_design $::env(ECO_ANALYSIS_ODB) 5_1_grt.sdc
+} elseif {$eco_round > 1} {
+    load_design 5_2_route_eco[expr {$eco_round - 1}].odb 5_1_grt.sdc
+} else {
+    load_design 5_2_route.odb 5_1_grt.sdc
+}
+puts "ECO analysis, round $eco_round"
 
 set block [ord::get_db_block]
 set scripts [file dirname [info script]]
@@ -46,12 +61,19 @@ source [file join $scripts constraints.tcl]
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_routed.spef
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+if {[info exists ::env(ECO_ANALYSIS_ODB)] && $::env(ECO_ANALYSIS_ODB) ne ""} {
+    # A trial on an unrouted stage: the placement estimate. Only the
+    # sections before the hold count run there; insert_buffer then stops
+    # with EST-0104.
+    estimate_parasitics -placement
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/eco_r${eco_round}_routed.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 }
 
 proc eco_report {label} {
@@ -84,131 +106,240 @@ puts "ECO clock: leaf buffers of register clock pins over $eco_clock_slew ps to 
 # Port register skew
 # ----------------------------------------------------------------------------
 
-# Sign-off holds the port registers' clock arrivals within 50 ps of their
-# mean at every corner. In R38, 12 of 1,422 were over at SS, the latest
-# u_l2_path.fill_done[3] 107 ps after the mean. Here, at the slow corner, a
-# port register more than 35 ps late moves its clock pin to the leaf net of
-# the same clock gate whose registers arrive nearest the mean, among those
-# whose driver stands within 30 um; one more than 35 ps early gets BUFx4
-# delay buffers on its clock pin, counted in this session as the hold
-# buffers are below.
-# Off since run R39: there the flow's extraction put the port registers'
-# mean 80 ps later than sign-off's (806.5 against 726.2 ps at SS), the 172
-# delay buffers and 61 moved clock pins left 256 of 1,420 port registers
-# over the limit at sign-off (R38: 12), the moves gave one leaf buffer a
-# fanout of 50 (limit 32), and the delayed l2_din registers missed hold from
-# their input ports by up to 43.5 ps at SS. The section stays for a version
-# that takes sign-off's arrivals.
-set eco_port_skew 0
-set skew_limit    35.0
-set skew_distance 30.0
-set skew_cell     BUFx4_ASAP7_75t_R
+# Sign-off holds the port registers' clock arrivals within 50 ps of the
+# mean over all the clock's registers, at every corner, each register taken
+# midway between its early and late arrival. This section takes them the
+# same way (signoff_arrivals, clock_procs.tcl) on this session's extraction,
+# at the slow and the fast corner.
+#
+# History: R39's version judged the port registers against their own mean
+# of late arrivals (806.5 ps at SS against sign-off's 726.2 ps over all
+# registers), and its 172 delay buffers and 61 moved clock pins left 256 of
+# 1,420 over the limit at sign-off, with a leaf fanout of 50. Without it
+# (R40) 178 were over, late by up to 89 ps, although the tree's balance had
+# held them within 23 ps of the mean on the placement estimate: the routed
+# leaf nets came out slower than estimated.
+#
+# A leaf whose port registers are late gets a copy of its driver beside
+# them, fed from the net above the leaf (or one level higher, below the
+# same clock gate, if that is not early enough), and those registers move
+# to it. A port register that is early gets delay buffers at its clock pin.
+# Both are judged in this session; the new nets have no extracted wire, so
+# the targets keep a margin for it.
+#
+# Off after run R43, where this section, judged with no wire on the copies'
+# new nets, took the port registers over the limit from 175 to 396 at SS
+# (u_l2_path.din_data_q registers 115 ps late: the copies' feeds from the
+# net above reach across the gate's whole branch), and the l2_din inputs
+# missed hold by 64 ps. The section stays for a version that extracts or
+# estimates the new wires before it judges them.
+set eco_port_skew   0
+set skew_limit      35.0
+set skew_target     15.0
+set skew_cell       BUFx4_ASAP7_75t_R
+set skew_max_levels 3
 set rehooks {}
 set buffers {}
+set clones  {}
 source [file join $scripts clock_procs.tcl]
 
-# The gate (or port) above a clock net, through buffers
-proc eco_clock_root {net} {
-    while {$net ne "NULL"} {
+set skew_arrivals [signoff_arrivals clk]
+set skew_means    [dict get $skew_arrivals mean]
+foreach corner {slow fast} {
+    if {![dict exists $skew_means $corner]} {
+        error "eco_analysis: no mean clock arrival at the $corner corner"
+    }
+}
+
+# Offsets of a register from the means, {slow fast} in ps, as the timer now
+# has them
+proc skew_offsets {name} {
+    sta::worst_slack_cmd max
+    set pin [get_pins -quiet "$name/CLK"]
+    if {$pin eq ""} { return "" }
+    set vertex [lindex [$pin vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times clk]} { return "" }
+    set offsets {}
+    foreach corner {slow fast} {
+        if {![dict exists $times clk $corner]} { return "" }
+        lappend offsets [expr {[dict get $times clk $corner] * 1e12 - [dict get $::skew_means $corner]}]
+    }
+    return $offsets
+}
+
+# The database name of a register, escaped for get_pins
+proc skew_sta_name {inst} {
+    return [$inst getName]
+}
+
+# Port registers by leaf net, with their offsets
+set skew_leaves [dict create]
+set skew_port_count 0
+set skew_over 0
+foreach name [port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {![dict exists $skew_arrivals pins $name]} continue
+    set offsets {}
+    foreach corner {slow fast} {
+        lappend offsets [expr {[dict get $skew_arrivals pins $name $corner] - [dict get $skew_means $corner]}]
+    }
+    incr skew_port_count
+    if {abs([lindex $offsets 0]) > 50.0 || abs([lindex $offsets 1]) > 50.0} { incr skew_over }
+    dict lappend skew_leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $offsets]
+}
+puts [format "ECO skew: %d port registers, %d over 50 ps; mean arrival %.1f ps (slow), %.1f ps (fast)" \
+    $skew_port_count $skew_over [dict get $skew_means slow] [dict get $skew_means fast]]
+if {!$eco_port_skew} {
+    puts "ECO skew: port register skew is left to the tree (eco_port_skew 0)"
+    set skew_leaves {}
+}
+
+# The nets above a leaf net, through buffers, up to the clock gate's output
+proc skew_upper_nets {net} {
+    set nets {}
+    while {[llength $nets] < $::skew_max_levels} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq ""} { return "port" }
-        if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} break
+        lappend nets $net
     }
-    return ""
+    return $nets
 }
 
-set registers {}
-set sum 0.0
-foreach name [port_registers] {
-    set inst [$block findInst $name]
-    set arrival [clock_arrival $inst]
-    if {$arrival eq ""} continue
-    dict set registers $name $arrival
-    set sum [expr {$sum + $arrival}]
-}
-set skew_mean [expr {$sum / max(1, [dict size $registers])}]
-puts [format "ECO skew: %d port registers, mean clock arrival %.1f ps at the slow corner" \
-    [dict size $registers] $skew_mean]
-
-# Leaf nets: clock nets driven by a buffer with a register on them, with
-# the arrival at their first register, their root and their driver
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set register ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {$register eq "" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            set register [$iterm getInst]
-        }
-    }
-    if {$driver eq "" || $register eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set arrival [clock_arrival $register]
-    if {$arrival eq ""} continue
-    lassign [[$driver findITerm Y] getAvgXY] found x y
-    dict set leaves [$net getName] [list $arrival [eco_clock_root $net] $x $y]
-}
-
+set clone_count 0
 set skew_count 0
-if {!$eco_port_skew} {
-    puts "ECO skew: port register skew is left to the tree (eco_port_skew 0)"
-    set registers {}
+dict for {leaf members} $skew_leaves {
+    set late {}
+    set late_worst 0.0
+    foreach member $members {
+        lassign $member inst offsets
+        if {[tcl::mathfunc::max {*}$offsets] > $skew_limit} {
+            lappend late $inst
+            set late_worst [expr {max($late_worst, [tcl::mathfunc::max {*}$offsets])}]
+        }
+    }
+    if {![llength $late]} continue
+    set leaf_net [$block findNet $leaf]
+    set driver ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "ECO skew: leaf $leaf has no buffer driver, [llength $late] late port registers left"
+        continue
+    }
+    set uppers [skew_upper_nets $leaf_net]
+    if {![llength $uppers]} {
+        puts "ECO skew: leaf $leaf has no buffered net above it, [llength $late] late port registers left"
+        continue
+    }
+    # Beside the late registers
+    set cx 0
+    set cy 0
+    foreach inst $late {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        incr cx $x
+        incr cy $y
+    }
+    set cx [expr {$cx / [llength $late]}]
+    set cy [expr {$cy / [llength $late]}]
+    set master [$driver getMaster]
+    set clone [odb::dbInst_create $block $master "eco_r${::eco_round}_clkclone_$clone_count"]
+    set clone_net [odb::dbNet_create $block "eco_r${::eco_round}_clkclone_net_$clone_count"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm Y] connect $clone_net
+    $clone setLocation $cx $cy
+    $clone setPlacementStatus PLACED
+    foreach inst $late {
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    # Each level up is tried; the one that leaves the registers nearest the
+    # mean is kept (a first version took the first level within the target,
+    # else the highest, and put u_l2_path.out_clk's registers 51 ps early).
+    set chosen ""
+    set chosen_cost ""
+    foreach upper $uppers {
+        set feed [$clone findITerm A]
+        if {[$feed getNet] ne "NULL"} { $feed disconnect }
+        $feed connect $upper
+        set level_worst -1e9
+        set level_least 1e9
+        foreach inst $late {
+            set offsets [skew_offsets [skew_sta_name $inst]]
+            if {$offsets eq ""} continue
+            set level_worst [expr {max($level_worst, [tcl::mathfunc::max {*}$offsets])}]
+            set level_least [expr {min($level_least, [tcl::mathfunc::min {*}$offsets])}]
+        }
+        set cost [expr {max($level_worst - $skew_target, -$skew_target - $level_least)}]
+        if {$chosen eq "" || $cost < $chosen_cost} {
+            set chosen $upper
+            set chosen_cost $cost
+            set worst $level_worst
+            set least $level_least
+        }
+        if {$level_worst <= $skew_target} break
+    }
+    set feed [$clone findITerm A]
+    $feed disconnect
+    # No level that brings them nearer the mean: the copy is taken back.
+    if {$chosen_cost >= $late_worst - $skew_target} {
+        foreach inst $late {
+            set iterm [$inst findITerm CLK]
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        odb::dbInst_destroy $clone
+        odb::dbNet_destroy $clone_net
+        puts [format "ECO skew: leaf %s, %d late port registers (worst %+.1f ps), no level above brings them nearer the mean" \
+            $leaf [llength $late] $late_worst]
+        continue
+    }
+    $feed connect $chosen
+    set names {}
+    foreach inst $late { lappend names [$inst getName] }
+    lappend clones [list [$clone getName] [$master getName] [$chosen getName] \
+        [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] [$clone_net getName] $leaf $names]
+    puts [format "ECO skew: leaf %s, %d late port registers to a copy of %s fed from %s, then %+.1f to %+.1f ps" \
+        $leaf [llength $late] [$driver getName] [$chosen getName] $least $worst]
+    incr clone_count
 }
-dict for {name arrival} $registers {
-    set inst  [$block findInst $name]
-    set clock [$inst findITerm CLK]
-    if {$arrival > $skew_mean + $skew_limit} {
-        set root [eco_clock_root [$clock getNet]]
-        lassign [$clock getAvgXY] found px py
-        set best ""
-        set best_gap ""
-        dict for {leaf data} $leaves {
-            lassign $data leaf_arrival leaf_root x y
-            if {$leaf_root ne $root || $leaf eq [[$clock getNet] getName]} continue
-            set distance [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]
-            if {$distance > $skew_distance} continue
-            set gap [expr {abs($leaf_arrival - $skew_mean)}]
-            if {$best eq "" || $gap < $best_gap} {
-                set best $leaf
-                set best_gap $gap
-            }
-        }
-        if {$best eq "" || $best_gap >= $arrival - $skew_mean} {
-            puts [format "ECO skew: %s %.1f ps late, no earlier leaf of %s within %.0f um, left as it is" \
-                $name [expr {$arrival - $skew_mean}] $root $skew_distance]
-            continue
-        }
-        set old [[$clock getNet] getName]
-        $clock disconnect
-        $clock connect [$block findNet $best]
-        lappend rehooks [list $name CLK $old $best]
-        puts [format "ECO skew: %s %.1f ps late, clock pin to %s (%.1f ps from the mean)" \
-            $name [expr {$arrival - $skew_mean}] $best $best_gap]
-    } elseif {$arrival < $skew_mean - $skew_limit} {
+
+# Early port registers: delay buffers at the clock pin
+dict for {leaf members} $skew_leaves {
+    foreach member $members {
+        lassign $member inst offsets
+        if {[tcl::mathfunc::min {*}$offsets] >= -$skew_limit} continue
+        set name [skew_sta_name $inst]
         set pin [get_pins $name/CLK]
-        lassign [$clock getAvgXY] found x y
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        set net_name [[[$inst findITerm CLK] getNet] getName]
         set chain 0
-        while {$chain < 4 && [clock_arrival $inst] < $skew_mean - 20.0} {
+        while {$chain < 3} {
+            set offsets [skew_offsets $name]
+            if {$offsets eq "" || [tcl::mathfunc::min {*}$offsets] >= -$skew_target} break
             insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $skew_cell \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name eco_skew_count_${skew_count}_$chain -net_name eco_skew_count_net_${skew_count}_$chain
             incr chain
         }
-        puts [format "ECO skew: %s %.1f ps early, %d delay buffers, then %.1f ps" $name \
-            [expr {$skew_mean - $arrival}] $chain [expr {[clock_arrival $inst] - $skew_mean}]]
+        set offsets [skew_offsets $name]
+        puts [format "ECO skew: %s early, %d delay buffers, then %s ps" [$inst getName] $chain $offsets]
         if {$chain} {
-            lappend buffers [list skew [[$clock getNet] getName] $skew_cell [ord::dbu_to_microns $x] \
+            lappend buffers [list skew $net_name $skew_cell [ord::dbu_to_microns $x] \
                 [ord::dbu_to_microns $y] $chain [list $name/CLK]]
             incr skew_count
         }
     }
 }
+puts "ECO skew: $clone_count leaf copies, $skew_count registers delayed"
 
 # Late paths: every cell on the path to SLVT
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -295,6 +426,7 @@ foreach object $slow_objects {
 # the slow loads takes those loads, as a repeater.
 set stronger_buffers {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
 set resizes {}
+set ties {}
 dict for {name slow} $slow_nets {
     set net [sta::sta_to_db_net [get_nets $name]]
     set driver ""
@@ -312,6 +444,17 @@ dict for {name slow} $slow_nets {
         continue
     }
     set master [[$driver getInst] getMaster]
+    # A tie cell left behind when its gate was moved: the partition clock
+    # gates move beside their partitions' clk pins before the tree
+    # (sram_clocks.tcl), and the tie on each gate's SE pin stayed where the
+    # placer had put it (R40: u_cg_bank3.u_icg/SE at 0.305 ns). It moves to
+    # its load.
+    if {[string match TIE* [$master getName]] && $loads == 1 && ![llength [$net getBTerms]]} {
+        lassign [[sta::sta_to_db_pin [get_pins [lindex $slow 0]]] getAvgXY] found px py
+        lappend ties [list [[$driver getInst] getName] [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
+        puts "ECO slew: net $name is driven by the tie [[$driver getInst] getName], which moves to its load"
+        continue
+    }
     if {[llength [$net getBTerms]] || [llength $slow] >= $loads} {
         if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> size flavour]} {
             puts "ECO slew: net $name is driven by [$master getName], not a buffer, left as it is"
@@ -400,9 +543,11 @@ dict for {name slow} $clock_nets {
 # meets the margin at both corners or would leave less setup than the floor.
 # This session's database is not written, so its insertions serve only to
 # count; the new nets have no extracted wire, which is near enough beside
-# the endpoint.
+# the endpoint. Up to ten buffers: the port registers moved earlier by the
+# skew section launch earlier into their scan links, and four left
+# u_fwd_buffer.beat_fill/SI at -41.8 ps (fast) on the first trial.
 set hold_setup_floor 40.0
-set hold_max_chain   4
+set hold_max_chain   10
 set hold_cell        BUFx2_ASAP7_75t_R
 
 proc eco_endpoint_slack {pin kind corner} {
@@ -417,7 +562,7 @@ proc eco_endpoint_slack {pin kind corner} {
 # of the one before. Partition pins and ports are endpoints too.
 set hold_pins {}
 foreach corner {fast slow} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 300 \
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max $eco_hold_margin] {
         if {$path in {"" NULL}} {
             continue
@@ -427,18 +572,43 @@ foreach corner {fast slow} {
             continue
         }
         set name [get_full_name $pin]
-        if {[string first / $name] < 0} {
-            puts "ECO hold: port $name is left to its external budget"
-            continue
-        }
         if {$name ni $hold_pins} {
             lappend hold_pins $name
         }
     }
 }
+# An output port is timed against its budget from the mean clock arrival,
+# and an early register with a short path to it misses hold there (R40:
+# -36.2 ps at SS on 79 l2_dout ports from u_l2_path skid_q registers, which
+# this analysis had left to the outside). Its buffers go ahead of the port's
+# own buffer, at that buffer's input, and the slack is read at the port.
+proc eco_hold_load_pin {name} {
+    if {[string first / $name] >= 0} {
+        return [get_pins $name]
+    }
+    set term [[ord::get_db_block] findBTerm $name]
+    if {$term eq "NULL" || [$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} {
+        return ""
+    }
+    set driver ""
+    foreach iterm [[$term getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return ""
+    }
+    return [get_pins "[$driver getName]/A"]
+}
+
 set hold_count 0
 foreach name $hold_pins {
-    set pin [get_pins $name]
+    set load [eco_hold_load_pin $name]
+    if {$load eq ""} {
+        puts "ECO hold: $name is a port with no port buffer to delay at, left as it is"
+        continue
+    }
+    set endpoint [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+    set pin $load
     set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} {
         puts "ECO hold: $name has no net, left as it is"
@@ -452,8 +622,8 @@ foreach name $hold_pins {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set chain 0
     while {$chain < $hold_max_chain} {
-        set hold [expr {min([eco_endpoint_slack $pin min fast], [eco_endpoint_slack $pin min slow])}]
-        set setup [eco_endpoint_slack $pin max slow]
+        set hold [expr {min([eco_endpoint_slack $endpoint min fast], [eco_endpoint_slack $endpoint min slow])}]
+        set setup [eco_endpoint_slack $endpoint max slow]
         if {$hold >= $eco_hold_margin} {
             break
         }
@@ -466,8 +636,8 @@ foreach name $hold_pins {
             -buffer_name eco_count_${hold_count}_$chain -net_name eco_count_net_${hold_count}_$chain
         incr chain
     }
-    set hold [expr {min([eco_endpoint_slack $pin min fast], [eco_endpoint_slack $pin min slow])}]
-    set setup [eco_endpoint_slack $pin max slow]
+    set hold [expr {min([eco_endpoint_slack $endpoint min fast], [eco_endpoint_slack $endpoint min slow])}]
+    set setup [eco_endpoint_slack $endpoint max slow]
     # A buffer that would leave the setup below the floor is taken out of
     # the count.
     if {$chain > 0 && $setup ne "" && $setup ne "INF" && $setup < $hold_setup_floor - 20.0} {
@@ -476,7 +646,7 @@ foreach name $hold_pins {
     puts [format "ECO hold: %s, %d buffers, then hold %.1f ps, setup %s ps" $name $chain $hold $setup]
     if {$chain > 0} {
         lappend buffers [list hold $net_name $hold_cell [ord::dbu_to_microns $x] \
-            [ord::dbu_to_microns $y] $chain [list $name]]
+            [ord::dbu_to_microns $y] $chain [list [get_full_name $pin]]]
         incr hold_count
     }
 }
@@ -486,25 +656,39 @@ eco_report "after counting hold buffers"
 # Lists
 # ----------------------------------------------------------------------------
 
-set list [open $::env(RESULTS_DIR)/eco_buffers.txt w]
+set list [open $::env(RESULTS_DIR)/eco_r${eco_round}_buffers.txt w]
 foreach buffer $buffers {
     puts $list $buffer
 }
 close $list
-puts "ECO buffers: [llength $buffers] insertions ($::env(RESULTS_DIR)/eco_buffers.txt)"
+puts "ECO buffers: [llength $buffers] insertions ($::env(RESULTS_DIR)/eco_r${eco_round}_buffers.txt)"
 
-set list [open $::env(RESULTS_DIR)/eco_rehooks.txt w]
+set list [open $::env(RESULTS_DIR)/eco_r${eco_round}_ties.txt w]
+foreach tie $ties {
+    puts $list $tie
+}
+close $list
+puts "ECO ties: [llength $ties] tie cells to move to their loads ($::env(RESULTS_DIR)/eco_r${eco_round}_ties.txt)"
+
+set list [open $::env(RESULTS_DIR)/eco_r${eco_round}_clones.txt w]
+foreach clone $clones {
+    puts $list $clone
+}
+close $list
+puts "ECO clones: [llength $clones] leaf driver copies ($::env(RESULTS_DIR)/eco_r${eco_round}_clones.txt)"
+
+set list [open $::env(RESULTS_DIR)/eco_r${eco_round}_rehooks.txt w]
 foreach rehook $rehooks {
     puts $list $rehook
 }
 close $list
-puts "ECO rehooks: [llength $rehooks] clock pins ($::env(RESULTS_DIR)/eco_rehooks.txt)"
+puts "ECO rehooks: [llength $rehooks] clock pins ($::env(RESULTS_DIR)/eco_r${eco_round}_rehooks.txt)"
 
-set list [open $::env(RESULTS_DIR)/eco_resizes.txt w]
+set list [open $::env(RESULTS_DIR)/eco_r${eco_round}_resizes.txt w]
 foreach resize $resizes {
     puts $list $resize
 }
 close $list
-puts "ECO resizes: [llength $resizes] port drivers ($::env(RESULTS_DIR)/eco_resizes.txt)"
+puts "ECO resizes: [llength $resizes] port drivers ($::env(RESULTS_DIR)/eco_r${eco_round}_resizes.txt)"
 
-eco_write_swaps $::env(RESULTS_DIR)/eco_swaps.txt
+eco_write_swaps $::env(RESULTS_DIR)/eco_r${eco_round}_swaps.txt

@@ -1,0 +1,244 @@
+# ============================================================================
+# eco_apply.tcl : one round of the ECO on the routed top
+# ============================================================================
+
+# Sourced by eco.tcl once for each round, after that round's analysis
+# (eco_analysis.tcl) has written its lists, eco_rN_*.txt, to the results
+# folder. Round N's new cells and nets carry rN in their names.
+set block [ord::get_db_block]
+
+proc eco_read_list {name} {
+    set file [file join $::env(RESULTS_DIR) $name]
+    if {![file exists $file]} {
+        error "eco.tcl: the analysis wrote no $file"
+    }
+    set list [open $file]
+    set lines {}
+    foreach line [split [string trim [read $list]] \n] {
+        if {$line ne ""} {
+            lappend lines $line
+        }
+    }
+    close $list
+    return $lines
+}
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+set count 0
+set clone_swaps {}
+foreach line [eco_read_list eco_r${::eco_round}_swaps.txt] {
+    lassign $line name old new
+    # A copy of a clock leaf driver is made below; its swap waits for it.
+    if {[string match eco_*clkclone_* $name]} {
+        lappend clone_swaps $line
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+        error "eco.tcl: $name is not a $old in the routed database"
+    }
+    replace_cell [get_cells $name] $new
+    incr count
+}
+puts "ECO: $count cells swapped on the routed database"
+
+# ----------------------------------------------------------------------------
+# Resizes and buffers
+# ----------------------------------------------------------------------------
+
+set resizes [eco_read_list eco_r${::eco_round}_resizes.txt]
+set buffers [eco_read_list eco_r${::eco_round}_buffers.txt]
+set rehooks [eco_read_list eco_r${::eco_round}_rehooks.txt]
+set clones  [eco_read_list eco_r${::eco_round}_clones.txt]
+set ties    [eco_read_list eco_r${::eco_round}_ties.txt]
+if {![llength $resizes] && ![llength $buffers] && ![llength $rehooks] && ![llength $clones] && ![llength $ties]} {
+    puts "ECO round $::eco_round: no cell to resize, no buffer to insert and no clock pin to move"
+    return
+}
+
+source [file join [file dirname [info script]] routing.tcl]
+global_route -start_incremental
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+# Nets whose pins change, by name
+set touched {}
+
+set count 0
+foreach line $resizes {
+    lassign $line name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+        error "eco.tcl: $name is not a $old in the routed database"
+    }
+    replace_cell [get_cells $name] $new
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+    incr count
+}
+puts "ECO: $count drivers resized"
+
+# Port registers' clock pins to another leaf net of their gate
+foreach line $rehooks {
+    lassign $line name pin old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco.tcl: no $name in the routed database"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$block findNet $new]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $old || $net eq "NULL"} {
+        error "eco.tcl: $name/$pin is not on $old, or there is no net $new"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched $old 1
+    dict set touched $new 1
+}
+puts "ECO: [llength $rehooks] clock pins moved to another leaf"
+
+# Tie cells to their single load, for legalization to place beside it
+foreach line $ties {
+    lassign $line name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match TIE* [[$inst getMaster] getName]]} {
+        error "eco.tcl: $name is not a tie cell in the routed database"
+    }
+    # Unlocked first: every placed cell was locked above.
+    $inst setPlacementStatus PLACED
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+puts "ECO: [llength $ties] tie cells moved to their loads"
+
+# Copies of clock leaf drivers beside late port registers, fed from a net
+# higher in the same gate's tree
+foreach line $clones {
+    lassign $line name master_name upper x y net_name leaf registers
+    set master [[ord::get_db] findMaster $master_name]
+    set upper_net [$block findNet $upper]
+    set leaf_net [$block findNet $leaf]
+    if {$master eq "NULL" || $upper_net eq "NULL" || $leaf_net eq "NULL"} {
+        error "eco.tcl: clone $name: no master $master_name, net $upper or net $leaf"
+    }
+    set clone [odb::dbInst_create $block $master $name]
+    set clone_net [odb::dbNet_create $block $net_name]
+    if {$clone eq "NULL" || $clone_net eq "NULL"} {
+        error "eco.tcl: clone $name or its net $net_name could not be made"
+    }
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $upper_net
+    [$clone findITerm Y] connect $clone_net
+    $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $clone setPlacementStatus PLACED
+    foreach register $registers {
+        set inst [$block findInst $register]
+        if {$inst eq "NULL"} {
+            error "eco.tcl: clone $name: no register $register"
+        }
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $leaf} {
+            error "eco.tcl: clone $name: $register/CLK is not on $leaf"
+        }
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    dict set touched $upper 1
+    dict set touched $leaf 1
+    dict set touched $net_name 1
+}
+foreach line $clone_swaps {
+    lassign $line name old new
+    replace_cell [get_cells $name] $new
+}
+puts "ECO: [llength $clones] clock leaf driver copies, [llength $clone_swaps] of them swapped"
+global_connect
+
+set count 0
+set inserted 0
+foreach line $buffers {
+    lassign $line kind net cell x y chain pins
+    # One name at a time: get_pins does not take a list whose names carry
+    # escaped brackets.
+    set loads {}
+    foreach pin $pins {
+        lappend loads {*}[get_pins -quiet $pin]
+    }
+    if {[llength $loads] != [llength $pins]} {
+        error "eco.tcl: load pins of $net not found"
+    }
+    # The net as it reaches the loads now (a name from the analysis can need
+    # escapes that get_nets does not take)
+    dict set touched [[sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]] getName] 1
+    for {set link 0} {$link < $chain} {incr link} {
+        # Each buffer of a chain goes on the net that now reaches the loads.
+        set current [get_nets -of_objects [lindex $loads 0]]
+        insert_buffer -net $current -load_pins $loads -buffer_cell $cell \
+            -location [list $x $y] -buffer_name eco_r${::eco_round}_${kind}_${count}_$link \
+            -net_name eco_r${::eco_round}_${kind}_net_${count}_$link
+        # The new net's name gets a number appended: take it from a load.
+        set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+        if {$kind in {clock skew}} {
+            $new_net setSigType CLOCK
+        }
+        dict set touched [$new_net getName] 1
+        incr inserted
+    }
+    incr count
+}
+puts "ECO: $count insertions, $inserted buffers"
+
+detailed_placement
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco.tcl: touched net $name not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+set drc $::env(REPORTS_DIR)/eco_drc.rpt
+file delete -force $drc
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $drc -verbose 1
+
+# The router writes its last markers; a route that leaves any is a failed
+# run. A report that is missing fails too.
+if {![file exists $drc]} {
+    error "eco.tcl: detailed routing wrote no $drc"
+}
+set report [open $drc]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$markers} {
+    error "eco.tcl: detailed routing after the ECO left $markers violations ($drc)"
+}
+puts "ECO: routed again with no violation"
