@@ -47,6 +47,12 @@ proc eco_path_insts {paths} {
     foreach path $paths {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
+            # A port is no cell. get_cells on the port scan_out[4], whose
+            # net has another name, stopped the top's analysis with "empty
+            # command name" (R44, R45, and R47's first trial).
+            if {[$pin is_top_level_port]} {
+                continue
+            }
             set cell [get_cells -quiet -of_objects $pin]
             if {$cell eq ""} {
                 continue

@@ -173,8 +173,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/eco.tcl
 
 # Before the final database: scan port buffers of an older placement renamed
-# without brackets, and M8 and M9 given the extraction rules' resistance.
+# without brackets, M8 and M9 given the extraction rules' resistance, and
+# the partition's M6 obstruction put back into its master.
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/final_report_pre.tcl
+export BANK_ABSTRACT_LEF    = $(BANK_VIEWS)/corwen_bank.lef
 
 # The fake SRAMs have no layout. The partition's own GDS is merged in.
 export GDS_ALLOW_EMPTY = fake.*

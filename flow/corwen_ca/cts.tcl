@@ -5,6 +5,122 @@
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Tree buffers to their loads
+# ------------------------------------------------------------------------------
+
+# The tree builder puts a buffer at its branch point, and one that falls on
+# a buffer SRAM stands at the SRAM's halo instead: on R41's tree 54 buffers
+# stood over 25 um from the centre of their loads, most of them in the
+# columns beside the two SRAMs (x = 117.5 and 154.7 um). The leaf buffer of
+# u_issue_arb.req_q[3] drove twelve registers 90 um away, and their clock
+# pins saw 130 ps of slew at TT at sign-off, against a limit of 60 ps. Each
+# tree buffer, leaves first, moves to the centre of its loads when it stands
+# more than 20 um from it, off any macro and its halo; the first buffer
+# below a clock gate or the clk port stays where it is. The balance below
+# then works on the moved tree.
+proc clock_tree_buffers {} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[[$output getNet] getSigType] ne "CLOCK"} continue
+        lappend buffers $inst
+    }
+    return $buffers
+}
+
+proc clock_buffer_height {inst heights} {
+    upvar $heights memo
+    set name [$inst getName]
+    if {[info exists memo($name)]} { return $memo($name) }
+    set height 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![string match BUF* [[$load getMaster] getName]]} continue
+        set output [$load findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set height [expr {max($height, 1 + [clock_buffer_height $load memo])}]
+    }
+    set memo($name) $height
+    return $height
+}
+
+proc recentre_clock_buffers {limit_um halo_um} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set halo  [ord::microns_to_dbu $halo_um]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set core [$block getCoreArea]
+    array set heights {}
+    set ordered {}
+    foreach inst [clock_tree_buffers] {
+        lappend ordered [list [clock_buffer_height $inst heights] [$inst getName] $inst]
+    }
+    set moved 0
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $ordered]] {
+        set inst [lindex $entry 2]
+        # A gate's or the port's first buffer stays beside it, so that no
+        # clock gate drives a long wire.
+        set feeder ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set feeder [$iterm getInst] }
+        }
+        if {$feeder eq "" || ![string match BUF* [[$feeder getMaster] getName]]} continue
+        set sx 0.0
+        set sy 0.0
+        set count 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [$iterm getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        if {!$count} continue
+        set box [$inst getBBox]
+        set width  [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set cx [expr {$sx / $count}]
+        set cy [expr {$sy / $count}]
+        set distance [expr {abs($cx - ([$box xMin] + $width / 2.0)) + abs($cy - ([$box yMin] + $height / 2.0))}]
+        if {$distance <= $limit} continue
+        set x [expr {int($cx - $width / 2.0)}]
+        set y [expr {int($cy - $height / 2.0)}]
+        # Off a macro and its halo, to the nearest side
+        foreach macro $macros {
+            lassign $macro x0 y0 x1 y1
+            if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} continue
+            set sides [list [list [expr {$x + $width - $x0}] [expr {$x0 - $width}] $y] \
+                            [list [expr {$x1 - $x}] $x1 $y] \
+                            [list [expr {$y + $height - $y0}] $x [expr {$y0 - $height}]] \
+                            [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -real -index 0 $sides] 0] shift x y
+        }
+        set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    return $moved
+}
+
+set recentred [recentre_clock_buffers 20.0 2.0]
+puts "Clock tree buffers moved to the centre of their loads: $recentred"
+if {$recentred} {
+    detailed_placement
+    check_placement
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------------------
 
@@ -105,29 +221,16 @@ estimate_parasitics -placement
 # port_registers and clock_arrival (clock_procs.tcl)
 source [file join [file dirname [info script]] clock_procs.tcl]
 
-# Mean arrival over the registers of clk, which the tree reaches through a
-# domain clock gate
-proc clk_mean_arrival {} {
-    set sum 0.0
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm CLK] getNet]
-        while {$net ne "NULL"} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-            }
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-            set net [[$driver findITerm A] getNet]
-        }
-        if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
-        set arrival [clock_arrival $inst]
-        if {$arrival eq ""} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    return [expr {$sum / $count}]
+# Arrivals as sign-off takes them (signoff_arrivals, clock_procs.tcl): each
+# register midway between its early and late arrival, against the mean of
+# every register of clk, at the slow corner. Up to R40 the balance took the
+# late arrival and the mean of the gated registers alone; on R39's tree that
+# left the port registers of u_l2_path.u_cg_din, u_cg_out,
+# u_fwd_buffer.u_cg_in and the u_req_fanout slots 20 to 41 ps late on
+# average by sign-off's measure already on the placement estimate, with 161
+# delay buffers, and routing took them to 89 ps (R40).
+proc clk_arrivals {} {
+    return [signoff_arrivals clk]
 }
 
 # Chain of delay buffers ahead of a clock pin
@@ -151,6 +254,103 @@ proc delay_clock_pin {clock_pin count tag} {
     $clock_pin connect $feed
 }
 
+# Clock gates whose port registers arrive late on average move their clock
+# pin one buffer up the tree. The tree builder had put delay buffers
+# (delaynet_*) above some gates: on R39's tree (and again on this script's
+# first run with sign-off's measure) the port registers below
+# u_l2_path.u_cg_out, u_cg_din and the u_req_fanout slot and request gates
+# arrived 30 to 48 ps after the mean on the placement estimate, with no
+# balance buffer on them, and routing took the latest to 89 ps (R40). A
+# move that overshoots to more than 20 ps early is taken back. Only buffers
+# are skipped, so no gate leaves the domain gate above it.
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+set ::top_port_registers [port_registers]
+set gate_registers [dict create]
+foreach name $::top_port_registers {
+    set inst [$block findInst $name]
+    set gate [clock_gate_of $inst]
+    if {$gate eq "port"} continue
+    set gate_inst [$block findInst $gate]
+    if {$gate_inst eq "NULL" || ![string match ICG* [[$gate_inst getMaster] getName]]} continue
+    # Gates below the domain gate only: u_cg_top.u_icg holds most of the
+    # registers that make the mean, and moving it moves the mean with it
+    # (a first run took it up to the clk port: the mean fell 100 ps, its port
+    # registers stayed 27 ps late, and setup after repair fell to -99 ps).
+    if {[clock_gate_of $gate_inst] eq "port"} continue
+    dict lappend gate_registers $gate $name
+}
+proc gate_offset {arrivals names} {
+    set sum 0.0
+    set count 0
+    foreach name $names {
+        if {![dict exists $arrivals pins $name slow]} continue
+        set sum [expr {$sum + [dict get $arrivals pins $name slow]}]
+        incr count
+    }
+    if {!$count} { return "" }
+    return [expr {$sum / $count - [dict get $arrivals mean slow]}]
+}
+set advanced 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set arrivals [clk_arrivals]
+    set moves {}
+    dict for {gate names} $gate_registers {
+        if {[llength $names] < 10} continue
+        set offset [gate_offset $arrivals $names]
+        if {$offset eq "" || $offset <= 15.0} continue
+        set gate_inst [$block findInst $gate]
+        set clock [$gate_inst findITerm CLK]
+        set net [$clock getNet]
+        set driver [clock_net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            puts [format "Clock gate %s: port registers %+.1f ps from the mean, no buffer above it to skip" $gate $offset]
+            continue
+        }
+        set upper [[$driver findITerm A] getNet]
+        $clock disconnect
+        $clock connect $upper
+        lappend moves [list $gate $net $upper $offset $driver]
+    }
+    if {![llength $moves]} break
+    estimate_parasitics -placement
+    set arrivals [clk_arrivals]
+    foreach move $moves {
+        lassign $move gate net upper offset driver
+        set after [gate_offset $arrivals [dict get $gate_registers $gate]]
+        set clock [[$block findInst $gate] findITerm CLK]
+        if {$after < -20.0} {
+            $clock disconnect
+            $clock connect $net
+            puts [format "Clock gate %s: port registers %+.1f ps from the mean, %+.1f ps one buffer up; left where it was" \
+                $gate $offset $after]
+            continue
+        }
+        puts [format "Clock gate %s: port registers %+.1f ps from the mean, %+.1f ps with its clock pin moved from %s to %s" \
+            $gate $offset $after [$net getName] [$upper getName]]
+        incr advanced
+    }
+    # A buffer left with no load goes.
+    set emptied {}
+    foreach move $moves {
+        set name [[lindex $move 1] getName]
+        if {$name ni $emptied} { lappend emptied $name }
+    }
+    foreach name $emptied {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set driver [clock_net_driver $net]
+        if {$driver ne ""} { odb::dbInst_destroy $driver }
+        odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+}
+puts "Clock gates moved up the tree: $advanced"
+
 # The tree builder balances the gated branches coarsely. In R33 the
 # net_dout registers below u_l2_path.u_cg_net_out were clocked 95 ps before
 # the mean at sign-off, and 215 of them missed the port skew limit. Each
@@ -169,14 +369,15 @@ foreach name $::top_port_registers {
 }
 set balanced 0
 for {set pass 0} {$pass < 8} {incr pass} {
-    set mean_arrival [clk_mean_arrival]
+    set arrivals [clk_arrivals]
+    set mean_arrival [dict get $arrivals mean slow]
     set delayed {}
     dict for {leaf registers} $port_leaves {
         set sum 0.0
         set count 0
         foreach inst $registers {
-            set arrival [clock_arrival $inst]
-            if {$arrival eq ""} continue
+            if {![dict exists $arrivals pins [$inst getName] slow]} continue
+            set arrival [dict get $arrivals pins [$inst getName] slow]
             set sum [expr {$sum + $arrival}]
             incr count
         }
@@ -233,7 +434,8 @@ estimate_parasitics -placement
 # Its registers move later with it, which their own paths, register to
 # register, can spare.
 set skew_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set mean_arrival [clk_mean_arrival]
+set arrivals [clk_arrivals]
+set mean_arrival [dict get $arrivals mean slow]
 set delayed 0
 foreach pin [get_pins -hierarchical */ENA] {
     set slack [get_property $pin slack_max]
@@ -263,8 +465,9 @@ foreach pin [get_pins -hierarchical */ENA] {
             set net [[$driver findITerm A] getNet]
         }
         if {$driver ne $gate} continue
-        set arrival [clock_arrival $register]
-        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} { set latest $arrival }
+        if {![dict exists $arrivals pins $name slow]} continue
+        set arrival [dict get $arrivals pins $name slow]
+        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
     }
     if {$latest ne ""} {
         set count [expr {min($count, max(0, int(($mean_arrival + 30.0 - $latest) / 25.0)))}]

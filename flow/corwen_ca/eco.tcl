@@ -19,17 +19,16 @@
 # The fill that routing was run with (fill.tcl) is taken out for
 # legalization to find room, and this stage places it again.
 #
-# The rounds are listed in eco_rounds. A second round would extract the
-# database as the first left it: in R41 (one round) the analysis read hold
-# at SS met after its swaps and hold buffers, while sign-off found -36.2 ps
-# on the u_l2_path l2_dout registers from skid_q, whose gate and registers
-# the round had swapped to SLVT; the flow's constraints with sign-off's
-# parasitics of the final database gave the same -36.2 ps. Two trials of a
-# second round (R44, R45) stopped in its analysis's swap step ("empty
-# command name", after STA-0361 on the net of scan_out[0], which the first
-# round had buffered), and its reading of the first round's database
-# (setup -82.0 ps, 232 port registers over) did not match sign-off's of
-# the same changes in R41. One round runs until that is understood.
+# The rounds are listed in eco_rounds. Up to R46 the analysis read the
+# SDC before its extraction, so that the port budgets' reference register
+# was chosen on cell delays alone: on R41's routed database it then read
+# hold at SS met where sign-off found -36.2 ps (skid_q to the l2_dout
+# registers), and its reading of a first round's database did not match
+# sign-off's. Two trials of a second round (R44, R45) stopped in its swap
+# step ("empty command name" on the port scan_out[4], which
+# eco_path_insts took for a cell). Both are mended: the analysis reads the
+# SDC after the parasitics, and sees -36.5 ps there, and the swap step
+# passes over ports. One round runs; a second has not been tried since.
 set scripts [file dirname [info script]]
 set analysis [file join $scripts eco_analysis.tcl]
 set block [ord::get_db_block]

@@ -52,9 +52,7 @@ set eco_rounds       4
 # Constraints and extraction
 # ----------------------------------------------------------------------------
 
-# The flow's constraints on the built tree, as at global route
 source [file join $scripts routing.tcl]
-source [file join $scripts constraints.tcl]
 
 # The technology LEF has no cut resistance. These are the platform's own
 # via values (setRC.tcl), in ohms.
@@ -75,6 +73,21 @@ if {[info exists ::env(ECO_ANALYSIS_ODB)] && $::env(ECO_ANALYSIS_ODB) ne ""} {
         read_spef -corner $corner $spef
     }
 }
+
+# The flow's constraints on the built tree, as at global route. They are
+# read once the parasitics are in, because the SDC chooses the port budgets'
+# reference register, the one nearest the mean clock arrival, as it is
+# read: up to R46 it was read before the extraction and chose that register
+# on cell delays alone. The parasitics are read again after the SDC's loads.
+source [file join $scripts constraints.tcl]
+if {[info exists ::env(ECO_ANALYSIS_ODB)] && $::env(ECO_ANALYSIS_ODB) ne ""} {
+    estimate_parasitics -placement
+} else {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+puts "ECO: port budgets' reference registers [array get ::clock_arrival::chosen]"
 
 proc eco_report {label} {
     puts [format "ECO %s: setup %.1f ps (slow), hold %.1f ps (slow), %.1f ps (fast), %d slew violations" \
@@ -347,6 +360,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         -endpoint_path_count 1 -slack_max $eco_setup_margin]
     set changed 0
     foreach inst [eco_path_insts $paths] {
+        # A clock gate met on a path (its enable's gating check) stays as it
+        # is: in R41 and R46 the skid gate u_l2_path.u_cg_skid went to SLVT
+        # here, its registers' clock came earlier, and hold from skid_q to
+        # the l2_dout registers missed by 36 ps at SS at sign-off.
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
         incr changed [eco_swap $inst SL]
     }
     puts "ECO setup round $round: [llength $paths] paths within $eco_setup_margin ps, $changed cells to SLVT"

@@ -60,6 +60,7 @@ if {![llength $resizes] && ![llength $buffers] && ![llength $rehooks] && ![lleng
 }
 
 source [file join [file dirname [info script]] routing.tcl]
+source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -start_incremental
 remove_fillers
 set locked {}

@@ -5,17 +5,8 @@
 source [file join [file dirname [info script]] routing.tcl]
 source [file join [file dirname [info script]] constraints.tcl]
 
-# Run R29's global route did not converge: after seven rounds of 30 extra
-# iterations, 107 grid cells were still one track over, all of them on the
-# horizontal layers, in the spine beside the east buffer SRAM's pin edge
-# (x 150 to 160 um) and above the west one (y 150 to 170 um). The placer
-# keeps reading routing.tcl's 0.25 on every layer; global route alone takes
-# less from the upper layers, whose wide pitch leaves the detailed router
-# room (M4 0.20, M5 to M7 0.15), so that the horizontal layers M4 and M6
-# gain capacity where the spine's east-west traffic passes the SRAMs.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M7 0.15
+# The global router's own layer adjustments (grt_layers.tcl)
+source [file join [file dirname [info script]] grt_layers.tcl]
 
 # The tree builder gives its nets a non-default rule of double spacing, also
 # below the 328 functional clock gates of the units, whose trees are one or

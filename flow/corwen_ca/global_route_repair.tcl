@@ -16,11 +16,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 
+# The SDC chooses the port budgets' reference register, the one nearest the
+# mean clock arrival, when it is read, so the global route's parasitics are
+# estimated first. Read before them, with the placement's estimate of the
+# loaded database, it chose u_l2_path.skid_q[129] in R42, whose leaf net
+# has 310 ps of wire on the global route, and every port budget moved 300 ps
+# (setup -725 ps). The parasitics are estimated again after the SDC's loads.
 set scripts [file dirname [info script]]
 source [file join $scripts routing.tcl]
+source [file join $scripts grt_layers.tcl]
+estimate_parasitics -global_routing
 source [file join $scripts constraints.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+puts "Port budgets' reference registers: [array get ::clock_arrival::chosen]"
 
 set round $::env(GRT_REPAIR_ROUND)
 set setup [sta::worst_slack -corner slow -max]

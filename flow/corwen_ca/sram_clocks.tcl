@@ -50,6 +50,25 @@ foreach bank {0 1 2 3} {
     $gate setPlacementStatus PLACED
     puts [format "Clock gate of u_bank%d placed at (%.2f, %.2f) um" $bank \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+    # The tie cell of the gate's test enable goes with it. Left beside the
+    # clock generator, u_cg_bank3's tie drove 130 um of wire to the SE pin
+    # at 0.305 ns of slew at SS (R41), which only the ECO then mended.
+    set tie_net [[$gate findITerm SE] getNet]
+    set tie ""
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 2} {
+        foreach iterm [$tie_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                set tie [$iterm getInst]
+            }
+        }
+    }
+    if {$tie eq ""} {
+        error "sram_clocks.tcl: the SE pin of u_cg_bank$bank.u_icg has no tie cell of its own"
+    }
+    $tie setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    $tie setPlacementStatus PLACED
+    puts "Tie [$tie getName] of u_cg_bank$bank.u_icg/SE moved beside the gate"
 }
 detailed_placement
 check_placement

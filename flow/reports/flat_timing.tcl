@@ -26,6 +26,7 @@ proc require_file {path} {
 # ============================================================================
 
 set mode      [require SIGNOFF_MODE]
+set corner    [require FLAT_CORNER]
 set top       [require FLAT_TOP]
 set netlists  [require FLAT_NETLISTS]
 set sdc       [require_file [require FLAT_SDC]]
@@ -33,6 +34,15 @@ set report    [require FLAT_REPORT]
 set lib_dir   [file join [require FLOW_HOME] platforms asap7 lib NLDM]
 if {$mode ni {func shift capture}} {
     fail_run "unknown mode '$mode'"
+}
+# One corner is loaded in each session, as sign-off times them: with both
+# in one session, a generated clock's latency mixed them, and shift mode
+# read setup -199.5 ps on u_bank0's scan inputs (R41) from a slow launch
+# against shift_clk_bank0's latency at the fast corner (1.20 ns at the gate
+# where the slow corner gives 1.39 ns). Setup is checked at the slow
+# corner and hold at the fast one.
+if {$corner ni {slow fast}} {
+    fail_run "unknown corner '$corner'"
 }
 foreach netlist $netlists {
     require_file $netlist
@@ -42,7 +52,7 @@ foreach netlist $netlists {
 # instance. The word none times without wires, for a dry run before any
 # extraction, and is printed in the report.
 set parasitics {}
-foreach {corner variable} {slow FLAT_SPEF_SLOW fast FLAT_SPEF_FAST} {
+foreach variable [list FLAT_SPEF_[string toupper $corner]] {
     set entries [require $variable]
     if {$entries eq "none"} {
         dict set parasitics $corner {}
@@ -64,7 +74,7 @@ foreach {corner variable} {slow FLAT_SPEF_SLOW fast FLAT_SPEF_FAST} {
 # SRAMs have only a typical view, which both corners share.
 suppress_msg 1212
 set libraries {}
-foreach {corner process} {slow SS fast FF} {
+foreach process [dict get {slow SS fast FF} $corner] {
     foreach vt {R L SL} {
         foreach file [list \
             asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz \
@@ -78,8 +88,7 @@ foreach {corner process} {slow SS fast FF} {
 }
 foreach macro {fakeram7_256x34 fakeregfile_64x64 fakeram7_64x256} {
     set file [require_file [file join $lib_dir $macro.lib]]
-    dict lappend libraries slow $file
-    dict lappend libraries fast $file
+    dict lappend libraries $corner $file
 }
 set loaded {}
 foreach file [concat {*}[dict values $libraries]] {
@@ -120,10 +129,8 @@ dict for {corner entries} $parasitics {
     }
 }
 
-foreach corner {slow fast} {
-    set spef [expr {[llength [dict get $parasitics $corner]] ? [list -spef $corner] : {}}]
-    define_scene $corner -liberty [dict get $libraries $corner] {*}$spef
-}
+set spef [expr {[llength [dict get $parasitics $corner]] ? [list -spef $corner] : {}}]
+define_scene $corner -liberty [dict get $libraries $corner] {*}$spef
 
 # The SDC picks its port reference registers from propagated latencies, so
 # it is read on the built tree with parasitics.
@@ -172,7 +179,7 @@ proc check {corner side} {
 
 set lines {}
 set failed 0
-foreach {name corner side} {setup slow max hold fast min} {
+foreach {name side} [dict get {slow {setup max} fast {hold min}} $corner] {
     lassign [check $corner $side] worst total count endpoint
     lappend lines [format "%-7s %-6s %-5s %-4s %9.1f ps %11.1f ps %7d  %s" \
         $mode $name $corner [expr {$count ? "FAIL" : "PASS"}] $worst $total $count $endpoint]
@@ -234,11 +241,11 @@ proc has_wire {name} {
 # because set_scene calls a command that this build lacks.
 set annotation {}
 set unannotated_limit 1000
-dict for {corner entries} $parasitics {
+dict for {scene entries} $parasitics {
     if {![llength $entries]} {
         continue
     }
-    sta::set_cmd_scene $corner
+    sta::set_cmd_scene $scene
     sta::with_output_to_variable listing [list report_parasitic_annotation -report_unannotated]
     if {![regexp {Found ([0-9]+) unannotated drivers\.\n(.*)Found ([0-9]+) partially unannotated drivers\.} \
             $listing -> unannotated names partial]} {

@@ -64,20 +64,24 @@ FLAT_SPEF_FAST ?= $(FLAT_TOP_RUN)/parasitics/FF.spef \
                   $(foreach bank,$(FLAT_BANKS),$(bank)=$(FLAT_BANK_RUN)/parasitics/FF.spef)
 FLAT_OUT       ?= $(REPORTS_BUILD)/flat_timing
 
-# Every mode is run and reported before the target fails.
+# Every mode is run at each corner, each in a session of its own, and
+# reported before the target fails.
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@rm -f $(FLAT_OUT)/*.txt
-	@failed=0; for mode in func shift capture; do \
-	    SIGNOFF_MODE=$$mode FLAT_TOP=$(FLAT_TOP) FLAT_SDC=$(FLAT_SDC) \
+	@failed=0; for mode in func shift capture; do for corner in slow fast; do \
+	    SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(FLAT_TOP) FLAT_SDC=$(FLAT_SDC) \
 	        FLAT_NETLISTS="$(strip $(FLAT_NETLISTS))" \
 	        FLAT_SPEF_SLOW="$(strip $(FLAT_SPEF_SLOW))" FLAT_SPEF_FAST="$(strip $(FLAT_SPEF_FAST))" \
-	        FLAT_REPORT=$(FLAT_OUT)/$$mode.txt FLOW_HOME=$(FLOW_HOME) \
+	        FLAT_REPORT=$(FLAT_OUT)/$${mode}_$$corner.txt FLOW_HOME=$(FLOW_HOME) \
 	        sta -no_splash -exit -threads $(REPORTS_THREADS) flow/reports/flat_timing.tcl \
-	        > $(FLAT_OUT)/$$mode.log 2>&1 || failed=1; \
-	    grep -E '^(FLAT TIMING|annotation|unclocked|[a-z]+ +(setup|hold) )' $(FLAT_OUT)/$$mode.log || tail -5 $(FLAT_OUT)/$$mode.log; \
-	done; \
-	cat $(FLAT_OUT)/func.txt $(FLAT_OUT)/shift.txt $(FLAT_OUT)/capture.txt > $(FLAT_OUT)/flat_timing.txt 2>/dev/null; \
+	        > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(FLAT TIMING|annotation|unclocked|[a-z]+ +(setup|hold) )' $(FLAT_OUT)/$${mode}_$$corner.log \
+	        || tail -5 $(FLAT_OUT)/$${mode}_$$corner.log; \
+	done; done; \
+	for mode in func shift capture; do for corner in slow fast; do \
+	    cat $(FLAT_OUT)/$${mode}_$$corner.txt 2>/dev/null || echo "$$mode $$corner: no report"; \
+	done; done > $(FLAT_OUT)/flat_timing.txt; \
 	exit $$failed
 
 # The partition alone under a clock that no path can meet, which must fail
@@ -90,7 +94,7 @@ FLAT_BAD         := $(REPORTS_BUILD)/flat_bad
 
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
-	@if SIGNOFF_MODE=func FLAT_TOP=corwen_bank FLAT_SDC=tests/cases/corwen_bank_late_clock.sdc \
+	@if SIGNOFF_MODE=func FLAT_CORNER=slow FLAT_TOP=corwen_bank FLAT_SDC=tests/cases/corwen_bank_late_clock.sdc \
 	    FLAT_NETLISTS=$(FLAT_BAD_NETLIST) FLAT_SPEF_SLOW=none FLAT_SPEF_FAST=none \
 	    FLAT_REPORT=$(FLAT_BAD)/func.txt FLOW_HOME=$(FLOW_HOME) \
 	    sta -no_splash -exit -threads $(REPORTS_THREADS) flow/reports/flat_timing.tcl \
