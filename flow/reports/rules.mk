@@ -106,7 +106,7 @@ flat-timing-bad:
 	@echo "flat_timing.tcl fails on the late clock"
 	@awk '{ print } /^\*END/ { found = 1; exit } END { exit !found }' $(FLAT_BAD_SPEF) > $(FLAT_BAD)/first_net.spef \
 	    || { echo "flat-timing-bad: no net in $(FLAT_BAD_SPEF)"; exit 1; }
-	@if SIGNOFF_MODE=func FLAT_TOP=corwen_bank FLAT_SDC=constraints/corwen_bank.sdc \
+	@if SIGNOFF_MODE=func FLAT_CORNER=slow FLAT_TOP=corwen_bank FLAT_SDC=constraints/corwen_bank.sdc \
 	    FLAT_NETLISTS=$(FLAT_BAD_NETLIST) \
 	    FLAT_SPEF_SLOW=$(FLAT_BAD)/first_net.spef FLAT_SPEF_FAST=$(FLAT_BAD)/first_net.spef \
 	    FLAT_REPORT=$(FLAT_BAD)/first_net.txt FLOW_HOME=$(FLOW_HOME) \
