@@ -411,7 +411,10 @@ is vertical, so the north-south buses cross the partitions there.
 The top's flow reads a copy of the abstract without the M6 obstruction and places an M6 routing
 blockage over each partition instead. With the obstruction in the abstract, the global router
 left M7 over the partitions no capacity and took the buses round them. A flow that routes the top
-again must do the same.
+again must do the same. Before the top's final database is written, the M6 rectangles are put
+back into the partition's master from the abstract (flow/corwen_ca/final_report_pre.tcl), so the
+final database, its DEF and the hand-off views carry the partition's abstract as written, and a
+check of the routed wires against it finds any top wire in the partition's M6.
 
 The top's abstract is written with its occupied layers bloated. It therefore obstructs every
 layer that the top's wiring uses, M1 to M9, over the whole block, and nothing of the chip can be

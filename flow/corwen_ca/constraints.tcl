@@ -19,7 +19,19 @@ set_propagated_clock [all_clocks]
 # it does the ring ports.
 set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
 
-# The partitions' scan ports, as sign-off's modes time them. The flow mode
+# The partitions' scan ports, as sign-off's modes time them, from global
+# route on. cts.tcl sets ::flow_at_tree, and the tree's repair leaves them
+# at the SDC's flow budgets: with the placement's estimate it read bank 0's
+# scan inputs at the 500 ps window 23 to 41 ps short, could not meet them on
+# the port wires alone, and left setup at -27.1 ps with 7,280 hold buffers
+# (R48), where without them it reached +24.1 ps with 2,440 (R47). Global
+# route's repair, with them, left setup at -3.8 ps after its second round
+# (R47).
+if {[info exists ::flow_at_tree] && $::flow_at_tree} {
+    return
+}
+
+# The scan inputs, port to partition pin. The flow mode
 # gives every scan input five cycles (corwen_ca.sdc), but the path from a
 # scan input port to a partition's scan_in pin is timed in one cycle at
 # 350 ps in capture and func, where a partition's view has no scan enable

@@ -209,7 +209,9 @@ global_connect
 # ------------------------------------------------------------------------------
 
 # Port delays count from the registers' mean clock arrival, which exists
-# only now, so the SDC is read again (constraints.tcl).
+# only now, so the SDC is read again (constraints.tcl), without the scan
+# ports' sign-off windows, which global route's repair takes on.
+set ::flow_at_tree 1
 source [file join [file dirname [info script]] constraints.tcl]
 
 estimate_parasitics -placement
