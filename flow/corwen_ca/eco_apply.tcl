@@ -216,6 +216,36 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# The detailed route's own last markers: their signal nets are routed
+# again as well. R47's route ended after its 30 passes with 16 M7 spacing
+# markers between l2_din[152] and a VSS strap over u_bank0.
+set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $route_drc]} {
+    set report [open $route_drc]
+    set marked 0
+    foreach line [split [read $report] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            # The report may escape a bus bit's brackets where the database
+            # does not, or the other way round.
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {"\\\[" "\[" "\\\]" "\]"} $name]]
+            }
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+            }
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] 1
+                incr marked
+            }
+        }
+    }
+    close $report
+    puts "ECO: $marked nets with markers of the detailed route to route again"
+}
+
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
