@@ -107,6 +107,12 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R46 | corwen_ca  | sign-off (32)        | -41.1   | n/a      | -36.1     | 0        | 0   | SIGNOFF OPEN       | (33)   |
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R47 | corwen_ca  | sign-off (34)        | -27.0   | n/a      | -7.6      | 0        | 0   | SIGNOFF FAIL (34)  | 5c41156|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R48 | corwen_bank| sign-off (16)        | +21.6   | 0        | +5.8      | 0        | 0   | SIGNOFF PASS       | f685ddc|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R48 | corwen_ca  | global route (35)    | -890.7  | n/a      | -236.3    | 0        | n/a | stopped            | f685ddc|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -169,7 +175,11 @@ current commit, one round, with the tie move and the port skew section off. A co
 with + is that of the sources with the trial's changes of the record, run before they were
 committed or instead of committing them. (33) The commit that records R46, whose ECO
 it ran on R41's routed database (built at ed5af3a); the worst setup is a capture output
-port (net_dout[7]), hold at SS.
+port (net_dout[7]), hold at SS. (34) R41's placement through the tree, global route, detailed
+route and ECO of the sources of commit 5c41156 (record R47), the worst setup between two
+partitions, hold at FF; levels failed and power was not judged, because the trial's folder
+held no sign-off run of the partition. (35) make signoff from a clean checkout, stopped in
+the top's first repair round at global route; the flow's figures before that round.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -225,4 +235,6 @@ with it.
 .. include:: r42_top_gate_moves.rst
 .. include:: r43_top_eco_signoff_arrivals.rst
 .. include:: r46_top_eco_tie.rst
+.. include:: r47_top_tree_to_loads.rst
+.. include:: r48_make_signoff_clean_stopped.rst
 .. include:: burn_down.rst

@@ -41,10 +41,12 @@ set block [ord::get_db_block]
 set scripts [file dirname [info script]]
 source [file join $scripts .. common eco_swaps.tcl]
 
-# Margins on the flow's extraction, for the step to sign-off's
+# Margins on the flow's extraction, for the step to sign-off's. With 4 ps
+# of hold margin, R47 left hold at -3.0 ps (TT) and -7.6 ps (FF) on the
+# skid_q to l2_dout paths at sign-off; the margin is 10 ps since.
 set eco_setup_margin 15.0
 set eco_slew_limit   0.19
-set eco_hold_margin  4.0
+set eco_hold_margin  10.0
 set eco_clock_slew   62.0
 set eco_rounds       4
 
@@ -509,8 +511,14 @@ dict for {name slow} $slow_nets {
 # Clock slew on a clock net: a repeater of the driver's own kind, half way
 # from the driver to the centre of the slow loads, takes those loads (as
 # in the partition, run R36).
+# Register clock pins count too when their slew passes the data limit: in
+# R47 a leaf net of clkbuf_leaf_60_top_clk_regs, whose registers lie within
+# 25 um of it, was routed round the congestion above the east SRAM with
+# 75 fF of wire, and its clock pins saw 0.59 ns at sign-off, which the
+# swap of its driver to SLVT could not mend. The repeater's insertion
+# routes the net again.
 set clock_nets {}
-foreach pin [get_pins -hierarchical */A] {
+foreach pin [concat [get_pins -hierarchical */A] [get_pins -hierarchical */CLK]] {
     if {[get_property $pin direction] ne "input"} {
         continue
     }
