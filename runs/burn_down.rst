@@ -142,3 +142,39 @@ Since R37, by class (runs R38 to R46; the table above stops at R37):
   drivers and repeaters; 4 in R41, the worst the SE tie of u_cg_bank3.u_icg (0.305 ns),
   left behind when the partition gates move before the tree. The ECO moves a tie whose
   single load is slow to that load (met in R43).
+
+Since R46, by class (runs R47 to R49, on R41's placement with the flow of commits 246579f to
+6426567):
+
+- **hold buffers and the tree.** Cause of the 8,832 hold buffers found: the tree builder's
+  branch points that fell on the two buffer SRAMs stood at the SRAMs' halo edges, 54 buffers
+  over 25 um from their loads. Fix: tree buffers to the centre of their loads at CTS
+  (cts.tcl). After: 2,547 hold buffers, setup +24.1 ps and hold +15.3 ps after the tree's
+  repair (R47).
+- **clocks, port skew.** Fix: the late gates' clock pins one buffer up the tree (R42's
+  change), with the global-route repair and the ECO reading the SDC after their parasitics
+  so that the budgets' reference register is the one sign-off picks. After: 21 of 1,420
+  over at sign-off, worst 109.3 ps (R47), against 179 (R46). Open: the port registers below
+  u_l2_path.g_probe_bank[3].g_slot[0] (early) and u_l2_path.din_data_q[259] (late).
+- **slack, hold.** Cause of R46's -36.1 ps at SS: the ECO analysis chose the budgets'
+  reference register before its extraction, read the miss as met, and swapped the skid
+  gate to SLVT. Fix: SDC after the parasitics, no ICG swaps. After: met at SS, -3.0 ps at
+  TT and -7.6 ps at FF (R47); hold margin 10 ps in the ECO since (R49).
+- **slack, scan ports.** Cause: the flow timed bank 3's scan outputs at func's 350 ps in one
+  cycle and the scan inputs to the partitions in five. Fix: sign-off's windows from global
+  route on (constraints.tcl). After: shift output and capture input met (R47).
+- **macros.** Fix: the partition's M6 obstruction goes back into its master before the
+  final database (final_report_pre.tcl). After: pass (R47).
+- **global route and detailed route.** The route over the moved tree detoured nets round
+  the congestion beside the east SRAM (805,599 um, 952 slew violations before repair), the
+  first repair round stopped with GRT-0228 (the rounds routed with other layer adjustments
+  than the stage), and the detailed route ended with 16 M7 markers on l2_din[152]. Fixes:
+  one set of adjustments (grt_layers.tcl); the ECO routes the marked nets again. After: no
+  violation after the ECO (R47). Open: the congestion itself, which made the detailed
+  route take two hours.
+- **clocks, slew.** R46's 130.1 ps at TT (u_issue_arb.req_q) closed with the tree's buffers
+  at their loads; R47 had one detoured leaf net at 591 ps. Fix: the ECO's clock repeater
+  takes register clock pins over the data limit (R49).
+  After: 135.7 ps at TT on 7 pins and pulse width met, but the repeater took its registers'
+  clock 175 ps earlier and setup into them missed by 158.4 ps (R49), since the analysis
+  times a repeater's new nets without wire. Open.

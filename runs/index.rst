@@ -113,6 +113,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R48 | corwen_ca  | global route (35)    | -890.7  | n/a      | -236.3    | 0        | n/a | stopped            | f685ddc|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R49 | corwen_ca  | sign-off (36)        | -158.4  | n/a      | -9.1      | 0        | 0   | SIGNOFF OPEN (36)  | 6426567|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -179,7 +181,9 @@ port (net_dout[7]), hold at SS. (34) R41's placement through the tree, global ro
 route and ECO of the sources of commit 5c41156 (record R47), the worst setup between two
 partitions, hold at FF; levels failed and power was not judged, because the trial's folder
 held no sign-off run of the partition. (35) make signoff from a clean checkout, stopped in
-the top's first repair round at global route; the flow's figures before that round.
+the top's first repair round at global route; the flow's figures before that round. (36) R47's
+routed database through the ECO of commit 6426567 (record R49); verdict as given in the
+record.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -237,4 +241,5 @@ with it.
 .. include:: r46_top_eco_tie.rst
 .. include:: r47_top_tree_to_loads.rst
 .. include:: r48_make_signoff_clean_stopped.rst
+.. include:: r49_top_eco_clock_pins.rst
 .. include:: burn_down.rst

@@ -8,31 +8,32 @@ forward buffer with SEC-DED. It is implemented in ASAP7 at 1.0 GHz as a top leve
 (`corwen_ca`) and four hardened bank partitions (`corwen_bank`, `u_bank0` to `u_bank3`),
 with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
-![Routed top level of run R41: four partitions around the spine, with the north-south buses on M7](runs/corwen_ca_routed_small.png)
+![Routed top level of run R49: four partitions around the spine, with the north-south buses on M7](runs/corwen_ca_routed_small.png)
 
-The picture is the top as routed in run R41 (after its ECO), drawn with the partitions as
-their abstracts (runs/corwen_ca_routed.png is the full size, runs/corwen_bank_routed.png the
-routed partition of R36).
+The picture is the top as routed in run R49 (R47's route after the current commit's ECO),
+drawn with the partitions as their abstracts (runs/corwen_ca_routed.png is the full size,
+runs/corwen_bank_routed.png the routed partition of R36).
 
-The design is **not signed off**. Run R41 is one `make signoff` from a clean checkout of
-commit ed5af3a (release 1.0, below): it rebuilt both levels from the RTL to GDS, ran the
-sign-off command on each, wrote the hand-off views and ran the project's scripts, in about
-four hours. The partition gave SIGNOFF PASS (28 checks passed; setup +21.6 ps at SS, hold
-+5.8 ps at FF, IR 0.235%), the same figures as its runs R36 and R39. The top gave SIGNOFF
-FAIL with 24 checks passed: slack, clocks, electrical and macros stay open under
-signoff/pending, and record failed on the changed hold figure. Its misses are port
-register skew (89.1 ps at SS, 178 of 1,420 over the 50 ps limit, late behind the
-u_l2_path gates), hold (-36.2 ps at SS on 79 endpoints, skid_q to the l2_dout registers;
--23.5 ps at FF on 149 scan links), output setup (-39.4 ps on net_dout[7]), the shift
-output scan_out[75] (-22.9 ps), the capture input scan_in[65] (-11.1 ps), clock slew
-(130.0 ps at TT on 36 register clock pins) and slew on 4 pins (the SE tie of
-u_cg_bank3.u_icg, 0.305 ns). The top's later runs, R42 to R46, tried fixes at the tree
-and in the ECO (runs/index.rst). R46 is the current commit's ECO on R41's routed
-database: SIGNOFF OPEN, 24 checks passed, every miss under signoff/pending with R46's
-figure; it differs from R41 in electrical (the SE tie moved to its gate: 3 pins within
-6 ps of the 0.2 ns limit at SS, none at TT or FF) and by at most 1.1 ps elsewhere. Each figure below
-names its run record and commit, and runs/burn_down.rst gives each class of miss with its
-cause and fix.
+The design is **not signed off**. The last `make signoff` that ran to its end from a clean
+checkout is run R41, of commit ed5af3a (release 1.0, below): the partition gave SIGNOFF
+PASS (28 checks; setup +21.6 ps at SS, hold +5.8 ps at FF, IR 0.235%) and the top SIGNOFF
+FAIL with 24 checks passed. A `make signoff` from a clean checkout of commit f685ddc (R48)
+rebuilt and signed off the partition again with the same figures (SIGNOFF PASS, 28 checks)
+and placed the top as R41 did, and was stopped at the top's global route for lack of time.
+
+The top's figures below come from R47 and R49, which took R41's placement (the one a clean
+checkout builds, as R48 showed) through the current flow from the clock tree on: tree
+buffers moved to the centre of their loads (the tree's repair now inserts 2,547 hold
+buffers where it inserted 8,832), late gates moved up the tree, the global-route repair and
+the ECO reading the SDC after their parasitics, the scan ports held to sign-off's shift and
+capture windows, and the partition's M6 obstruction put back into its master. R47 used the
+sources of commit 5c41156 and R49 ran the current ECO (commit 6426567) on R47's routed
+database. R49 gave SIGNOFF FAIL with 25 checks passed: macros now pass, as do levels,
+routing, DRC, LVS, IR (1.898%) and power; slack, clocks and electrical stay open under
+signoff/pending, and record failed because the figures moved from R46's recorded ones, with port register skew down from 179 to 21 registers over the limit,
+hold within 10 ps at TT and FF, and one setup miss of -158.4 ps that R49's clock repeater
+made. Each figure below names its run record and commit, and runs/burn_down.rst gives each
+class of miss with its cause and fix.
 
 ## Targets and results
 
@@ -42,9 +43,9 @@ following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.6 ps at SS, hold +5.8 ps at FF in all three modes | runs R36 (commit f913c7b), R39 (bb8f791) and R41 (ed5af3a) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R41: func setup met except output setup -39.4 ps on net_dout[7]; shift output -22.9 ps on scan_out[75]; capture setup -11.1 ps from scan_in[65]; hold -36.2 ps at SS (79 endpoints, skid_q to the l2_dout registers), -24.5 ps at TT, -23.5 ps at FF (149, scan links into net_dout). R46, the current commit's ECO on R41's routed database: the same within 1.1 ps, SIGNOFF OPEN | runs R41 (commit ed5af3a), R46 |
-| Flat timing, both levels in one session | met in all three modes at SS and FF | fails on R41: func setup -54.3 ps at slow on 4 endpoints (net_dout[7]) and hold -23.5 ps at fast on 145; shift setup -199.5 ps on 8 endpoints inside u_bank0 (entry_forward scan inputs against the staggered clocks) and hold -1.4 ps on 4; capture setup -54.7 ps and hold -23.5 ps | `make flat-timing` in R41 |
-| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, clock slew 31.7 ps at TT, port registers within 30.0 ps; top: sign-off's latency 778.5 ps at SS, port registers up to 89.1 ps from the mean (178 of 1,420 over the 50 ps limit), clock slew 130.0 ps at TT on 36 pins; `make clock-tree-top`: registers 705.7 to 888.8 ps at SS, partition clk pins 428.6 to 511.7 ps | run R41 |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R49: setup -158.4 ps at SS on 7 endpoints (u_fwd_buffer.in_txn_q to land_entry_q, after the ECO's clock repeater on their detoured leaf net), hold met at SS, -2.9 ps at TT and -9.1 ps at FF (skid_q to l2_dout and fill slots); output, shift output and capture input windows met. R47 (before that repeater): setup -27.0 ps on 4 bank-to-bank endpoints, hold -3.0 / -7.6 ps, pulse width -168.7 ps on that leaf net. R41 (clean checkout of ed5af3a): output setup -39.4 ps, hold -36.2 ps at SS | runs R49 (commit 6426567), R47 (5c41156), R41 (ed5af3a) |
+| Flat timing, both levels in one session | met in all three modes at SS and FF | fails on R41: func setup -54.3 ps at slow on 4 endpoints (net_dout[7]) and hold -23.5 ps at fast on 145; capture setup -54.7 ps and hold -23.5 ps. Shift setup read -199.5 ps on R41 with both corners in one session; one corner a session (commit 246579f) reads -0.8 ps on u_bank0 entry_forward[42] scan input and hold -1.4 ps. Not run on R47 or R49 | `make flat-timing` in R41; shift mode again with one corner a session |
+| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, clock slew 31.7 ps at TT, port registers within 30.0 ps (R41); top: sign-off's latency 781.3 ps at SS, port registers up to 109.2 ps from the mean with 21 of 1,420 over the 50 ps limit (R41: 178), clock slew 135.7 ps at TT on 7 pins (R41: 130.0 ps on 36); 2,547 hold buffers from the tree's repair (R41: 8,832) | runs R49, R47, R41 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R41 at both levels |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
 | SLVT share | at most 32% of cells | partition 0.62% (187 of 30,216 cells); top 0.69% (369 of 53,497), both from the routed databases' swaps | `make stats-bank`, `stats-top` in R41 |
@@ -58,7 +59,7 @@ following table.
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.8% | sign-off R41 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%; top 96.7% and 100% | sign-off R41 |
 | Cells | about 121,000 placed in all | 121,038 logic cells over both levels (sign-off's all_levels_cells, synthesized cells with buffers and ties aside); placed: partition 30,216, top 53,497, 174,361 in all | run R41 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF PASS, 28 checks (R41; 29 in R39, where levels counted). Top: SIGNOFF FAIL, 24 checks pass; slack, clocks, electrical and macros open, record failed on the changed hold figure (R41) | run R41 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF PASS, 28 checks (R41, and again in R48 from a clean checkout of f685ddc). Top: SIGNOFF FAIL, 25 checks pass; slack, clocks and electrical open, record failed on figures changed from the recorded R46 (R49) | runs R41, R48, R49 |
 
 ## What is closed and what is open
 
@@ -81,49 +82,43 @@ clocks within 31.7 ps of slew and 30.0 ps of port skew, routing, DRC and LVS wit
 violation), and the project's own checks pass on R41's.
 
 At the top: the flow builds against the partition's own views; the detailed route and the
-ECO's reroute end with no violation; routing, DRC, LVS, crossings, levels, IR (1.898%)
-and power pass at sign-off; the at-speed capture gives every domain exactly two pulses;
-the project's scripts other than flat timing pass on R41's databases. `make signoff` runs
-from a clean checkout (R41, about four hours) and lists its misses at the end.
+ECO's reroute end with no violation; routing, DRC, LVS, crossings, levels, macros, IR
+(1.898%) and power pass at sign-off (R49); the at-speed capture gives every domain exactly
+two pulses; the project's scripts other than flat timing pass on R41's databases. `make
+signoff` runs from a clean checkout (R41, about four hours) and lists its misses at the end.
+Closed since R46 (runs/burn_down.rst): the cause of the 8,832 hold buffers (tree buffers at
+the SRAMs' halo edges, moved to their loads), most of the port register skew (179 to 21
+over), the SS hold miss and the ECO's disagreement with sign-off (the SDC read before the
+parasitics), the scan port windows, R46's clock slew on u_issue_arb.req_q, the SE tie, the
+macros check, the global-route repair's stop (GRT-0228) and the flat timing's shift
+reading (both corners in one session).
 
 Open:
-- The top, not signed off (R41, SIGNOFF FAIL, 24 passed). The classes and their causes
-  as far as read (runs/burn_down.rst):
-  - Port register skew, 89.1 ps at SS (178 of 1,420 over). With sign-off's own measure
-    (`make top-port-skew`, new with commit 2a0cd38), the placement estimate after the
-    tree already puts the port registers below u_l2_path.u_cg_din, u_cg_out,
-    u_fwd_buffer.u_cg_in and the u_req_fanout gates 23 to 41 ps late on average, below
-    delay buffers that the tree builder put above those gates, and routing adds the rest.
-    Moving those gates' clock pins up the tree (R42) centred them on the estimate, but
-    global route then read -725 ps, through an input budget whose reference register had
-    been chosen before the global-route parasitics; not pursued. Copies of late leaf
-    drivers in the ECO (R43) made it worse (396 over), because the copies' new input
-    wires were not in the analysis; that section is off.
-  - Hold -36.2 ps at SS on 79 endpoints, skid_q to the l2_dout registers: the ECO's own
-    extraction of the unchanged routed database read these met, and its swaps of the
-    skid gate and registers to SLVT made them miss; with sign-off's parasitics of the
-    final database the flow's constraints give the same -36.2 ps. A second ECO round on
-    the changed database (R44, R45) stopped in its analysis and is not used. Hold -23.5
-    ps at FF on 149 scan links into net_dout.
-  - Output setup -39.4 ps on net_dout[7] (its register is among the late port registers),
-    shift output -22.9 ps on scan_out[75] from u_bank3 (the flow times scan outputs at
-    func's budget, and bank 3's chains have the stagger's tightest window), capture
-    setup -11.1 ps from scan_in[65] into u_bank3 (the flow gives scan inputs five cycles).
-  - Clock slew 130.0 ps at TT on 36 register clock pins (u_issue_arb.req_q[3]).
-  - Slew: the SE tie of u_cg_bank3.u_icg (0.305 ns in R41), left behind when
-    sram_clocks.tcl moves the partition gates; the ECO now moves it to its load (R46:
-    met), and 3 pins stay within 6 ps over 0.2 ns at SS (R46). The tie's cause, in
-    sram_clocks.tcl, is not mended, since that changes the placement.
-  - The top reads the partition's abstract without its M6 obstruction on purpose
-    (macros).
-  - The tree's repair inserts 8,832 hold buffers (3,054 at scan inputs); the cause was
-    not traced.
+- The top, not signed off (R49, SIGNOFF FAIL, 25 passed, record failed on moved figures).
+  The classes and their causes as far as read (runs/burn_down.rst, records R47 to R49):
+  - Setup -158.4 ps at SS on 7 endpoints into u_fwd_buffer.land_entry_q: the ECO's clock
+    repeater on the detoured leaf net clknet_leaf_60_top_clk_regs took their clock about
+    175 ps earlier, and the analysis timed the repeater's new nets without wire. Before
+    it (R47) setup was -27.0 ps on 4 bank-to-bank endpoints and that leaf net's registers
+    saw 0.59 ns of clock slew and missed pulse width.
+  - Hold -2.9 ps at TT and -9.1 ps at FF on up to 9 endpoints (skid_q to the l2_dout and
+    fill-slot registers); the ECO's analysis reads them met with 10 ps of margin.
+  - Port register skew 109.2 ps at SS, 21 of 1,420 over: the registers below
+    u_l2_path.g_probe_bank[3].g_slot[0] early and u_l2_path.din_data_q[259] late.
+  - Clock slew 135.7 ps at TT on 7 pins (u_l2_path.g_fill[0].slot_q[112]); slew over
+    0.2 ns on 17 pins at SS (u_bank3/scan_in[4] 0.274 ns), on nets detoured round the
+    congestion.
+  - Global route over the moved tree detours nets round the congestion beside the east
+    buffer SRAM's pin edge (805,599 um against 746,376), and the detailed route then took
+    two hours and ended with 16 markers, which the ECO routes again. The congestion itself
+    is not mended.
+  - R47 and R49 start from R41's placement; no `make signoff` from a clean checkout of the
+    current commit has run to its end (R48 was stopped at the top's global route), and
+    flat timing, the top's views and the other scripts were not run on R47 or R49.
   - The top's views (`make top-views`) are written from R41, which is not signed off.
 - Flat timing (`make flat-timing`) on R41: func and capture setup -54 ps and hold -23.5 ps
-  (the top's misses above), shift setup -199.5 ps on 8 endpoints inside u_bank0 against
-  the staggered clocks.
-- The top's global-route repair reads the SDC, and with it chooses the reference register
-  of the port budgets, before it estimates the global-route parasitics (R42).
+  (R41's top misses); shift, one corner a session: setup -0.8 ps on u_bank0's
+  entry_forward[42] scan input and hold -1.4 ps.
 - Two behaviours that a bench probe found and that no bench run checks yet: a foreign
   request that hits a pending entry whose tag write stored bad parity (ERR_INJECT) is
   answered 0x17 where the reference model expects 0x10, and after a 3 ns core reset pulse
@@ -198,7 +193,7 @@ and may be a link to a cache folder.
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-gds`, `bank-views` | the partition's stages and hand-off views |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-gds`, `top-views`, `top-routed-image` | the top's stages (global route and its repair alone with `top-grt`), hand-off views and routed picture |
 | `make signoff` | both levels from a clean checkout, the sign-off command on each, the views and the project's own checks (about four hours); it lists every miss and fails at the end |
-| `make stats-bank`, `stats-top`, `clock-tree-bank`, `clock-tree-top`, `flat-timing` | SLVT share, utilization and scan chains; clock insertion and skew; flat timing in sta |
+| `make stats-bank`, `stats-top`, `clock-tree-bank`, `clock-tree-top`, `flat-timing` | SLVT share, utilization and scan chains; clock insertion and skew; flat timing in sta, one corner a session |
 | `make top-port-skew` | the top's port register clock arrivals against the mean as sign-off takes them, on a stage's database (`PORT_SKEW_ODB`) with sign-off's, the flow's or the placement's parasitics (`PORT_SKEW_PARASITICS`); a diagnostic |
 | `make scan-flush-bank`, `scan-flush-top`, `capture-netlist`, `mbist-netlist`, `reset-xcheck-netlist` | gate-level scan flush, at-speed capture, memory BIST through the ring and four-state reset on the netlists |
 | `make ir`, `ir-bad` | static IR of both levels in the storm and shift workloads, from gate-level activity |
