@@ -247,8 +247,23 @@ top-grt: top-abstract
 	    touch $(TOP_RESULTS)/5_1_grt_repair.done; \
 	fi
 
+# The route stage ends with round 1 of the ECO (eco.tcl, in its fill step).
+# Each later round is a session of its own (eco_round.tcl) that reads the
+# round before's database, copied to 5_route_eco<N-1>.odb, and replaces
+# 5_route.odb; the stamp keeps a later make from running them again on
+# their own result.
+TOP_ECO_ROUNDS := 2
+
 top-route: top-grt
 	$(TOP_ORFS) route
+	@if [ ! $(TOP_RESULTS)/5_route_eco.done -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
+	    for round in $(TOP_ECO_ROUNDS); do \
+	        cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco$$((round - 1)).odb || exit 1; \
+	        $(TOP_ORFS) ECO_ROUND=$$round RUN_SCRIPT=$(TOP_INPUTS)/flow/corwen_ca/eco_round.tcl \
+	            RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; \
+	    done; \
+	    touch $(TOP_RESULTS)/5_route_eco.done; \
+	fi
 
 top-gds: top-abstract
 	$(TOP_ORFS) finish

@@ -31,6 +31,11 @@ proc eco_swap {inst tag} {
         return 0
     }
     set name [$inst getName]
+    # A cell that the level's analysis resizes (::eco_no_swap) keeps its
+    # flavour: the routed database takes swaps before resizes.
+    if {[info exists ::eco_no_swap] && [dict exists $::eco_no_swap $name]} {
+        return 0
+    }
     if {[dict exists $::eco_swaps $name]} {
         set old [lindex [dict get $::eco_swaps $name] 0]
     } else {

@@ -9,7 +9,12 @@
 # port to D pins, backward from each output port to register outputs,
 # leaving out the clock, reset and test ports and nets of over 400 loads. In
 # R37 the list followed buffers and inverters alone and missed the
-# g_probe_bank slot registers, 120 ps early at sign-off.
+# g_probe_bank slot registers, 120 ps early at sign-off. Buffers, inverters
+# and hold buffers count as no level: global route's repair strings up to
+# twenty repeaters on a scan output's wire across the die, and in R49 the
+# list missed the scan chains' last registers behind them
+# (u_l2_path.g_probe_bank[3].g_slot[0].slot_q[14] before scan_out[7],
+# 109 ps early at sign-off, which counts the scan ports' registers too).
 proc port_registers {} {
     set block [ord::get_db_block]
     set found [dict create]
@@ -23,7 +28,9 @@ proc port_registers {} {
         set seen [dict create]
         for {set depth 0} {$depth < 10 && [llength $nets]} {incr depth} {
             set next {}
-            foreach net $nets {
+            # The nets of this level, with those behind its buffers appended
+            for {set index 0} {$index < [llength $nets]} {incr index} {
+                set net [lindex $nets $index]
                 if {[dict exists $seen [$net getName]]} continue
                 dict set seen [$net getName] 1
                 if {[llength [$net getITerms]] > 400} continue
@@ -33,6 +40,7 @@ proc port_registers {} {
                     set name   [$master getName]
                     if {[$master isBlock] || [string match ICG* $name] || [string match fakeram* $name]} continue
                     set register [string match SDFH* $name]
+                    set through [regexp {^(BUF|INV|HB)} $name]
                     if {$input} {
                         if {![$iterm isInputSignal]} continue
                         if {$register} {
@@ -40,13 +48,17 @@ proc port_registers {} {
                             continue
                         }
                         foreach output [$inst getITerms] {
-                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                if {$through} { lappend nets [$output getNet] } else { lappend next [$output getNet] }
+                            }
                         }
                     } else {
                         if {![$iterm isOutputSignal]} continue
                         if {$register} { dict set found [$inst getName] 1; continue }
                         foreach input_term [$inst getITerms] {
-                            if {[$input_term isInputSignal] && [$input_term getNet] ne "NULL"} { lappend next [$input_term getNet] }
+                            if {[$input_term isInputSignal] && [$input_term getNet] ne "NULL"} {
+                                if {$through} { lappend nets [$input_term getNet] } else { lappend next [$input_term getNet] }
+                            }
                         }
                     }
                 }

@@ -219,8 +219,9 @@ check_placement -verbose
 # The detailed route's own last markers: their signal nets are routed
 # again as well. R47's route ended after its 30 passes with 16 M7 spacing
 # markers between l2_din[152] and a VSS strap over u_bank0.
+# Round 1 only: a later round reads a database that round 1 routed again.
 set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
-if {[file exists $route_drc]} {
+if {$::eco_round == 1 && [file exists $route_drc]} {
     set report [open $route_drc]
     set marked 0
     foreach line [split [read $report] \n] {
@@ -259,7 +260,42 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 set drc $::env(REPORTS_DIR)/eco_drc.rpt
 file delete -force $drc
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $drc -verbose 1
+# The detailed route can stop with DRT-1231 (a pin without access point) on
+# a net that the ECO did not touch: R50's round 2 stopped so on
+# u_fwd_buffer.in_valid_q/D and u_l2_path.skid_q[264]/SI after 25 minutes.
+# The pins that it names lose their nets' wires too, and the route runs
+# again, up to three times; any other error stops the stage.
+set drt_tries 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -output_drc $drc -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    incr drt_tries
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $drt_tries > 3} {
+        error $message
+    }
+    set nets 0
+    foreach {- pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco.tcl: DRT-1231 names $pin, whose instance is not in the database"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco.tcl: DRT-1231 names $pin, which is on no net"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr nets
+        }
+    }
+    puts "ECO: detailed route stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins; $nets nets lose their wires, and it runs again"
+}
 
 # The router writes its last markers; a route that leaves any is a failed
 # run. A report that is missing fails too.
