@@ -242,4 +242,5 @@ with it.
 .. include:: r47_top_tree_to_loads.rst
 .. include:: r48_make_signoff_clean_stopped.rst
 .. include:: r49_top_eco_clock_pins.rst
+.. include:: r50_top_eco_round_two_trials.rst
 .. include:: burn_down.rst

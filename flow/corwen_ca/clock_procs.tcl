@@ -10,9 +10,9 @@
 # leaving out the clock, reset and test ports and nets of over 400 loads. In
 # R37 the list followed buffers and inverters alone and missed the
 # g_probe_bank slot registers, 120 ps early at sign-off. Buffers, inverters
-# and hold buffers count as no level: global route's repair strings up to
-# twenty repeaters on a scan output's wire across the die, and in R49 the
-# list missed the scan chains' last registers behind them
+# and hold buffers count as no level: the repair strings a dozen repeaters
+# on a scan output's wire across the die, and in R49 the list missed the
+# scan chains' last registers behind them
 # (u_l2_path.g_probe_bank[3].g_slot[0].slot_q[14] before scan_out[7],
 # 109 ps early at sign-off, which counts the scan ports' registers too).
 proc port_registers {} {

@@ -677,7 +677,7 @@ set resizes {}
 set ::eco_no_swap [dict create]
 set hold_resize_limit 12
 set hold_resize_count 0
-array set hold_fast {HB4xp67 BUFx4 HB3xp67 BUFx3 HB2xp67 BUFx2}
+array set hold_plain {HB4xp67 BUFx4 HB3xp67 BUFx3 HB2xp67 BUFx2}
 
 proc eco_endpoint_slack {pin kind corner} {
     set path [lindex [find_timing_paths -path_delay $kind -corner $corner -to $pin] 0]
@@ -707,10 +707,10 @@ proc eco_hold_fast_master {inst} {
     if {![regexp {^(HB[0-9]xp67)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavour]} {
         return ""
     }
-    if {![info exists ::hold_fast($size)]} {
+    if {![info exists ::hold_plain($size)]} {
         return ""
     }
-    set new $::hold_fast($size)_ASAP7_75t_$flavour
+    set new $::hold_plain($size)_ASAP7_75t_$flavour
     set master [[ord::get_db] findMaster $new]
     if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
         return ""
