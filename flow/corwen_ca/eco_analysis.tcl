@@ -778,23 +778,27 @@ puts "ECO hold buffer: $hold_resize_count hold buffers on late paths to plain bu
 eco_report "after hold buffers on late paths"
 
 # Late paths: every cell on the path to SLVT
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
-        -endpoint_path_count 1 -slack_max $eco_setup_margin]
-    set changed 0
-    foreach inst [eco_path_insts $paths] {
-        # A clock gate met on a path (its enable's gating check) stays as it
-        # is: in R41 and R46 the skid gate u_l2_path.u_cg_skid went to SLVT
-        # here, its registers' clock came earlier, and hold from skid_q to
-        # the l2_dout registers missed by 36 ps at SS at sign-off.
-        if {[string match ICG* [[$inst getMaster] getName]]} continue
-        incr changed [eco_swap $inst SL]
-    }
-    puts "ECO setup round $round: [llength $paths] paths within $eco_setup_margin ps, $changed cells to SLVT"
-    if {!$changed} {
-        break
+proc eco_setup_swaps {label} {
+    for {set round 1} {$round <= $::eco_rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
+            -endpoint_path_count 1 -slack_max $::eco_setup_margin]
+        set changed 0
+        foreach inst [eco_path_insts $paths] {
+            # A clock gate met on a path (its enable's gating check) stays as
+            # it is: in R41 and R46 the skid gate u_l2_path.u_cg_skid went to
+            # SLVT here, its registers' clock came earlier, and hold from
+            # skid_q to the l2_dout registers missed by 36 ps at SS at
+            # sign-off.
+            if {[string match ICG* [[$inst getMaster] getName]]} continue
+            incr changed [eco_swap $inst SL]
+        }
+        puts "ECO setup round $round$label: [llength $paths] paths within $::eco_setup_margin ps, $changed cells to SLVT"
+        if {!$changed} {
+            break
+        }
     }
 }
+eco_setup_swaps ""
 
 # ----------------------------------------------------------------------------
 # Late paths into a partition: its clock later
@@ -885,6 +889,33 @@ foreach gate_name $launch_gates {
     }
 }
 puts "ECO partition clock: $launch_swaps clock cells to SLVT ahead of launching partitions"
+
+# A launching partition's earlier clock moves the miss to the paths into
+# it: in R51's first round, u_cg_bank1 to SLVT took u_bank1/out_valid to
+# u_bank3/out_pop from -27.0 to -12.3 ps, and u_bank3/out_valid to
+# u_bank1/out_pop, the same crossing the other way, became the worst. The
+# two paths share u_bank1's clock, so their slacks add up to what the data
+# paths leave (-1.9 ps at SS in R49): the paths that now miss get their
+# swaps too, and the delay buffers ahead of the gate are tried again.
+if {$launch_swaps} {
+    eco_setup_swaps " (after the partitions' clocks)"
+    foreach gate_name $launch_gates {
+        set net [[[$block findInst $gate_name] findITerm CLK] getNet]
+        while {[llength [$net getITerms]] == 2} {
+            set delay ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set delay [$iterm getInst] }
+            }
+            if {$delay eq "" || ![string match delaybuf_* [$delay getName]]} break
+            if {[string match *_SL [[$delay getMaster] getName]]} {
+                set net [[$delay findITerm A] getNet]
+                continue
+            }
+            if {![eco_launch_swap $delay]} break
+            set net [[$delay findITerm A] getNet]
+        }
+    }
+}
 
 # The capturing partition's clock later: BUFx12 cells at its gate's clock
 # pin, as many as the miss needs, if the paths that the partition launches
