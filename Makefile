@@ -254,13 +254,30 @@ top-grt: top-abstract
 # their own result.
 TOP_ECO_ROUNDS := 2
 
+# A round whose detailed route stops with DRT-1231 names the pins in
+# eco_rN_access.txt and fails; it is run again, up to twice, as long as each
+# failure adds pins to that list (eco_apply.tcl).
+TOP_ECO_TRIES := 1 2 3
+
 top-route: top-grt
-	$(TOP_ORFS) route
+	@for try in $(TOP_ECO_TRIES); do \
+	    before=$$(cat $(TOP_RESULTS)/eco_r1_access.txt 2>/dev/null | wc -l); \
+	    $(TOP_ORFS) route && break; \
+	    after=$$(cat $(TOP_RESULTS)/eco_r1_access.txt 2>/dev/null | wc -l); \
+	    [ $$after -gt $$before ] && [ $$try -lt 3 ] || exit 1; \
+	    echo "top-route: round 1 of the ECO named $$((after - before)) pins without access; running it again"; \
+	done
 	@if [ ! $(TOP_RESULTS)/5_route_eco.done -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
 	    for round in $(TOP_ECO_ROUNDS); do \
 	        cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco$$((round - 1)).odb || exit 1; \
-	        $(TOP_ORFS) ECO_ROUND=$$round RUN_SCRIPT=$(TOP_INPUTS)/flow/corwen_ca/eco_round.tcl \
-	            RUN_LOG_NAME_STEM=5_4_eco_$$round run || exit 1; \
+	        for try in $(TOP_ECO_TRIES); do \
+	            before=$$(cat $(TOP_RESULTS)/eco_r$${round}_access.txt 2>/dev/null | wc -l); \
+	            $(TOP_ORFS) ECO_ROUND=$$round RUN_SCRIPT=$(TOP_INPUTS)/flow/corwen_ca/eco_round.tcl \
+	                RUN_LOG_NAME_STEM=5_4_eco_$$round run && break; \
+	            after=$$(cat $(TOP_RESULTS)/eco_r$${round}_access.txt 2>/dev/null | wc -l); \
+	            [ $$after -gt $$before ] && [ $$try -lt 3 ] || exit 1; \
+	            echo "top-route: round $$round of the ECO named $$((after - before)) pins without access; running it again"; \
+	        done; \
 	    done; \
 	    touch $(TOP_RESULTS)/5_route_eco.done; \
 	fi

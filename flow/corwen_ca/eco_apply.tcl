@@ -261,40 +261,53 @@ global_route -end_incremental
 set drc $::env(REPORTS_DIR)/eco_drc.rpt
 file delete -force $drc
 # The detailed route can stop with DRT-1231 (a pin without access point) on
-# a net that the ECO did not touch: R50's round 2 stopped so on
-# u_fwd_buffer.in_valid_q/D and u_l2_path.skid_q[264]/SI after 25 minutes.
-# The pins that it names lose their nets' wires too, and the route runs
-# again, up to three times; any other error stops the stage.
-set drt_tries 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -output_drc $drc -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    incr drt_tries
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $drt_tries > 3} {
-        error $message
-    }
+# a net that the ECO did not touch: R50's round 2 and R51's round 1 stopped
+# so on u_fwd_buffer.in_valid_q/D in the route's second pass. The pins that
+# it names are added to eco_rN_access.txt and the stage stops; make runs the
+# stage again, and that attempt takes those pins' nets' wires out as well
+# before it routes. A route run again in the same session after the stop
+# (R51's first try) began from 3,636 markers where the first had 3,296 and
+# ended its 30 passes with 346, on nets that no round had touched, such as
+# the tree's delay buffers delaybuf_76_clk to delaybuf_80_clk.
+set access_file $::env(RESULTS_DIR)/eco_r${::eco_round}_access.txt
+if {[file exists $access_file]} {
+    set list [open $access_file]
+    set pins [split [string trim [read $list]] \n]
+    close $list
     set nets 0
-    foreach {- pin} $pins {
+    foreach pin $pins {
+        if {$pin eq ""} continue
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {
-            error "eco.tcl: DRT-1231 names $pin, whose instance is not in the database"
+            puts "ECO: $pin of $access_file is not in this database"
+            continue
         }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco.tcl: DRT-1231 names $pin, which is on no net"
-        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr nets
         }
     }
-    puts "ECO: detailed route stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins; $nets nets lose their wires, and it runs again"
+    puts "ECO: $nets nets of the pins that an earlier attempt's route could not reach ($access_file) lose their wires"
+}
+utl::teeStringBegin
+set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $drc -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![string match *DRT-1231* $message] || ![llength $found]} {
+        error $message
+    }
+    set list [open $access_file a]
+    foreach {- pin} $found {
+        puts $list $pin
+    }
+    close $list
+    error "eco.tcl: detailed routing stopped with DRT-1231 on [expr {[llength $found] / 2}] pins, added to $access_file; run the stage again"
 }
 
 # The router writes its last markers; a route that leaves any is a failed
