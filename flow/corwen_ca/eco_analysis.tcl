@@ -178,6 +178,7 @@ foreach pin [concat [get_pins -hierarchical */A] [get_pins -hierarchical */CLK]]
     dict lappend clock_nets [get_full_name $net] [get_full_name $pin]
 }
 set clock_count 0
+set clock_repeater_loads 12
 dict for {name slow} $clock_nets {
     set net [sta::sta_to_db_net [get_nets $name]]
     set driver ""
@@ -190,26 +191,42 @@ dict for {name slow} $clock_nets {
         puts "ECO clock slew: net $name has no buffer driver, left as it is"
         continue
     }
-    lassign [$driver getAvgXY] found x y
-    set cx 0
-    set cy 0
-    set loads {}
-    foreach pin_name $slow {
-        set pin [get_pins $pin_name]
-        lappend loads $pin
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-        incr cx $px
-        incr cy $py
-    }
-    set x [expr {($x + $cx / [llength $slow]) / 2}]
-    set y [expr {($y + $cy / [llength $slow]) / 2}]
+    lassign [$driver getAvgXY] found dx dy
     set master [[[$driver getInst] getMaster] getName]
-    puts "ECO clock slew: net $name, [llength $slow] slow inputs to a $master repeater"
-    lappend buffers [list clock $name $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] 1 $slow]
-    insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell $master \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_count_clock_$clock_count -net_name eco_count_clock_net_$clock_count
-    incr clock_count
+    # At most clock_repeater_loads slow inputs to a repeater, in groups
+    # along x: R51's round 2 gave one repeater the 35 registers of
+    # clknet_leaf_5_u_l2_path.net_out_clk, over sign-off's fanout limit of
+    # 32, and they saw 111 ps of clock slew at TT.
+    set placed {}
+    foreach pin_name $slow {
+        lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found px py
+        lappend placed [list $pin_name $px $py]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    set groups [expr {int(ceil([llength $placed] / double($clock_repeater_loads)))}]
+    set size [expr {int(ceil([llength $placed] / double($groups)))}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+        set group [lrange $placed $first [expr {$first + $size - 1}]]
+        set cx 0
+        set cy 0
+        set loads {}
+        set names {}
+        foreach member $group {
+            lassign $member pin_name px py
+            lappend loads [get_pins $pin_name]
+            lappend names $pin_name
+            incr cx $px
+            incr cy $py
+        }
+        set x [expr {($dx + $cx / [llength $group]) / 2}]
+        set y [expr {($dy + $cy / [llength $group]) / 2}]
+        puts "ECO clock slew: net $name, [llength $group] of [llength $slow] slow inputs to a $master repeater"
+        lappend buffers [list clock $name $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] 1 $names]
+        insert_buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads -buffer_cell $master \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_count_clock_$clock_count -net_name eco_count_clock_net_$clock_count
+        incr clock_count
+    }
 }
 eco_report "after clock repeaters"
 
@@ -452,14 +469,19 @@ dict for {leaf members} $skew_leaves {
 # arrive nearest the mean, if that brings it within skew_rehook_target,
 # judged in this session; otherwise it stays. Both leaf nets lose their
 # extracted wire here, which reads the register early by the leaf's own wire
-# delay; the target keeps 25 ps from the limit for it. Copies of leaf drivers
-# (eco_port_skew) stay off, for the reason above.
+# delay; the target keeps 25 ps from the limit for it. A leaf takes at most
+# two registers, within 25 um: R51's round 1 moved 60 registers up to 50 um,
+# 38 of them onto clknet_leaf_5_u_l2_path.net_out_clk, and in its round 2
+# 35 registers of that leaf were over the clock slew limit. Copies of leaf
+# drivers (eco_port_skew) stay off, for the reason above.
 set eco_port_skew_rehook 1
-set skew_rehook_reach    50.0
+set skew_rehook_reach    25.0
 set skew_rehook_tries    4
 set skew_rehook_target   25.0
+set skew_rehook_per_leaf 2
 
 set rehook_count 0
+set rehook_added [dict create]
 if {$eco_port_skew_rehook} {
     # Every leaf net below a clock gate, with its driver and its registers'
     # mean offset at the slow corner
@@ -503,6 +525,7 @@ if {$eco_port_skew_rehook} {
             set candidates {}
             dict for {other place} $leaf_place {
                 if {$other eq [$home getName] || [dict get $leaf_gate $other] ne $gate} continue
+                if {[dict exists $rehook_added $other] && [dict get $rehook_added $other] >= $skew_rehook_per_leaf} continue
                 lassign $place lx ly
                 set reach [expr {(abs($lx - $rx) + abs($ly - $ry)) / 1000.0}]
                 if {$reach > $skew_rehook_reach} continue
@@ -534,6 +557,7 @@ if {$eco_port_skew_rehook} {
                 continue
             }
             lappend rehooks [list [$inst getName] CLK [$home getName] [lindex $moved 0]]
+            dict incr rehook_added [lindex $moved 0]
             incr rehook_count
             puts [format "ECO skew: %s late (%s ps) to leaf %s (%.1f um, mean %+.1f ps), then %s ps" \
                 [$inst getName] $offsets [lindex $moved 0] [lindex $moved 3] [lindex $moved 2] [skew_offsets $name]]
