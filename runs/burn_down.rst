@@ -178,3 +178,33 @@ Since R46, by class (runs R47 to R49, on R41's placement with the flow of commit
   After: 135.7 ps at TT on 7 pins and pulse width met, but the repeater took its registers'
   clock 175 ps earlier and setup into them missed by 158.4 ps (R49), since the analysis
   times a repeater's new nets without wire. Open.
+
+Since R49, by class (trials R50 and run R51 on R47's route, with the ECO of commits 4bd7449 to
+3ab4fae):
+
+- **ECO judged on its own new wires.** R49's misses at sign-off came from what its one round
+  could not see, its own new cells' wires: the flow's extraction of the final database reads
+  sign-off's slack in every digit (R50). Fix: the ECO runs in rounds, round 2 in a session of
+  its own on round 1's routed database (eco_round.tcl), and the clock repeaters are inserted
+  in the analysis ahead of the setup and hold sections, which then see the clock they give.
+- **slack, setup into land_entry_q.** Cause: nine HB4xp67 hold buffers on each path, put
+  there by global route's repair while the detoured leaf net held the capture clock late;
+  R49's repeater took the clock 175 ps earlier (-158.4 ps). Fix: hold buffers on a path that
+  misses setup become the plain buffer of their width (HB4xp67 to BUFx4) while hold stays
+  above the margin; taking them out stopped the ECO's global route (GRT-0703, R50).
+- **slack, u_bank1 to u_bank3.** Cause: u_bank1's clock pin arrives 105 ps after u_bank3's,
+  and the crossing the other way (u_bank3 to u_bank1) shares that clock, so the two slacks
+  sum to what the data paths leave. Fix: the launching partition's clock gate to SLVT, then
+  SLVT swaps on the paths that then miss.
+- **clocks, port skew.** Causes: the analysis' port register list stopped after ten cells
+  and missed the scan chains' last registers behind a dozen repeaters (slot_q[14] before
+  scan_out[7], 108 ps early), and late registers had no fix since R43. Fixes: the list
+  passes through buffers; late port registers move to a leaf of their gate nearer the mean;
+  early ones get delay buffers at their own pin.
+- **clocks, slew; electrical.** Fixes: clock repeaters also for register clock pins over the
+  clock limit behind SLVT leaf drivers; slew repeaters at input ports and half way along
+  wires whose strong driver cannot be raised.
+- **ECO routing.** DRT-1231 (no access point on u_fwd_buffer.in_valid_q/D) stopped the ECO's
+  route in R50 and R51; routed again in the same session it ended with 346 markers. Fix: the
+  round fails with the pins listed, and make runs it again in a fresh session that takes
+  those nets' wires out first.

@@ -115,6 +115,10 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R49 | corwen_ca  | sign-off (36)        | -158.4  | n/a      | -9.1      | 0        | 0   | SIGNOFF OPEN (36)  | 6426567|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R50 | corwen_ca  | ECO trials (37)      | -28.4   | n/a      | +10.1     | n/a      | n/a | stopped            |(37)    |
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R51 | corwen_ca  | sign-off (38)        | -46.3   | n/a      | -26.8     | 0        | 0   | SIGNOFF OPEN (38)  | 3ab4fae|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -183,7 +187,12 @@ partitions, hold at FF; levels failed and power was not judged, because the tria
 held no sign-off run of the partition. (35) make signoff from a clean checkout, stopped in
 the top's first repair round at global route; the flow's figures before that round. (36) R47's
 routed database through the ECO of commit 6426567 (record R49); verdict as given in the
-record.
+record. (37) Seven trials of a second ECO round on R49's routed database with the sources
+as commit 4bd7449 was built up (record R50); the figures are the analysis' reading of its
+last trial, whose detailed route stopped with DRT-1231. (38) R47's routed database through
+two ECO rounds, the analysis of commit 870dc06 and the round-2 session and retry of commit
+3ab4fae (record R51); the worst setup is an output port (net_dout[112]), setup between
+registers +6.7 ps; verdict OPEN: every miss is under signoff/pending.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -193,8 +202,10 @@ ImageMagick. The routed partition, corwen_bank_routed.png, was drawn by
 flow/corwen_bank/layout_image.py from R36's 6_final.def (``make bank-backend-reports``),
 which also wrote r36_bank_backend_excerpt.txt (R34's and R30's are kept beside it).
 runs/signoff.csv holds the figures that the full sign-off runs wrote (``signoff run
---record``), R36's for corwen_bank and R46's for corwen_ca; a later full run is compared
-with it.
+--record``), R36's for corwen_bank and R51's for corwen_ca; a later full run is compared
+with it. The routed top, corwen_ca_routed.png, was drawn from R51's 6_final.def by
+``make top-routed-image``, and r51_top_signoff_excerpt.txt by
+flow/reports/signoff_excerpt.py from R51's sign-off report.
 
 .. include:: r01_bank_size.rst
 .. include:: r02_bank_counters.rst
@@ -243,4 +254,5 @@ with it.
 .. include:: r48_make_signoff_clean_stopped.rst
 .. include:: r49_top_eco_clock_pins.rst
 .. include:: r50_top_eco_round_two_trials.rst
+.. include:: r51_top_eco_two_rounds.rst
 .. include:: burn_down.rst

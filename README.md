@@ -8,9 +8,9 @@ forward buffer with SEC-DED. It is implemented in ASAP7 at 1.0 GHz as a top leve
 (`corwen_ca`) and four hardened bank partitions (`corwen_bank`, `u_bank0` to `u_bank3`),
 with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
-![Routed top level of run R49: four partitions around the spine, with the north-south buses on M7](runs/corwen_ca_routed_small.png)
+![Routed top level of run R51: four partitions around the spine, with the north-south buses on M7](runs/corwen_ca_routed_small.png)
 
-The picture is the top as routed in run R49 (R47's route after the current commit's ECO),
+The picture is the top as routed in run R51 (R47's route after two rounds of the ECO),
 drawn with the partitions as their abstracts (runs/corwen_ca_routed.png is the full size,
 runs/corwen_bank_routed.png the routed partition of R36).
 
@@ -21,19 +21,21 @@ FAIL with 24 checks passed. A `make signoff` from a clean checkout of commit f68
 rebuilt and signed off the partition again with the same figures (SIGNOFF PASS, 28 checks)
 and placed the top as R41 did, and was stopped at the top's global route for lack of time.
 
-The top's figures below come from R47 and R49, which took R41's placement (the one a clean
+The top's figures below come from R47 and R51, which took R41's placement (the one a clean
 checkout builds, as R48 showed) through the current flow from the clock tree on: tree
 buffers moved to the centre of their loads (the tree's repair now inserts 2,547 hold
 buffers where it inserted 8,832), late gates moved up the tree, the global-route repair and
 the ECO reading the SDC after their parasitics, the scan ports held to sign-off's shift and
 capture windows, and the partition's M6 obstruction put back into its master. R47 used the
-sources of commit 5c41156 and R49 ran the current ECO (commit 6426567) on R47's routed
-database. R49 gave SIGNOFF FAIL with 25 checks passed: macros now pass, as do levels,
-routing, DRC, LVS, IR (1.898%) and power; slack, clocks and electrical stay open under
-signoff/pending, and record failed because the figures moved from R46's recorded ones, with port register skew down from 179 to 21 registers over the limit,
-hold within 10 ps at TT and FF, and one setup miss of -158.4 ps that R49's clock repeater
-made. Each figure below names its run record and commit, and runs/burn_down.rst gives each
-class of miss with its cause and fix.
+sources of commit 5c41156; R51 ran two rounds of the ECO of commits 870dc06 and 3ab4fae on
+R47's routed database, the second in a session of its own that extracts what the first
+routed. R51 gave SIGNOFF OPEN with 25 checks passed (every miss stands under
+signoff/pending): setup between registers is met at every corner (+6.7 ps at SS), and
+routing, DRC, LVS, levels, macros, IR (1.898%) and power pass. What stays open lies on the
+net_dout registers of one leaf net that the ECO overloaded and then buffered as a whole:
+output setup -46.3 ps on 4 ports, hold -26.8 ps at FF, 33 port registers over the skew
+limit, clock slew 111.0 ps on 24 pins and a fanout of 35. Each figure below names its run
+record and commit, and runs/burn_down.rst gives each class of miss with its cause and fix.
 
 ## Targets and results
 
@@ -43,9 +45,9 @@ following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.6 ps at SS, hold +5.8 ps at FF in all three modes | runs R36 (commit f913c7b), R39 (bb8f791) and R41 (ed5af3a) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R49: setup -158.4 ps at SS on 7 endpoints (u_fwd_buffer.in_txn_q to land_entry_q, after the ECO's clock repeater on their detoured leaf net), hold met at SS, -2.9 ps at TT and -9.1 ps at FF (skid_q to l2_dout and fill slots); output, shift output and capture input windows met. R47 (before that repeater): setup -27.0 ps on 4 bank-to-bank endpoints, hold -3.0 / -7.6 ps, pulse width -168.7 ps on that leaf net. R41 (clean checkout of ed5af3a): output setup -39.4 ps, hold -36.2 ps at SS | runs R49 (commit 6426567), R47 (5c41156), R41 (ed5af3a) |
-| Flat timing, both levels in one session | met in all three modes at SS and FF | fails on R41: func setup -54.3 ps at slow on 4 endpoints (net_dout[7]) and hold -23.5 ps at fast on 145; capture setup -54.7 ps and hold -23.5 ps. Shift setup read -199.5 ps on R41 with both corners in one session; one corner a session (commit 246579f) reads -0.8 ps on u_bank0 entry_forward[42] scan input and hold -1.4 ps. Not run on R47 or R49 | `make flat-timing` in R41; shift mode again with one corner a session |
-| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, clock slew 31.7 ps at TT, port registers within 30.0 ps (R41); top: sign-off's latency 781.3 ps at SS, port registers up to 109.2 ps from the mean with 21 of 1,420 over the 50 ps limit (R41: 178), clock slew 135.7 ps at TT on 7 pins (R41: 130.0 ps on 36); 2,547 hold buffers from the tree's repair (R41: 8,832) | runs R49, R47, R41 |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R51: setup between registers met at every corner, +6.7 ps at SS (u_bank1 to u_bank3); output setup -46.3 ps at SS on 4 net_dout ports; hold +15.8 ps at SS, -12.3 ps at TT and -26.8 ps at FF (stage_data_q to net_dout, 20 endpoints); shift output and capture input windows met. R49 (one ECO round): setup -158.4 ps on 7 endpoints, hold -9.1 ps at FF. R41 (clean checkout of ed5af3a): output setup -39.4 ps, hold -36.2 ps at SS | runs R51 (commit 3ab4fae), R49 (6426567), R41 (ed5af3a) |
+| Flat timing, both levels in one session | met in all three modes at SS and FF | fails on R41: func setup -54.3 ps at slow on 4 endpoints (net_dout[7]) and hold -23.5 ps at fast on 145; capture setup -54.7 ps and hold -23.5 ps. Shift setup read -199.5 ps on R41 with both corners in one session; one corner a session (commit 246579f) reads -0.8 ps on u_bank0 entry_forward[42] scan input and hold -1.4 ps. Not run on R47 to R51 | `make flat-timing` in R41; shift mode again with one corner a session |
+| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, clock slew 31.7 ps at TT, port registers within 30.0 ps (R41); top: port registers up to 84.4 ps from the mean with 33 of 1,420 over the 50 ps limit (R49: 21, R41: 178), clock slew 111.0 ps at TT on 24 pins (R49: 135.7 ps on 7), both on the net_dout registers behind one ECO repeater; 2,547 hold buffers from the tree's repair (R41: 8,832) | runs R51, R49, R47, R41 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R41 at both levels |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
 | SLVT share | at most 32% of cells | partition 0.62% (187 of 30,216 cells); top 0.69% (369 of 53,497), both from the routed databases' swaps | `make stats-bank`, `stats-top` in R41 |
@@ -59,7 +61,7 @@ following table.
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.8% | sign-off R41 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%; top 96.7% and 100% | sign-off R41 |
 | Cells | about 121,000 placed in all | 121,038 logic cells over both levels (sign-off's all_levels_cells, synthesized cells with buffers and ties aside); placed: partition 30,216, top 53,497, 174,361 in all | run R41 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF PASS, 28 checks (R41, and again in R48 from a clean checkout of f685ddc). Top: SIGNOFF FAIL, 25 checks pass; slack, clocks and electrical open, record failed on figures changed from the recorded R46 (R49) | runs R41, R48, R49 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF PASS, 28 checks (R41, and again in R48 from a clean checkout of f685ddc). Top: SIGNOFF OPEN, 25 checks pass; slack, clocks and electrical open under signoff/pending (R51) | runs R41, R48, R51 |
 
 ## What is closed and what is open
 
@@ -82,39 +84,42 @@ clocks within 31.7 ps of slew and 30.0 ps of port skew, routing, DRC and LVS wit
 violation), and the project's own checks pass on R41's.
 
 At the top: the flow builds against the partition's own views; the detailed route and the
-ECO's reroute end with no violation; routing, DRC, LVS, crossings, levels, macros, IR
-(1.898%) and power pass at sign-off (R49); the at-speed capture gives every domain exactly
+ECO's reroute end with no violation; setup between registers, routing, DRC, LVS,
+crossings, levels, macros, IR (1.898%) and power pass at sign-off (R51); the at-speed capture gives every domain exactly
 two pulses; the project's scripts other than flat timing pass on R41's databases. `make
-signoff` runs from a clean checkout (R41, about four hours) and lists its misses at the end.
+signoff` runs from a clean checkout (R41, about four hours; the second ECO round adds about
+half an hour) and lists its misses at the end.
 Closed since R46 (runs/burn_down.rst): the cause of the 8,832 hold buffers (tree buffers at
 the SRAMs' halo edges, moved to their loads), most of the port register skew (179 to 21
 over), the SS hold miss and the ECO's disagreement with sign-off (the SDC read before the
 parasitics), the scan port windows, R46's clock slew on u_issue_arb.req_q, the SE tie, the
 macros check, the global-route repair's stop (GRT-0228) and the flat timing's shift
-reading (both corners in one session).
+reading (both corners in one session). Closed since R49: setup between registers (the
+land_entry_q paths' hold buffers made plain buffers, the u_bank1/u_bank3 crossing met by
+u_cg_bank1 on SLVT), the ECO's blindness to its own new wires (a second round in a session
+of its own, clock repeaters timed in the analysis), the scan ports' registers missing
+from the ECO's port register list, and 16 of the 17 slew pins.
 
 Open:
-- The top, not signed off (R49, SIGNOFF FAIL, 25 passed, record failed on moved figures).
-  The classes and their causes as far as read (runs/burn_down.rst, records R47 to R49):
-  - Setup -158.4 ps at SS on 7 endpoints into u_fwd_buffer.land_entry_q: the ECO's clock
-    repeater on the detoured leaf net clknet_leaf_60_top_clk_regs took their clock about
-    175 ps earlier, and the analysis timed the repeater's new nets without wire. Before
-    it (R47) setup was -27.0 ps on 4 bank-to-bank endpoints and that leaf net's registers
-    saw 0.59 ns of clock slew and missed pulse width.
-  - Hold -2.9 ps at TT and -9.1 ps at FF on up to 9 endpoints (skid_q to the l2_dout and
-    fill-slot registers); the ECO's analysis reads them met with 10 ps of margin.
-  - Port register skew 109.2 ps at SS, 21 of 1,420 over: the registers below
-    u_l2_path.g_probe_bank[3].g_slot[0] early and u_l2_path.din_data_q[259] late.
-  - Clock slew 135.7 ps at TT on 7 pins (u_l2_path.g_fill[0].slot_q[112]); slew over
-    0.2 ns on 17 pins at SS (u_bank3/scan_in[4] 0.274 ns), on nets detoured round the
-    congestion.
+- The top, not signed off (R51, SIGNOFF OPEN, 25 passed). The classes and their causes as
+  far as read (runs/burn_down.rst, records R47 to R51):
+  - On the net_dout registers of u_l2_path's net_out gate: output setup -46.3 ps on 4
+    ports, hold -12.3 ps at TT and -26.8 ps at FF from stage_data_q, port register skew
+    (33 of 1,420 over, worst 84.4 ps at SS), clock slew 111.0 ps at TT on 24 pins and a
+    fanout of 35. Cause: round 1 of the ECO moved 38 late port registers onto
+    clknet_leaf_5_u_l2_path.net_out_clk, and round 2 gave the 35 slow registers of that
+    leaf one repeater. Commit 45b1d95 limits a repeater to 12 inputs and a move to 25 um and
+    two registers a leaf; not yet run to sign-off.
+  - The scan chain's last register before scan_out[7] (g_probe_bank[3].g_slot[0]) early by
+    107 ps in capture mode; scan_out[70] at 0.2021 ns of slew.
   - Global route over the moved tree detours nets round the congestion beside the east
     buffer SRAM's pin edge (805,599 um against 746,376), and the detailed route then took
     two hours and ended with 16 markers, which the ECO routes again. The congestion itself
     is not mended.
-  - R47 and R49 start from R41's placement; no `make signoff` from a clean checkout of the
+  - R47 to R51 start from R41's placement; no `make signoff` from a clean checkout of the
     current commit has run to its end (R48 was stopped at the top's global route), and
-    flat timing, the top's views and the other scripts were not run on R47 or R49.
+    flat timing, the top's views and the other scripts were not run on R47 to R51 (R51's
+    design statistics pass: SLVT 1.62%, utilization 48.4%, 16 chains of 678 to 679).
   - The top's views (`make top-views`) are written from R41, which is not signed off.
 - Flat timing (`make flat-timing`) on R41: func and capture setup -54 ps and hold -23.5 ps
   (R41's top misses); shift, one corner a session: setup -0.8 ps on u_bank0's
