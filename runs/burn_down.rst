@@ -192,19 +192,25 @@ Since R49, by class (trials R50 and run R51 on R47's route, with the ECO of comm
   R49's repeater took the clock 175 ps earlier (-158.4 ps). Fix: hold buffers on a path that
   misses setup become the plain buffer of their width (HB4xp67 to BUFx4) while hold stays
   above the margin; taking them out stopped the ECO's global route (GRT-0703, R50).
+  After: setup between registers met at every corner, +6.7 ps at SS (R51).
 - **slack, u_bank1 to u_bank3.** Cause: u_bank1's clock pin arrives 105 ps after u_bank3's,
   and the crossing the other way (u_bank3 to u_bank1) shares that clock, so the two slacks
   sum to what the data paths leave. Fix: the launching partition's clock gate to SLVT, then
-  SLVT swaps on the paths that then miss.
+  SLVT swaps on the paths that then miss. After: +6.7 ps (R51).
 - **clocks, port skew.** Causes: the analysis' port register list stopped after ten cells
   and missed the scan chains' last registers behind a dozen repeaters (slot_q[14] before
   scan_out[7], 108 ps early), and late registers had no fix since R43. Fixes: the list
   passes through buffers; late port registers move to a leaf of their gate nearer the mean;
-  early ones get delay buffers at their own pin.
+  early ones get delay buffers at their own pin. After: 33 of 1,420 over, worse than R49's
+  21 (R51): round 1 moved 38 registers onto one net_dout leaf, and round 2 gave that leaf's
+  35 slow registers one repeater. Next: at most 12 inputs a repeater, moves of at most
+  25 um and two a leaf (commit 45b1d95). Open.
 - **clocks, slew; electrical.** Fixes: clock repeaters also for register clock pins over the
   clock limit behind SLVT leaf drivers; slew repeaters at input ports and half way along
-  wires whose strong driver cannot be raised.
+  wires whose strong driver cannot be raised. After: 1 pin over 0.2 ns (scan_out[70],
+  0.2021 ns) where R49 had 17; clock slew 111.0 ps on 24 pins and a fanout of 35, from the
+  repeater above (R51). Open.
 - **ECO routing.** DRT-1231 (no access point on u_fwd_buffer.in_valid_q/D) stopped the ECO's
   route in R50 and R51; routed again in the same session it ended with 346 markers. Fix: the
   round fails with the pins listed, and make runs it again in a fresh session that takes
-  those nets' wires out first.
+  those nets' wires out first. After: both rounds routed with no violation (R51).
