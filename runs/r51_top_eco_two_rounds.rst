@@ -64,3 +64,11 @@ the net_dout registers late (port skew 33 over), and their hold from stage_data_
 output setup missed. The l2_din registers behind round 1's clock repeaters
 (din_data_q[258], [259], [270], [273]) read 60 ps late in round 2. Commit 45b1d95 limits
 a repeater to 12 inputs and a move to 25 um and two registers a leaf; run R52 tries it.
+
+Flat timing on R51 (``make flat-timing FLAT_TOP_RUN=build/signoff/r51_ca``, both netlists,
+each copy of the partition with the partition's own sign-off extraction, one corner a
+session): func setup -79.3 ps at slow on 13 endpoints (the net_dout[112] output port) and
+hold -26.8 ps at fast on 20 (u_l2_path.net_dout[3]/D); capture -78.9 / -26.8 ps; shift
+passes, setup +43.9 ps and hold +10.5 ps. Design statistics (``make stats-top``): SLVT
+1.62% of cells, utilization 48.4%, 16 chains of 678 to 679 flops. The other scripts were not
+run on R51.

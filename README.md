@@ -46,7 +46,7 @@ following table.
 |---|---|---|---|
 | Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.6 ps at SS, hold +5.8 ps at FF in all three modes | runs R36 (commit f913c7b), R39 (bb8f791) and R41 (ed5af3a) |
 | Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R51: setup between registers met at every corner, +6.7 ps at SS (u_bank1 to u_bank3); output setup -46.3 ps at SS on 4 net_dout ports; hold +15.8 ps at SS, -12.3 ps at TT and -26.8 ps at FF (stage_data_q to net_dout, 20 endpoints); shift output and capture input windows met. R49 (one ECO round): setup -158.4 ps on 7 endpoints, hold -9.1 ps at FF. R41 (clean checkout of ed5af3a): output setup -39.4 ps, hold -36.2 ps at SS | runs R51 (commit 3ab4fae), R49 (6426567), R41 (ed5af3a) |
-| Flat timing, both levels in one session | met in all three modes at SS and FF | fails on R41: func setup -54.3 ps at slow on 4 endpoints (net_dout[7]) and hold -23.5 ps at fast on 145; capture setup -54.7 ps and hold -23.5 ps. Shift setup read -199.5 ps on R41 with both corners in one session; one corner a session (commit 246579f) reads -0.8 ps on u_bank0 entry_forward[42] scan input and hold -1.4 ps. Not run on R47 to R51 | `make flat-timing` in R41; shift mode again with one corner a session |
+| Flat timing, both levels in one session | met in all three modes at SS and FF | fails on R51: func setup -79.3 ps at slow on 13 endpoints (net_dout[112] output) and hold -26.8 ps at fast on 20 (net_dout[3]), capture the same (-78.9 / -26.8 ps); shift passes (setup +43.9 ps on u_bank0's entry_forward[42] scan input, hold +10.5 ps). R41: func setup -54.3 ps and hold -23.5 ps | `make flat-timing` on R51's sign-off extraction (FLAT_TOP_RUN), one corner a session, and in R41 |
 | Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, clock slew 31.7 ps at TT, port registers within 30.0 ps (R41); top: port registers up to 84.4 ps from the mean with 33 of 1,420 over the 50 ps limit (R49: 21, R41: 178), clock slew 111.0 ps at TT on 24 pins (R49: 135.7 ps on 7), both on the net_dout registers behind one ECO repeater; 2,547 hold buffers from the tree's repair (R41: 8,832) | runs R51, R49, R47, R41 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R41 at both levels |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
@@ -118,11 +118,13 @@ Open:
     is not mended.
   - R47 to R51 start from R41's placement; no `make signoff` from a clean checkout of the
     current commit has run to its end (R48 was stopped at the top's global route), and
-    flat timing, the top's views and the other scripts were not run on R47 to R51 (R51's
-    design statistics pass: SLVT 1.62%, utilization 48.4%, 16 chains of 678 to 679).
+    the top's views and the gate-level scripts were not run on R47 to R51 (on R51: design
+    statistics pass, SLVT 1.62%, utilization 48.4%, 16 chains of 678 to 679; flat timing
+    fails on the same net_dout misses as sign-off and passes in shift).
   - The top's views (`make top-views`) are written from R41, which is not signed off.
-- Flat timing (`make flat-timing`) on R41: func and capture setup -54 ps and hold -23.5 ps
-  (R41's top misses); shift, one corner a session: setup -0.8 ps on u_bank0's
+- Flat timing (`make flat-timing`) on R51: func and capture setup -79 ps on the net_dout
+  outputs and hold -26.8 ps (R51's top misses); shift passes. On R41, shift, one corner a
+  session: setup -0.8 ps on u_bank0's
   entry_forward[42] scan input and hold -1.4 ps.
 - Two behaviours that a bench probe found and that no bench run checks yet: a foreign
   request that hits a pending entry whose tag write stored bad parity (ERR_INJECT) is
