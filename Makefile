@@ -461,48 +461,65 @@ include flow/ir/rules.mk
 # end if that file is not empty. Build steps still stop the run.
 SIGNOFF_MISSES := $(CHECK_OUT)/make_signoff_misses.txt
 
-signoff: signoff-clear signoff-bank signoff-top signoff-scripts
+signoff: signoff-clear signoff-bank signoff-top signoff-top-views signoff-scripts
 	@if test -s $(SIGNOFF_MISSES); then \
 	    echo "make signoff: misses:"; cat $(SIGNOFF_MISSES); exit 1; \
 	else echo "make signoff: both levels SIGNOFF PASS and every script passed"; fi
 
+# The build steps run one at a time, each on the threads its own target
+# names. Once the top's sign-off has run, its views and the four groups of
+# scripts below are independent and run side by side under 'make -j5
+# signoff'; within a group the scripts run in turn (the gate-level ones
+# share their netlist folders).
+SIGNOFF_SUBMAKE = $(MAKE) -j1 --no-print-directory
+
 signoff-clear:
 	@mkdir -p $(CHECK_OUT) && rm -f $(SIGNOFF_MISSES)
 
-signoff-bank:
-	$(MAKE) --no-print-directory bank-place
-	$(MAKE) --no-print-directory bank-cts
-	$(MAKE) --no-print-directory bank-route
-	$(MAKE) --no-print-directory bank-gds
+signoff-bank: signoff-clear
+	$(SIGNOFF_SUBMAKE) bank-place
+	$(SIGNOFF_SUBMAKE) bank-cts
+	$(SIGNOFF_SUBMAKE) bank-route
+	$(SIGNOFF_SUBMAKE) bank-gds
 	@mkdir -p $(CHECK_OUT)
 	$(SIGNOFF) signoff/corwen_bank.toml -j $(SIGNOFF_J) --out $(BANK_SIGNOFF) || \
 	    echo "corwen_bank: signoff run did not pass ($(BANK_SIGNOFF)/report.json)" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory bank-views
+	$(SIGNOFF_SUBMAKE) bank-views
 
 # The top is built against the partition's own views, written above.
 signoff-top: signoff-bank
-	$(MAKE) --no-print-directory top-place TOP_BANK_RESULTS=$(BANK_VIEWS)
-	$(MAKE) --no-print-directory top-cts TOP_BANK_RESULTS=$(BANK_VIEWS)
-	$(MAKE) --no-print-directory top-route TOP_BANK_RESULTS=$(BANK_VIEWS)
-	$(MAKE) --no-print-directory top-gds TOP_BANK_RESULTS=$(BANK_VIEWS)
+	$(SIGNOFF_SUBMAKE) top-place TOP_BANK_RESULTS=$(BANK_VIEWS)
+	$(SIGNOFF_SUBMAKE) top-cts TOP_BANK_RESULTS=$(BANK_VIEWS)
+	$(SIGNOFF_SUBMAKE) top-route TOP_BANK_RESULTS=$(BANK_VIEWS)
+	$(SIGNOFF_SUBMAKE) top-gds TOP_BANK_RESULTS=$(BANK_VIEWS)
 	@mkdir -p $(CHECK_OUT)
 	$(SIGNOFF) signoff/corwen_ca.toml -j $(SIGNOFF_J) --out $(TOP_SIGNOFF) || \
 	    echo "corwen_ca: signoff run did not pass ($(TOP_SIGNOFF)/report.json)" >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory top-views TOP_BANK_RESULTS=$(BANK_VIEWS)
 
-SIGNOFF_SCRIPTS := stats-bank stats-top stats-bad \
-                   clock-tree-bank clock-tree-top clock-tree-bad \
-                   flat-timing flat-timing-bad \
-                   reset-xcheck reset-xcheck-netlist reset-xcheck-bad \
-                   scan-flush-bank scan-flush-top scan-flush-bank-bad scan-flush-top-bad \
-                   mbist-netlist mbist-netlist-bad \
-                   ir ir-bad \
-                   capture-netlist-bad capture-netlist
+signoff-top-views: signoff-top
+	$(SIGNOFF_SUBMAKE) top-views TOP_BANK_RESULTS=$(BANK_VIEWS)
 
-signoff-scripts: signoff-top
+SIGNOFF_SCRIPTS_GATELEVEL := scan-flush-bank scan-flush-top scan-flush-bank-bad scan-flush-top-bad \
+                             mbist-netlist mbist-netlist-bad capture-netlist-bad capture-netlist
+SIGNOFF_SCRIPTS_TIMING    := flat-timing flat-timing-bad
+SIGNOFF_SCRIPTS_IR        := ir ir-bad
+SIGNOFF_SCRIPTS_OTHER     := stats-bank stats-top stats-bad \
+                             clock-tree-bank clock-tree-top clock-tree-bad \
+                             reset-xcheck reset-xcheck-netlist reset-xcheck-bad
+SIGNOFF_SCRIPTS := $(SIGNOFF_SCRIPTS_OTHER) $(SIGNOFF_SCRIPTS_TIMING) $(SIGNOFF_SCRIPTS_GATELEVEL) \
+                   $(SIGNOFF_SCRIPTS_IR)
+SIGNOFF_SCRIPT_GROUPS := gatelevel timing ir other
+
+.PHONY: signoff-top-views $(addprefix signoff-scripts-,$(SIGNOFF_SCRIPT_GROUPS))
+
+signoff-scripts: $(addprefix signoff-scripts-,$(SIGNOFF_SCRIPT_GROUPS))
+
+signoff-scripts-gatelevel signoff-scripts-timing signoff-scripts-ir signoff-scripts-other: \
+signoff-scripts-%: signoff-top
 	@mkdir -p $(CHECK_OUT)
-	@for t in $(SIGNOFF_SCRIPTS); do \
+	@for t in $(SIGNOFF_SCRIPTS_$(shell echo $* | tr a-z A-Z)); do \
 	    echo "== make $$t"; \
-	    $(MAKE) --no-print-directory $$t TOP_BANK_RESULTS=$(BANK_VIEWS) || \
+	    $(SIGNOFF_SUBMAKE) $$t TOP_BANK_RESULTS=$(BANK_VIEWS) > $(CHECK_OUT)/script_$$t.log 2>&1 || \
 	        echo "script $$t failed" >> $(SIGNOFF_MISSES); \
+	    tail -n 5 $(CHECK_OUT)/script_$$t.log; \
 	done
