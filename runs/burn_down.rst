@@ -214,3 +214,21 @@ Since R49, by class (trials R50 and run R51 on R47's route, with the ECO of comm
   route in R50 and R51; routed again in the same session it ended with 346 markers. Fix: the
   round fails with the pins listed, and make runs it again in a fresh session that takes
   those nets' wires out first. After: both rounds routed with no violation (R51).
+
+Since R51, by class (run R52 on R47's route, with the ECO of commit 45b1d95):
+
+- **slack; clocks, slew; electrical, fanout.** Cause: R51's round 1 moved 38 late port
+  registers onto one net_dout leaf, and round 2 gave its 35 slow registers one repeater.
+  Fix: a clock repeater takes at most 12 inputs, in groups along x; a late port register
+  moves at most 25 um, two to a leaf. After: setup +6.5 ps and hold +9.0 ps at every corner
+  in all three modes, clock slew and fanout met (R52). Closed; the slack row left
+  signoff/pending.
+- **clocks, port skew.** After: 16 of 1,420 over at SS, 84.6 ps (R52; R51: 33), the worst
+  u_l2_path.stage_data_q[26] late with no leaf of its gate within 25 um to take it; in
+  capture mode 19 of 1,467, the scan-end register g_probe_bank[3].g_slot[0].slot_q[7] 108 ps
+  early. Open: the late register needs a leaf of its own or a nearer one; the early one's
+  arrival in capture mode is not what the ECO's delay at its pin was sized from.
+- **electrical, slew.** After: scan_out[70] at 0.2022 ns at SS, 2.2 ps over (R52). Open.
+- **ECO routing.** The two pins of the DRT-1231 stops are taken out up front in every round
+  (eco_access_seed.txt, commit 4ab048f); R52 routed both rounds with no violation and no
+  rerun.

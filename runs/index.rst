@@ -119,6 +119,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R51 | corwen_ca  | sign-off (38)        | -46.3   | n/a      | -26.8     | 0        | 0   | SIGNOFF OPEN (38)  | 3ab4fae|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R52 | corwen_ca  | sign-off (39)        | +6.5    | 0        | +9.0      | 0        | 0   | SIGNOFF FAIL (39)  | 45b1d95|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -192,7 +194,11 @@ as commit 4bd7449 was built up (record R50); the figures are the analysis' readi
 last trial, whose detailed route stopped with DRT-1231. (38) R47's routed database through
 two ECO rounds, the analysis of commit 870dc06 and the round-2 session and retry of commit
 3ab4fae (record R51); the worst setup is an output port (net_dout[112]), setup between
-registers +6.7 ps; verdict OPEN: every miss is under signoff/pending.
+registers +6.7 ps; verdict OPEN: every miss is under signoff/pending. (39) R47's routed database
+through the two ECO rounds of commit 45b1d95 (record R52); slack met at every corner in all
+three modes; the FAIL is the pending list's slack row, which had nothing left failing, and
+clocks (port skew) and electrical (one pin) stay open. Its build folder did not survive the
+machine's replacement.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -255,4 +261,5 @@ flow/reports/signoff_excerpt.py from R51's sign-off report.
 .. include:: r49_top_eco_clock_pins.rst
 .. include:: r50_top_eco_round_two_trials.rst
 .. include:: r51_top_eco_two_rounds.rst
+.. include:: r52_top_eco_two_rounds_limits.rst
 .. include:: burn_down.rst

@@ -1,5 +1,5 @@
 R48 make signoff from a clean checkout of f685ddc (stopped at the top's global route)
-====================================================================================
+=====================================================================================
 
 ``make signoff`` from a fresh clone of commit f685ddc, with an empty build folder, started
 while R47 was in detailed routing. It was stopped after 1 h 36 min, in the top's first

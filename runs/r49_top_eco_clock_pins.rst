@@ -1,5 +1,5 @@
 R49 Top ECO of the current commit on R47's routed database
-=========================================================
+==========================================================
 
 The fill stage run again on R47's routed database (``5_2_route.odb``, unchanged) with the
 ECO of commit 6426567: register clock pins whose slew passes the data limit get the clock

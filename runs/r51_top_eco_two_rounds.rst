@@ -25,9 +25,9 @@ clock repeaters             10 nets (clknet_leaf_60 among   2 nets (35 net_dout 
 port registers moved        60 to another leaf, 3 delayed   4 to another leaf
 hold buffers made plain     53                              9
 partitions' clocks          u_cg_bank1 to SLVT: u_bank1 to  none
-                            u_bank3 -27.0 to -12.3 ps, then
-                            +1.0 ps after the swaps on the
-                            crossing the other way
+                            u_bank3 -27.0 to -12.3 ps,
+                            +1.0 ps after the swaps on
+                            the crossing the other way
 analysis reads, after       setup +1.0 ps, hold +15.7 /     setup +6.3 ps, hold +15.7 /
                             +10.1 ps, 30 slew violations    +10.0 ps, 2 slew violations
 routed again                461 nets, no violation (the     no violation (the round's

@@ -45,12 +45,12 @@ following table.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.6 ps at SS, hold +5.8 ps at FF in all three modes | runs R36 (commit f913c7b), R39 (bb8f791) and R41 (ed5af3a) |
-| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R51: setup between registers met at every corner, +6.7 ps at SS (u_bank1 to u_bank3); output setup -46.3 ps at SS on 4 net_dout ports; hold +15.8 ps at SS, -12.3 ps at TT and -26.8 ps at FF (stage_data_q to net_dout, 20 endpoints); shift output and capture input windows met. R49 (one ECO round): setup -158.4 ps on 7 endpoints, hold -9.1 ps at FF. R41 (clean checkout of ed5af3a): output setup -39.4 ps, hold -36.2 ps at SS | runs R51 (commit 3ab4fae), R49 (6426567), R41 (ed5af3a) |
+| Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R52: met at every corner in all three modes, setup +6.5 ps, hold +9.0 ps. R51: output setup -46.3 ps on 4 net_dout ports, hold -26.8 ps at FF. R49 (one ECO round): setup -158.4 ps on 7 endpoints. R41 (clean checkout of ed5af3a): output setup -39.4 ps, hold -36.2 ps at SS | runs R52 (commit 45b1d95), R51 (3ab4fae), R49 (6426567), R41 (ed5af3a) |
 | Flat timing, both levels in one session | met in all three modes at SS and FF | fails on R51: func setup -79.3 ps at slow on 13 endpoints (net_dout[112] output) and hold -26.8 ps at fast on 20 (net_dout[3]), capture the same (-78.9 / -26.8 ps); shift passes (setup +43.9 ps on u_bank0's entry_forward[42] scan input, hold +10.5 ps). R41: func setup -54.3 ps and hold -23.5 ps | `make flat-timing` on R51's sign-off extraction (FLAT_TOP_RUN), one corner a session, and in R41 |
-| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, clock slew 31.7 ps at TT, port registers within 30.0 ps (R41); top: port registers up to 84.4 ps from the mean with 33 of 1,420 over the 50 ps limit (R49: 21, R41: 178), clock slew 111.0 ps at TT on 24 pins (R49: 135.7 ps on 7), both on the net_dout registers behind one ECO repeater; 2,547 hold buffers from the tree's repair (R41: 8,832) | runs R51, R49, R47, R41 |
+| Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, clock slew 31.7 ps at TT, port registers within 30.0 ps (R41); top: port registers up to 84.6 ps from the mean at SS with 16 of 1,420 over the 50 ps limit (u_l2_path.stage_data_q[26] late; 59.6 ps at TT, 55.3 ps at FF), 19 of 1,467 over in capture mode (the scan-end register before scan_out[7] 108 ps early); clock slew met (R52; R51: 33 over and 111.0 ps of clock slew, R41: 178 over); 2,547 hold buffers from the tree's repair (R41: 8,832) | runs R52, R51, R47, R41 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R41 at both levels |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
-| SLVT share | at most 32% of cells | partition 0.62% (187 of 30,216 cells); top 0.69% (369 of 53,497), both from the routed databases' swaps | `make stats-bank`, `stats-top` in R41 |
+| SLVT share | at most 32% of cells | partition 0.62% (187 of 30,216 cells), from the routed database's swaps; top 1.62% after the ECO's swaps (R51 and R52; 0.69% in R41) | `make stats-bank` in R41, `stats-top` on R51 and R52 |
 | Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | sign-off: partition 0.235% with the SRAMs' Liberty power, top 1.898%; own check with the specification's SRAM power: partition storm 0.223% VDD / 0.169% VSS, shift 0.089% / 0.114%; top storm 1.629% / 1.418%, shift 0.758% / 0.820%, so the levels sum to 1.85% (VDD) in the storm and 0.93% (VSS) in shift against 2.4% | run R41 (`make ir`) |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops; top 16 of 678 to 679 flops, the 64 partition chains straight to their pins; all 80 chains flushed | `make stats-bank`, `stats-top`, `scan-flush-bank`, `scan-flush-top` in R41 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R41's routed partition and top netlists; fails on its two bad inputs | `make mbist-netlist` in R41 |
@@ -61,7 +61,7 @@ following table.
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.8% | sign-off R41 |
 | Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%; top 96.7% and 100% | sign-off R41 |
 | Cells | about 121,000 placed in all | 121,038 logic cells over both levels (sign-off's all_levels_cells, synthesized cells with buffers and ties aside); placed: partition 30,216, top 53,497, 174,361 in all | run R41 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF PASS, 28 checks (R41, and again in R48 from a clean checkout of f685ddc). Top: SIGNOFF OPEN, 25 checks pass; slack, clocks and electrical open under signoff/pending (R51) | runs R41, R48, R51 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF PASS (R41, R48, and R53 from a clean checkout of 4ab048f with 29 checks). Top: not signed off; R52 passed 25 checks and met slack, and clocks (port register skew) and electrical (one pin, 2.2 ps over) stay open under signoff/pending | runs R41, R48, R52, R53 |
 
 ## What is closed and what is open
 
@@ -101,26 +101,23 @@ of its own, clock repeaters timed in the analysis), the scan ports' registers mi
 from the ECO's port register list, and 16 of the 17 slew pins.
 
 Open:
-- The top, not signed off (R51, SIGNOFF OPEN, 25 passed). The classes and their causes as
-  far as read (runs/burn_down.rst, records R47 to R51):
-  - On the net_dout registers of u_l2_path's net_out gate: output setup -46.3 ps on 4
-    ports, hold -12.3 ps at TT and -26.8 ps at FF from stage_data_q, port register skew
-    (33 of 1,420 over, worst 84.4 ps at SS), clock slew 111.0 ps at TT on 24 pins and a
-    fanout of 35. Cause: round 1 of the ECO moved 38 late port registers onto
-    clknet_leaf_5_u_l2_path.net_out_clk, and round 2 gave the 35 slow registers of that
-    leaf one repeater. Commit 45b1d95 limits a repeater to 12 inputs and a move to 25 um and
-    two registers a leaf; not yet run to sign-off.
-  - The scan chain's last register before scan_out[7] (g_probe_bank[3].g_slot[0]) early by
-    107 ps in capture mode; scan_out[70] at 0.2021 ns of slew.
+- The top, not signed off (R52: slack met, 25 checks passed). The classes and their causes
+  as far as read (runs/burn_down.rst, records R47 to R52):
+  - Port register skew: 16 of 1,420 over at SS, worst 84.6 ps, u_l2_path.stage_data_q[26]
+    late, which no leaf of its gate within the ECO's 25 um reach could take; in capture
+    mode 19 of 1,467 over, the scan chain's last register before scan_out[7]
+    (g_probe_bank[3].g_slot[0].slot_q[7]) early by 108 ps, where the ECO's delay at its pin
+    is sized from the func mode's arrivals.
+  - Electrical: scan_out[70] at 0.2022 ns of slew at SS, 2.2 ps over.
   - Global route over the moved tree detours nets round the congestion beside the east
     buffer SRAM's pin edge (805,599 um against 746,376), and the detailed route then took
     two hours and ended with 16 markers, which the ECO routes again. The congestion itself
     is not mended.
-  - R47 to R51 start from R41's placement; no `make signoff` from a clean checkout of the
-    current commit has run to its end (R48 was stopped at the top's global route), and
-    the top's views and the gate-level scripts were not run on R47 to R51 (on R51: design
-    statistics pass, SLVT 1.62%, utilization 48.4%, 16 chains of 678 to 679; flat timing
-    fails on the same net_dout misses as sign-off and passes in shift).
+  - R47 to R52 start from R41's placement, and R52's build folder did not survive the
+    machine's replacement (its report, figures for runs/signoff.csv and routed picture are
+    lost; runs/ keep R51's). The top's views and the gate-level scripts were not run on R47
+    to R52 (on R51: flat timing fails on the net_dout misses that R52 closed and passes in
+    shift).
   - The top's views (`make top-views`) are written from R41, which is not signed off.
 - Flat timing (`make flat-timing`) on R51: func and capture setup -79 ps on the net_dout
   outputs and hold -26.8 ps (R51's top misses); shift passes. On R41, shift, one corner a
