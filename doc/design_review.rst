@@ -21,8 +21,8 @@ counterexample is replayed as a directed sequence in test=probe, test=landing or
 The clock generator testbench (``make test-clock-gen``), ``make check-floorplan-bank``,
 ``make ir-estimate``, the four-state reset simulation (``make reset-xcheck``) and the scan flush
 of the placed netlists of both levels (``make scan-flush-bank``, ``make scan-flush-top``) have
-also run. The checks on the routed top have not run, because the top has not been routed
-against the partition's final views. The findings are given in the following table.
+also run. The project's checks on the routed databases (``make signoff``'s scripts) ran on
+run R41's databases of both levels; the top is not signed off. The findings are given in the following table.
 
 +------+------------------------------------------------+----------+----------------------------------------------+--------------------------------+------------------------------------------+
 | ID   | Failing case                                   | Severity | Fix                                          | Covered by                     | Status                                   |
