@@ -229,6 +229,7 @@ Since R51, by class (run R52 on R47's route, with the ECO of commit 45b1d95):
   early. Open: the late register needs a leaf of its own or a nearer one; the early one's
   arrival in capture mode is not what the ECO's delay at its pin was sized from.
 - **electrical, slew.** After: scan_out[70] at 0.2022 ns at SS, 2.2 ps over (R52). Open.
-- **ECO routing.** The two pins of the DRT-1231 stops are taken out up front in every round
-  (eco_access_seed.txt, commit 4ab048f); R52 routed both rounds with no violation and no
-  rerun.
+- **ECO routing.** R52 had the two pins of the earlier DRT-1231 stops in its access lists
+  from the start and routed both rounds with no violation and no rerun. On R53's own route
+  round 1 stopped on another pin (u_l2_path.net_dout[130]/D) and was run again by the retry
+  of commit 3ab4fae; a fixed list of pins does not carry over from one route to another.

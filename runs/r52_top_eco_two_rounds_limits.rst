@@ -5,8 +5,11 @@ R47's routed database through ``make top-route top-gds`` with the sources of com
 the two ECO rounds of R51 with a clock repeater limited to 12 inputs in groups along x, and
 a late port register moved at most 25 um and two to a leaf. Both rounds' access lists held
 the two pins of R50's and R51's DRT-1231 stops (u_fwd_buffer.in_valid_q/D and
-u_l2_path.skid_q[264]/SI) from the start, so neither route stopped; commit 4ab048f makes
-that list part of the flow (flow/corwen_ca/eco_access_seed.txt). Sign-off:
+u_l2_path.skid_q[264]/SI, as the router had printed them) from the start, so neither route
+stopped. Commit 4ab048f made the two pins a list of the flow's own
+(eco_access_seed.txt), but wrote them without their registers' names' suffix, and R53's
+route found neither in its database; the list was withdrawn, and the retry of commit
+3ab4fae stands. Sign-off:
 ``signoff run signoff/corwen_ca.toml -j 12 --record``, with the partition's R41 sign-off
 folder beside it.
 

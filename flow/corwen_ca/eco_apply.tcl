@@ -269,33 +269,18 @@ file delete -force $drc
 # (R51's first try) began from 3,636 markers where the first had 3,296 and
 # ended its 30 passes with 346, on nets that no round had touched, such as
 # the tree's delay buffers delaybuf_76_clk to delaybuf_80_clk.
-# The pins of eco_access_seed.txt, which earlier runs' routes could not
-# reach, are taken out in every round, ahead of any from this round's list.
 set access_file $::env(RESULTS_DIR)/eco_r${::eco_round}_access.txt
-set access_seed [file join $scripts eco_access_seed.txt]
-if {![file exists $access_seed]} {
-    error "eco_apply.tcl: $access_seed is missing"
-}
-set pins {}
-foreach file [list $access_seed $access_file] {
-    if {![file exists $file]} continue
-    set list [open $file]
-    lappend pins {*}[split [string trim [read $list]] \n]
+if {[file exists $access_file]} {
+    set list [open $access_file]
+    set pins [split [string trim [read $list]] \n]
     close $list
-}
-if {[llength $pins]} {
     set nets 0
     foreach pin $pins {
-        if {$pin eq "" || [string index $pin 0] eq "#"} continue
+        if {$pin eq ""} continue
         set slash [string last / $pin]
-        set name [string range $pin 0 [expr {$slash - 1}]]
-        set inst [$block findInst $name]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {
-            # the router prints a bus bit plain; the database may keep it escaped
-            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-        }
-        if {$inst eq "NULL"} {
-            puts "ECO: $pin of $access_seed or $access_file is not in this database"
+            puts "ECO: $pin of $access_file is not in this database"
             continue
         }
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
@@ -306,7 +291,7 @@ if {[llength $pins]} {
             incr nets
         }
     }
-    puts "ECO: $nets nets of the pins that an earlier route could not reach ($access_seed, $access_file) lose their wires"
+    puts "ECO: $nets nets of the pins that an earlier attempt's route could not reach ($access_file) lose their wires"
 }
 utl::teeStringBegin
 set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
