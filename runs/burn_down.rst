@@ -233,3 +233,14 @@ Since R51, by class (run R52 on R47's route, with the ECO of commit 45b1d95):
   from the start and routed both rounds with no violation and no rerun. On R53's own route
   round 1 stopped on another pin (u_l2_path.net_dout[130]/D) and was run again by the retry
   of commit 3ab4fae; a fixed list of pins does not carry over from one route to another.
+
+Since R52, the committed flow from a clean checkout (run R53, commit 4ab048f):
+
+- **clocks, tree.** The tree's port register balance now reads the ECO's list, which takes
+  the scan-end registers (1,454 balanced, 182 delay buffers, 2,556 hold buffers; R47:
+  1,452, 178, 2,547), and the top differs from R47's from there on. Its global route
+  detoured the leaf net clkbuf_leaf_25_u_l2_path.skid_clk (398 ps at the fast corner, hold
+  -85.3 ps at skid_bank_q[0]); round 1 of the ECO gave it a repeater and made the hold
+  buffers on its paths plain. Open: round 1 reads setup -87.2 ps on u_bank0's scan window
+  (u_cg_bank0.u_icg drives the partition's clock pin with 180 ps of slew); the run was
+  stopped in round 1's third try, after DRT-1231 on two pins the round had not touched.

@@ -121,6 +121,10 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R52 | corwen_ca  | sign-off (39)        | +6.5    | 0        | +9.0      | 0        | 0   | SIGNOFF FAIL (39)  | 45b1d95|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R53 | corwen_bank| sign-off (40)        | +21.6   | 0        | +5.8      | 0        | 0   | SIGNOFF PASS       | 4ab048f|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R53 | corwen_ca  | ECO round 1 (40)     | -87.2   | n/a      | +9.0      | 0        | 19  | stopped            | 4ab048f|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -198,7 +202,10 @@ registers +6.7 ps; verdict OPEN: every miss is under signoff/pending. (39) R47's
 through the two ECO rounds of commit 45b1d95 (record R52); slack met at every corner in all
 three modes; the FAIL is the pending list's slack row, which had nothing left failing, and
 clocks (port skew) and electrical (one pin) stay open. Its build folder did not survive the
-machine's replacement.
+machine's replacement. (40) make signoff from a clean checkout (record
+R53): the partition signed off; the top's figures are round 1 of the ECO's analysis on its
+own routed database, whose detailed route ended with 19 markers for the ECO to route again;
+stopped in that round's third try.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -262,4 +269,5 @@ flow/reports/signoff_excerpt.py from R51's sign-off report.
 .. include:: r50_top_eco_round_two_trials.rst
 .. include:: r51_top_eco_two_rounds.rst
 .. include:: r52_top_eco_two_rounds_limits.rst
+.. include:: r53_make_signoff_clean.rst
 .. include:: burn_down.rst

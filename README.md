@@ -17,25 +17,24 @@ runs/corwen_bank_routed.png the routed partition of R36).
 The design is **not signed off**. The last `make signoff` that ran to its end from a clean
 checkout is run R41, of commit ed5af3a (release 1.0, below): the partition gave SIGNOFF
 PASS (28 checks; setup +21.6 ps at SS, hold +5.8 ps at FF, IR 0.235%) and the top SIGNOFF
-FAIL with 24 checks passed. A `make signoff` from a clean checkout of commit f685ddc (R48)
-rebuilt and signed off the partition again with the same figures (SIGNOFF PASS, 28 checks)
-and placed the top as R41 did, and was stopped at the top's global route for lack of time.
+FAIL with 24 checks passed. Run R53, `make -j5 signoff` from a clean checkout of commit
+4ab048f on an empty cache, rebuilt and signed off the partition again with the same figures
+(SIGNOFF PASS, 29 checks) and took the top through its detailed route into the first round
+of the ECO, where it was stopped at the end of the session.
 
-The top's figures below come from R47 and R51, which took R41's placement (the one a clean
-checkout builds, as R48 showed) through the current flow from the clock tree on: tree
-buffers moved to the centre of their loads (the tree's repair now inserts 2,547 hold
-buffers where it inserted 8,832), late gates moved up the tree, the global-route repair and
-the ECO reading the SDC after their parasitics, the scan ports held to sign-off's shift and
-capture windows, and the partition's M6 obstruction put back into its master. R47 used the
-sources of commit 5c41156; R51 ran two rounds of the ECO of commits 870dc06 and 3ab4fae on
-R47's routed database, the second in a session of its own that extracts what the first
-routed. R51 gave SIGNOFF OPEN with 25 checks passed (every miss stands under
-signoff/pending): setup between registers is met at every corner (+6.7 ps at SS), and
-routing, DRC, LVS, levels, macros, IR (1.898%) and power pass. What stays open lies on the
-net_dout registers of one leaf net that the ECO overloaded and then buffered as a whole:
-output setup -46.3 ps on 4 ports, hold -26.8 ps at FF, 33 port registers over the skew
-limit, clock slew 111.0 ps on 24 pins and a fanout of 35. Each figure below names its run
-record and commit, and runs/burn_down.rst gives each class of miss with its cause and fix.
+The top's best figures come from R52, which took R47's routed database (R41's placement
+through the tree and routes of commit 5c41156) through two rounds of the ECO of commit
+45b1d95. Slack was met at every corner in all three modes (setup +6.5 ps, hold +9.0 ps), and
+routing, DRC, LVS, levels, macros, IR and power passed; open are the skew of 16 port
+registers over the 50 ps limit at SS (84.6 ps, u_l2_path.stage_data_q[26] late), 19 in
+capture mode (the scan-end register before scan_out[7] 108 ps early) and one output port
+2.2 ps over the 0.2 ns slew limit (scan_out[70]). R52's build folder did not survive the
+machine's replacement, so its report and picture are not in runs/; the picture above and
+runs/signoff.csv are R51's. R53 showed that the committed flow no longer builds R47's tree:
+since commit 4bd7449 the tree's port register balance also takes the scan-end registers,
+and on R53's own route round 1 of the ECO leaves setup at -87.2 ps on u_bank0's scan
+window (record R53). Each figure below names its run record and commit, and
+runs/burn_down.rst gives each class of miss with its cause and fix.
 
 ## Targets and results
 
@@ -119,6 +118,14 @@ Open:
     to R52 (on R51: flat timing fails on the net_dout misses that R52 closed and passes in
     shift).
   - The top's views (`make top-views`) are written from R41, which is not signed off.
+  - The committed flow's own top (R53) differs from R47's from the tree on: the tree's
+    port register balance takes the scan-end registers too (clock_procs.tcl, shared with
+    the ECO since commit 4bd7449). Its global route detoured the leaf net
+    clkbuf_leaf_25_u_l2_path.skid_clk (398 ps at the fast corner), and round 1 of the ECO
+    read setup -87.2 ps on u_bank0's scan window, whose gate u_cg_bank0.u_icg drives the
+    partition's clock pin with 180 ps of slew. Its ECO route stopped twice with DRT-1231 on
+    pins the round had not touched, and make's retry ran it a third time; R53 was stopped
+    there.
 - Flat timing (`make flat-timing`) on R51: func and capture setup -79 ps on the net_dout
   outputs and hold -26.8 ps (R51's top misses); shift passes. On R41, shift, one corner a
   session: setup -0.8 ps on u_bank0's
@@ -196,7 +203,7 @@ and may be a link to a cache folder.
 | `make model` | the Murphi protocol and pipeline models (rumur) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-gds`, `bank-views` | the partition's stages and hand-off views |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-gds`, `top-views`, `top-routed-image` | the top's stages (global route and its repair alone with `top-grt`), hand-off views and routed picture |
-| `make signoff` | both levels from a clean checkout, the sign-off command on each, the views and the project's own checks (about four hours); it lists every miss and fails at the end |
+| `make -j5 signoff` | both levels from a clean checkout, the sign-off command on each, the views and the project's own checks; the build steps run one at a time, and after the top's sign-off its views and four groups of scripts side by side. In R53 the partition was signed off 38 minutes after the start and the top's detailed route ended 3 hours after; R41 took about four hours in all. It lists every miss and fails at the end |
 | `make stats-bank`, `stats-top`, `clock-tree-bank`, `clock-tree-top`, `flat-timing` | SLVT share, utilization and scan chains; clock insertion and skew; flat timing in sta, one corner a session |
 | `make top-port-skew` | the top's port register clock arrivals against the mean as sign-off takes them, on a stage's database (`PORT_SKEW_ODB`) with sign-off's, the flow's or the placement's parasitics (`PORT_SKEW_PARASITICS`); a diagnostic |
 | `make scan-flush-bank`, `scan-flush-top`, `capture-netlist`, `mbist-netlist`, `reset-xcheck-netlist` | gate-level scan flush, at-speed capture, memory BIST through the ring and four-state reset on the netlists |
