@@ -205,7 +205,7 @@ clocks (port skew) and electrical (one pin) stay open. Its build folder did not 
 machine's replacement. (40) make signoff from a clean checkout (record
 R53): the partition signed off; the top's figures are round 1 of the ECO's analysis on its
 own routed database, whose detailed route ended with 19 markers for the ECO to route again;
-stopped in that round's third try.
+stopped in round 2 (round 1 routed on its third try).
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and

@@ -45,9 +45,14 @@ a third time, as commit 3ab4fae provides. The access list of commit 4ab048f
 (eco_access_seed.txt) held R50's and R51's two pins without their registers' suffix, and
 the round found neither in its database; it did nothing and is withdrawn (commit c8730d0).
 
+The third try routed with no violation. Round 2, in its own session, read setup -101.0 ps
+and hold -16.9 ps (fast) with 6 slew violations on round 1's extracted route, and its
+analysis ended at setup -52.3 ps, hold +7.8 ps (fast); its route was running when the
+session ended.
+
 What it decided: a clean checkout rebuilds and signs off the partition with R41's figures.
 The top's tree now balances the scan-end registers too, and that changes the top from
 the tree on: R52's route, on which slack met, is not what the committed flow builds, and
 the committed flow's route carries a detoured clock leaf and a u_bank0 scan window that
-round 1 leaves at -87.2 ps. The run's remaining stages (round 1's third try, round 2, the
-GDS, sign-off, views and scripts) had not run when the session ended.
+round 1 leaves at -87.2 ps. The run's remaining stages (round 2's route, the GDS, sign-off,
+views and scripts) had not run when the session ended.
