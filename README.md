@@ -124,8 +124,8 @@ Open:
     clkbuf_leaf_25_u_l2_path.skid_clk (398 ps at the fast corner), and round 1 of the ECO
     read setup -87.2 ps on u_bank0's scan window, whose gate u_cg_bank0.u_icg drives the
     partition's clock pin with 180 ps of slew. Its ECO route stopped twice with DRT-1231 on
-    pins the round had not touched, and make's retry ran it a third time; R53 was stopped
-    there.
+    pins the round had not touched, and make's retry routed it clean on the third try; round 2's
+    analysis ended at setup -52.3 ps, and R53 was stopped in its route.
 - Flat timing (`make flat-timing`) on R51: func and capture setup -79 ps on the net_dout
   outputs and hold -26.8 ps (R51's top misses); shift passes. On R41, shift, one corner a
   session: setup -0.8 ps on u_bank0's
