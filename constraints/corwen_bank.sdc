@@ -75,10 +75,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have only a typical view, so they take twice the cell derate.
+# The SRAMs have only a typical view, so their delays and their setup
+# checks take twice the cell derate, as the top's buffer SRAMs do.
 foreach macro {fakeram7_256x34 fakeregfile_64x64} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  1.10 -cell_delay -cell_check [get_lib_cells */$macro]
 }
 
 # ============================================================================

@@ -174,6 +174,7 @@ module corwen_bank
   logic             sweep_write;
   logic [SET_W-1:0] sweep_set;
   logic             bist_active;
+  logic             bist_held;
   logic             bist_finished;
   logic             init_done;
 
@@ -188,7 +189,7 @@ module corwen_bank
   logic [WAYS-1:0][TAGWORD_W-1:0] tag_read_word;
   logic [PAYLOAD_W-1:0]           payload_read_data;
 
-  assign init_done = ~sweep_active & ~bist_active;
+  assign init_done = ~sweep_active & ~bist_active & ~bist_held;
 
   corwen_init_sweep u_sweep (
     .clk    (clk),
@@ -205,6 +206,7 @@ module corwen_bank
     .start              (bist_start_q),
     .sweep_active       (sweep_active),
     .active             (bist_active),
+    .held               (bist_held),
     .finished           (bist_finished),
     .busy               (bist_busy),
     .done               (bist_done),

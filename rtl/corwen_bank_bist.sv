@@ -11,6 +11,7 @@ module corwen_bank_bist
   input  logic                           sweep_active,
 
   output logic                           active,
+  output logic                           held,
   output logic                           finished,
   output logic                           busy,
   output logic                           done,
@@ -60,13 +61,32 @@ module corwen_bank_bist
   assign step_address = active & (write_now | ~has_write);
   assign payload_row  = (address[SET_W-1:ENTRY_W] == '0);
 
+  // A start is taken whenever no BIST is in progress. One that meets an
+  // init sweep is held, and the March begins once the sweep has ended.
+  logic accept;
+  logic begin_march;
+  logic held_q;
+
+  assign accept      = start & ~busy;
+  assign begin_march = ~sweep_active & (accept | held_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_q <= 1'b0;
+    end else begin
+      held_q <= (accept | held_q) & sweep_active;
+    end
+  end
+
+  assign held = held_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active      <= 1'b0;
       element     <= '0;
       address     <= '0;
       write_phase <= 1'b0;
-    end else if (start && !active && !sweep_active) begin
+    end else if (begin_march) begin
       active      <= 1'b1;
       element     <= '0;
       address     <= '0;
@@ -138,7 +158,7 @@ module corwen_bank_bist
       fail <= '0;
       done <= 1'b0;
       busy <= 1'b0;
-    end else if (start && !active && !sweep_active) begin
+    end else if (accept) begin
       fail <= '0;
       done <= 1'b0;
       busy <= 1'b1;
@@ -147,7 +167,7 @@ module corwen_bank_bist
       if (last_check) begin
         done <= 1'b1;
       end
-      if (busy && !active && !sweep_active) begin
+      if (busy && !active && !held_q && !sweep_active) begin
         busy <= 1'b0;
       end
     end

@@ -473,6 +473,7 @@ module corwen_ca
   logic [AGENT_W-1:0] agent_id;
   logic               init_done;
   logic               mbist_busy;
+  logic               mbist_testing;
   logic               slot_valid;
   logic               spacing_error;
   logic               l2_req_ready_q;
@@ -482,7 +483,7 @@ module corwen_ca
     .rst             (unit_rst_q[UNIT_FANOUT]),
     .scan_en         (scan_en),
     .agent_id        (agent_id),
-    .mbist_busy      (mbist_busy),
+    .mbist_testing   (mbist_testing),
     .init_done       (init_done),
     .snoop_req_valid (snoop_req_valid),
     .snoop_req       (snoop_req),
@@ -645,11 +646,14 @@ module corwen_ca
     .fill_delivered   (fill_delivered)
   );
 
-  // Ready and credit outputs drop in the first cycle rst_n is low, before
-  // the synchronized reset reaches the flops behind them.
-  assign l2_req_ready   = l2_req_ready_q & rst_n;
-  assign l2_din_ready   = l2_din_ready_q & rst_n;
-  assign net_din_credit = net_din_credit_q & rst_n;
+  // Ready and credit outputs are 0 from the first cycle rst_n is low until
+  // the reset has cleared the flops behind them: rst_n itself until it rises,
+  // then the synchronized reset, which a pulse of two clock periods sets
+  // before it ends, then the unit's registered copy. The flops are cleared on
+  // the edge that samples that copy, so their old value never shows.
+  assign l2_req_ready   = l2_req_ready_q & rst_n & ~core_rst & ~unit_rst_q[UNIT_FANOUT];
+  assign l2_din_ready   = l2_din_ready_q & rst_n & ~core_rst & ~unit_rst_q[UNIT_L2];
+  assign net_din_credit = net_din_credit_q & rst_n & ~core_rst & ~unit_rst_q[UNIT_BUFFER];
 
   // ==========================================================================
   // Register ring, registers and memory BIST
@@ -752,6 +756,7 @@ module corwen_ca
     .bank_bist_busy  (bist_busy),
     .bank_bist_done  (bist_done),
     .bank_bist_fail  (bist_fail),
+    .banks_ready     (&alloc_ready),
     .ram_test        (ram_test),
     .ram_ce          (ram_ce),
     .ram_we          (ram_we),
@@ -760,6 +765,7 @@ module corwen_ca
     .ram_compare     (ram_compare),
     .ram_fail        (ram_fail),
     .busy            (mbist_busy),
+    .testing         (mbist_testing),
     .done            (mbist_done),
     .fail_map        (mbist_fail)
   );

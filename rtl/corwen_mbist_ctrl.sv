@@ -13,6 +13,7 @@ module corwen_mbist_ctrl
   input  logic [3:0]            bank_bist_busy,
   input  logic [3:0]            bank_bist_done,
   input  logic [3:0][WAYS:0]    bank_bist_fail,
+  input  logic                  banks_ready,
 
   output logic                  ram_test,
   output logic                  ram_ce,
@@ -23,12 +24,16 @@ module corwen_mbist_ctrl
   input  logic [1:0]            ram_fail,
 
   output logic                  busy,
+  output logic                  testing,
   output logic                  done,
   output logic [37:0]           fail_map
 );
 
   // Bank results are ignored until the banks have seen the start pulse, and
-  // the buffer result until its last compare has come back.
+  // the buffer result until its last compare has come back. BIST ends once
+  // every bank has also finished the sweep after its March and takes
+  // allocations again: testing falls one cycle before busy, so the init flag,
+  // which waits for testing to fall, rises in the same cycle as done.
   localparam int SETTLE_CYCLES = 8;
   localparam int DRAIN_CYCLES  = 4;
   localparam int LAST_ELEMENT  = 5;
@@ -62,6 +67,7 @@ module corwen_mbist_ctrl
   // Sequencer
   // ==========================================================================
   logic              busy_q;
+  logic              finish_q;
   logic              done_q;
   logic [3:0]        settle_q;
   logic [2:0]        drain_q;
@@ -77,6 +83,7 @@ module corwen_mbist_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_q        <= 1'b0;
+      finish_q      <= 1'b0;
       done_q        <= 1'b0;
       march_q       <= 1'b0;
       settle_q      <= 4'd0;
@@ -95,6 +102,7 @@ module corwen_mbist_ctrl
 
       if (start && !busy_q) begin
         busy_q     <= 1'b1;
+        finish_q   <= 1'b0;
         done_q     <= 1'b0;
         march_q    <= 1'b1;
         element_q  <= 3'd0;
@@ -133,10 +141,13 @@ module corwen_mbist_ctrl
           end
         end else if (drain_q != 3'd0) begin
           drain_q <= drain_q - 3'd1;
-        end else if (settle_q == 4'd0 && banks_finished) begin
+        end else if (finish_q) begin
           busy_q     <= 1'b0;
+          finish_q   <= 1'b0;
           done_q     <= 1'b1;
           fail_map_q <= {own_fail_q, bank_fail_flat};
+        end else if (settle_q == 4'd0 && banks_finished && banks_ready) begin
+          finish_q   <= 1'b1;
         end
       end
     end
@@ -150,6 +161,7 @@ module corwen_mbist_ctrl
   assign ram_pattern     = ram_pattern_q;
   assign ram_compare     = ram_compare_q;
   assign busy            = busy_q | (|bank_bist_busy);
+  assign testing         = (busy_q & ~finish_q) | (|bank_bist_busy);
   assign done            = done_q;
   assign fail_map        = fail_map_q;
 

@@ -9,7 +9,7 @@ module corwen_req_fanout
   input  logic                     rst,
   input  logic                     scan_en,
   input  logic [AGENT_W-1:0]       agent_id,
-  input  logic                     mbist_busy,
+  input  logic                     mbist_testing,
   output logic                     init_done,
 
   input  logic                     snoop_req_valid,
@@ -121,7 +121,7 @@ module corwen_req_fanout
   logic init_done_q;
 
   always_ff @(posedge clk) begin
-    if (rst || mbist_busy) begin
+    if (rst || mbist_testing) begin
       init_done_q <= 1'b0;
     end else if (&alloc_ready) begin
       init_done_q <= 1'b1;
@@ -196,7 +196,7 @@ module corwen_req_fanout
       if (issue) begin
         queue_rptr_q <= ~queue_rptr_q;
       end
-      ready_q <= init_done_q & ~mbist_busy & (queue_next != 2'd2);
+      ready_q <= init_done_q & ~mbist_testing & (queue_next != 2'd2);
     end
   end
 

@@ -212,6 +212,9 @@ module corwen_ring_crossing
   // ==========================================================================
   // Core half
   // ==========================================================================
+  logic ring_rst_pin_core;
+  logic ring_rst_in_core;
+  logic ring_hold_q;
   logic ring_rst_core;
   logic core_half_rst;
   logic req_sync;
@@ -221,8 +224,27 @@ module corwen_ring_crossing
   corwen_reset_sync u_ring_rst_core_sync (
     .clk        (core_clk),
     .reset_n_in (ring_rst_n),
-    .reset      (ring_rst_core)
+    .reset      (ring_rst_pin_core)
   );
+
+  // The core half leaves a ring reset only after the ring half has taken
+  // it, so that both toggles are back at 0 before either side acts on them.
+  // The ring domain's synchronized reset, which a pulse of two ring clock
+  // periods sets before it ends, is brought into the core clock and holds
+  // the core half until the ring half has been reset; one more cycle
+  // bridges the handover from ring_rst_n's own synchronizer.
+  corwen_sync u_ring_rst_in_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (ring_rst),
+    .q   (ring_rst_in_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    ring_hold_q <= ring_rst_pin_core | ring_rst_in_core;
+  end
+
+  assign ring_rst_core = ring_rst_pin_core | ring_rst_in_core | ring_hold_q;
 
   assign core_half_rst = core_rst | ring_rst_core;
 

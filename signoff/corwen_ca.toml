@@ -132,6 +132,12 @@ to     = ["u_rst_sync.stage1"]
 reason = "core reset, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_rst_sync.stage2"]
+to     = ["u_ring_crossing.u_ring_rst_in_sync.stage1"]
+reason = "the ring domain's synchronized reset, brought into the core clock through a two-stage synchronizer to hold the crossing's core half in reset until the ring half has been reset"
+
+[[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_ring_rst_sync.stage1", "u_ring_crossing.u_ring_rst_core_sync.stage1"]
