@@ -3,9 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling on synthesized cells: twice the specification's estimate of
-# 26,000 cells per partition, since synthesis settings alone move the count by half.
-cells = 52000
+# Planned cells of one partition: the specification's estimate of 26,000
+cells = 26000
 
 [limits]
 # Static IR drop within 3% per rail at 1.25 times workload power is 2.4% at

@@ -3,9 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling on synthesized cells of the top's own logic: twice the specification's
-# estimate of 17,000 cells, since synthesis settings alone move the count by half.
-cells = 34000
+# Planned cells of the top's own logic: the specification's estimate of 17,000
+cells = 17000
 
 [limits]
 # Static IR drop within 3% per rail at 1.25 times workload power is 2.4% at
