@@ -255,16 +255,18 @@ top-grt: top-abstract
 TOP_ECO_ROUNDS := 2
 
 # A round whose detailed route stops with DRT-1231 names the pins in
-# eco_rN_access.txt and fails; it is run again, up to twice, as long as each
-# failure adds pins to that list (eco_apply.tcl).
-TOP_ECO_TRIES := 1 2 3
+# eco_rN_access.txt and fails; it is run again, up to four times, as long as
+# each failure adds pins to that list (eco_apply.tcl). R53's round 1 met a
+# new pin on each of its first two tries.
+TOP_ECO_TRIES := 1 2 3 4 5
+TOP_ECO_LAST  := $(lastword $(TOP_ECO_TRIES))
 
 top-route: top-grt
 	@for try in $(TOP_ECO_TRIES); do \
 	    before=$$(cat $(TOP_RESULTS)/eco_r1_access.txt 2>/dev/null | wc -l); \
 	    $(TOP_ORFS) route && break; \
 	    after=$$(cat $(TOP_RESULTS)/eco_r1_access.txt 2>/dev/null | wc -l); \
-	    [ $$after -gt $$before ] && [ $$try -lt 3 ] || exit 1; \
+	    [ $$after -gt $$before ] && [ $$try -lt $(TOP_ECO_LAST) ] || exit 1; \
 	    echo "top-route: round 1 of the ECO named $$((after - before)) pins without access; running it again"; \
 	done
 	@if [ ! $(TOP_RESULTS)/5_route_eco.done -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
@@ -275,7 +277,7 @@ top-route: top-grt
 	            $(TOP_ORFS) ECO_ROUND=$$round RUN_SCRIPT=$(TOP_INPUTS)/flow/corwen_ca/eco_round.tcl \
 	                RUN_LOG_NAME_STEM=5_4_eco_$$round run && break; \
 	            after=$$(cat $(TOP_RESULTS)/eco_r$${round}_access.txt 2>/dev/null | wc -l); \
-	            [ $$after -gt $$before ] && [ $$try -lt 3 ] || exit 1; \
+	            [ $$after -gt $$before ] && [ $$try -lt $(TOP_ECO_LAST) ] || exit 1; \
 	            echo "top-route: round $$round of the ECO named $$((after - before)) pins without access; running it again"; \
 	        done; \
 	    done; \
