@@ -48,9 +48,8 @@ each stay low for at least two periods of their clock. The power-on sequence is:
 
 A core reset alone follows steps 3 to 6, with the network and the L2 fenced before rst_n falls.
 Every transaction with the agent is abandoned at a core reset. A ring reset alone is ring-wide
-and fenced by the ring master, and core traffic goes on. A register access that meets a core
-reset ends with RSP_ERROR. One in flight at a ring reset ends with no response, because the ring
-master is reset with the ring.
+and fenced by the ring master, and core traffic goes on. The outcome of a register access that
+meets either reset is given in the Corwen-CA Interface, section 8.6.
 
 
 Test setup
@@ -78,10 +77,18 @@ scan_out[79:0]  80     out  chain k leaves on bit k
 ==============  =====  ===  ==============================================================
 
 scan_en drives the scan enable of every scan flop and the test enable of every functional clock
-gate directly, and the clock generator through a two-flop synchronizer on clk. test_mode also
-idles the SRAMs and clocks the ring-domain flops from the top's domain clock. In functional
-operation test_mode, scan_en and every scan_in bit must be tied low. The functional constraints
-hold scan_in at 0, because a chain may start on a ring-domain flop or inside a partition.
+gate directly, and the clock generator through a two-flop synchronizer on clk. Its least low
+time is therefore 9 rising edges of clk (edges 0 to 8 of the table in section 4.5), at power-up
+and each time it falls. With 9 or more, every pulse before shift resumes samples scan_en low. A
+shorter low time gives pulses with scan_en high out of the shift order. From a power-up state in
+shift, one low edge lets the top's domain pulse on the first three edges that sample scan_en
+high. After 8 low edges, a capture pulse can still fall on the first edge that samples it high.
+A drop of 1 to 8 edges during shift does the same.
+
+test_mode also idles the SRAMs and clocks the ring-domain flops from the top's domain clock. In
+functional operation test_mode, scan_en and every scan_in bit must be tied low. The functional
+constraints hold scan_in at 0, because a chain may start on a ring-domain flop or inside a
+partition.
 
 Shift clocks
 ------------
@@ -150,14 +157,14 @@ The clock generator's 14 flops run on clk and have no reset, and they are not in
 Before the first shift after power-up:
 
 1. Start clk and set test_mode to 1.
-2. Hold scan_en low for at least one rising edge of clk.
+2. Hold scan_en low for its least low time or longer (section 4.1).
 3. Raise scan_en. The top's first shift pulse is the fourth rising edge of clk that samples
    scan_en high, and the other domains follow in the order of the table above.
 
-One edge with scan_en low is enough from every power-up state of those flops. ``make
-capture-netlist`` tries all 16,384 states on the clock generator of the top's netlist (run R23),
-and 8,128 of them do not start with the top when scan_en is high from the first edge. Its own
-load holds scan_en low for 8 cycles, from a random power-up value of every flop and latch.
+``make capture-netlist`` tries all 16,384 states on the clock generator of the top's netlist
+(run R23), and 8,128 of them do not start with the top when scan_en is high from the first edge.
+That check looks only at the order of the shift pulses. Its own load holds scan_en low for the
+least low time, from a random power-up value of every flop and latch.
 
 Capture
 -------
@@ -184,8 +191,9 @@ the clock gates' enable and of every scan flop's SE to the edge of clk before ed
 synchronous control; no mode of the constraints times this, because they hold scan_en constant
 in shift and in capture.
 
-Shift resumes when scan_en is raised. The top's first pulse is again the fourth rising edge of
-clk that samples scan_en high, and the unload of one pattern can be the load of the next.
+Shift resumes when scan_en is raised, no earlier than edge 9 (section 4.1). The top's first
+pulse is again the fourth rising edge of clk that samples scan_en high, and the unload of one
+pattern can be the load of the next.
 
 ``make capture-netlist`` runs four patterns of random data on the final netlists, with the
 domain clocks made by the block's clock generator from clk and every other input held. Each

@@ -192,7 +192,7 @@ other cycle snoop_rsp is 0. The bits are given in the following table.
 ===  ========  ========================================
 Bit  Name      Meaning
 ===  ========  ========================================
-0    shared    this agent keeps a copy after this request, or will when its fill arrives
+0    shared    this agent keeps a copy after this foreign request, or will when its fill arrives. It is 0 for an own request.
 1    owner     this agent supplies the line, for its own PutM writeback data will follow, or its own GetM from O is granted
 2    deferred  the supply waits for a line still in flight to this agent (pending hit)
 3    own       the request is this agent's own (agent field equal to AGENT_ID)
@@ -212,11 +212,14 @@ Ordered requests
 
 snoop_req_valid has no ready and the agent takes all requests. Requests come at most once every
 2 cycles, and consecutive requests are an even number of cycles apart. An odd spacing is counted
-in PROTOCOL_STATUS[0] and the request is still processed. A request whose agent field equals
-AGENT_ID is this agent's own request, and its transaction ID names the pending entry. A request
-with the reserved op 3 is ignored, gets response 0 and sets PROTOCOL_ERRORS[2] of the bank given
-by its address. The outcome of each request is given by the order-time tables of the Corwen-CA
-Specification, section 3.
+in PROTOCOL_STATUS[0] and the request is still processed. Its outcome is not defined, because
+the tag SRAM slots rest on even spacing. For example, a request 3 cycles after another in the
+same bank does not read way w of its set when the earlier request writes way w of another set.
+A request whose agent field equals AGENT_ID is this agent's own request, and its transaction ID
+names the pending entry. A request with the reserved op 3 is ignored and gets response 0. It
+sets PROTOCOL_ERRORS[2] of the bank given by its address, counts in that bank's SNOOP_COUNT when
+it is foreign, and is not counted in TAG_PARITY_ERRORS. The outcome of each request is given by
+the order-time tables of the Corwen-CA Specification, section 3.
 
 Network requests and credits
 ----------------------------
@@ -224,7 +227,9 @@ Network requests and credits
 net_req carries at most one request per cycle, and only against a credit. Each net_req_credit
 pulse (one cycle high) grants one request, and the agent's counter holds up to 15, so the network
 never has more than 15 grants outstanding. The agent sends agent AGENT_ID and transaction
-{bank, entry}, and takes its requests from the four banks' outbound queues in round robin.
+{bank, entry}, and takes its requests from the four banks' outbound queues in round robin. The
+network orders an agent's requests to one set in the order of net_req, which keeps a victim's
+PutM ahead of the miss that replaces it.
 
 Network data in
 ---------------
@@ -235,8 +240,11 @@ net_din_credit pulse. After each core reset the agent issues 64 pulses, one per 
 init sweep ends. A line's credit is returned when the buffer's SRAM reads for its last
 destination are done. Data for a request arrives no earlier than 16 cycles after its order time.
 A line sent without a credit sets PROTOCOL_STATUS[1], and a header agent other than AGENT_ID sets
-PROTOCOL_STATUS[3]. The check bits and poison bit are kept with the line and checked at
-read-out.
+PROTOCOL_STATUS[3]. A line whose header agent is not AGENT_ID is still landed by its txn. After
+a line sent without a credit, the credits and later lines are not defined until the next core
+reset. The buffer line of a landing that is dropped for an entry that is not ORDERED, and its
+credit, are not returned until the next core reset. The check bits and poison bit are kept with
+the line and checked at read-out.
 
 Network data out
 ----------------
@@ -252,26 +260,32 @@ L2 requests
 The L2 sends a GetS or GetM for a miss, naming the way it will fill, and a PutM for an O or M
 victim, naming the victim's way. The transaction ID is the L2's own and returns in the FILL
 header. A GetM from O that still finds the line in O at its order time is answered by a GRANT
-probe and no fill. l2_req_ready is low while the agent is in reset, during the init sweep and
-BIST, and when the addressed bank has no free pending entry or a full outbound queue. It comes
-from a flop, ANDed with rst_n, and does not depend on l2_req_valid or l2_req in the same cycle.
+probe and no fill. l2_req_ready is low while the agent is in reset (section 8.5), during the init
+sweep and BIST, and when the addressed bank has no free pending entry or a full outbound queue.
+It comes from a flop, gated by the reset, and does not depend on l2_req_valid or l2_req in the
+same cycle.
 
 L2 data in
 ----------
 
 l2_din carries probe answers (two DATA beats) and writeback data (two WB beats). The beats of a
 line come in order, and the L2 may leave cycles between them. Each line is passed to net_dout
-unchanged. l2_din_ready is low while the agent is in reset, during BIST and the init sweep, and
-may be low in any other cycle.
+unchanged. After beat 0 is taken, l2_din_ready is low for a cycle, and after beat 1 it stays
+low until the line has left on net_dout, so l2_din takes at most one line in 6 cycles. Probes
+that need data can come every 2 cycles. The L2 therefore queues the answers that it owes, and
+l2_dout_ready must not wait for l2_din (section 5). l2_din_ready is low while the agent is in
+reset (section 8.5), during BIST and the init sweep, and may be low in any other cycle.
 
 L2 data out
 -----------
 
 l2_dout carries fills (two FILL beats) and probes (one PROBE beat). A FILL header carries the
 L2's request ID and the install state. Probes have priority over fills when the next beat is
-chosen, except that beat 1 of a fill follows its beat 0 with no probe between them. Fills leave
-in the order of their landing decisions. A probe for a line never leaves ahead of a fill of the
-same line.
+chosen, except that beat 1 of a fill follows its beat 0 with no probe between them. The beat that
+follows a beat held on l2_dout (l2_dout_ready low) is chosen in the first cycle of the hold and
+is not chosen again. A probe that reaches the top later waits behind that beat, and also behind
+its beat 1 when it is a fill's beat 0. Fills leave in the order of their landing decisions. A
+probe for a line never leaves ahead of a fill of the same line.
 
 
 L2 obligations
@@ -289,8 +303,10 @@ doing. It never depends on l2_din_ready or on the L2's own requests. The L2 also
   data and answers probes for it until the fill arrives
 * never has two requests outstanding for one line
 * never sends GetS for a line it holds, and sends GetM only from I, S or O
-* writes back an O or M victim with a PutM that is ordered before the miss that replaces it
+* sends the PutM of an O or M victim on l2_req before the miss that replaces it
 * treats all transactions with the agent as abandoned at a core reset
+* writes back its O and M lines before the fence of a core reset or of BIST, and holds no line
+  after either, because both leave every duplicate tag I
 
 
 Register ring
@@ -325,10 +341,12 @@ cmd  Name         Meaning
 A request with hop not 0 is passed on with hop - 1. A request with hop 0 is for this node. It is
 consumed and performed, and a response packet with the same addr and hop 0 leaves on ring_out,
 carrying the read data or the written data. The data of an RSP_ERROR or RSP_BADADDR response has
-no meaning. Responses and reserved commands pass unchanged. Packets passed through keep their
-order, and the node's own response waits for a gap between them. A flit that passes through
-takes 3 ring_clk cycles. The ring master keeps at most one request outstanding per node, and a
-second request for this node while one is in progress is answered RSP_ERROR.
+no meaning. Responses and reserved commands pass unchanged. A flit that passes through takes 3
+ring_clk cycles. The node starts its own response only at a packet boundary with no passing flit
+waiting. Flits that arrive while the response is sent wait behind it and take up to 6 ring_clk
+cycles, and the wait changes neither their order nor their content. The ring master keeps at
+most one request outstanding per node, and a second request for this node before the core has
+answered the first is answered RSP_ERROR.
 
 
 Registers
@@ -378,9 +396,9 @@ Addr  Register           Field        Bits    Access  Reset       Core     Ring 
 0x04  AGENT_ID           reserved     [31:7]  RO      0           fixed    fixed
 0x08  CONTROL            mbist_start  [0]     WO      0           fixed    fixed  writing 1 starts memory BIST of all 38 macros, ignored until a BIST in progress is done
 0x08  CONTROL            reserved     [31:1]  RO      0           fixed    fixed
-0x0C  STATUS             init_done    [0]     RO      1           live     live   every bank has finished its init sweep since the last core reset or BIST
-0x0C  STATUS             mbist_busy   [1]     RO      0           live     live   a March test or the sweep after it is running in the top or in a bank
-0x0C  STATUS             mbist_done   [2]     RO      0           cleared  kept   every March test and every sweep after it have ended
+0x0C  STATUS             init_done    [0]     RO      1           live     live   every bank has finished its init sweep since the last core reset, and no BIST is in progress
+0x0C  STATUS             mbist_busy   [1]     RO      0           live     live   BIST is in progress (section 7.5)
+0x0C  STATUS             mbist_done   [2]     RO      0           cleared  kept   the last BIST has ended (section 7.5)
 0x0C  STATUS             mbist_fail   [3]     RO      0           cleared  kept   OR of MBIST_FAIL0 and MBIST_FAIL1
 0x0C  STATUS             reserved     [31:4]  RO      0           fixed    fixed
 0x10  MBIST_FAIL0        fail         [31:0]  RO      0           cleared  kept   bit m set when macro m failed, m = 0 to 31
@@ -405,9 +423,9 @@ The registers of each bank are given in the following table, with the addresses 
 ====  =================  ==============  =======  ======  =====  =======  =====  ========================================
 Addr  Register           Field           Bits     Access  Reset  Core     Ring   Meaning
 ====  =================  ==============  =======  ======  =====  =======  =====  ========================================
-0x80  BANK_STATUS        init_done       [0]      RO      1      live     live   the bank's init sweep is done and no March test runs
-0x80  BANK_STATUS        bist_busy       [1]      RO      0      live     live   the bank's March test or the sweep after it is running
-0x80  BANK_STATUS        bist_done       [2]      RO      0      cleared  kept   the bank's March test has ended since its last start
+0x80  BANK_STATUS        init_done       [0]      RO      1      live     live   no init sweep, held BIST start or March test is in progress in the bank
+0x80  BANK_STATUS        bist_busy       [1]      RO      0      live     live   a BIST start is held, or the bank's March test or the sweep after it is running
+0x80  BANK_STATUS        bist_done       [2]      RO      0      cleared  kept   the bank's March test has ended since the last start that it took
 0x80  BANK_STATUS        reserved        [7:3]    RO      0      fixed    fixed
 0x80  BANK_STATUS        entries         [14:8]   RO      0      live     live   pending entries in use, 0 to 64
 0x80  BANK_STATUS        reserved        [31:15]  RO      0      fixed    fixed
@@ -415,7 +433,7 @@ Addr  Register           Field           Bits     Access  Reset  Core     Ring  
 0x88  SNOOP_COUNT        count           [31:0]   WC      0      cleared  kept   foreign requests to this bank, reserved ops included
 0x8C  PROBE_COUNT        count           [31:0]   WC      0      cleared  kept   probes sent
 0x90  FORWARD_COUNT      count           [31:0]   WC      0      cleared  kept   forwards recorded
-0x94  ERR_INJECT         inject          [0]      RW SC   0      cleared  kept   1 makes the bank's next tag write store inverted parity. That write clears it, and writing 0 disarms it.
+0x94  ERR_INJECT         inject          [0]      RW SC   0      cleared  kept   1 makes the next tag write of a request store inverted parity. That write clears it, and writing 0 disarms it.
 0x94  ERR_INJECT         reserved        [31:1]   RO      0      fixed    fixed
 0x98  PROTOCOL_ERRORS    probe_overflow  [0]      W1C     0      cleared  kept   probe queue overflow
 0x98  PROTOCOL_ERRORS    landing         [1]      W1C     0      cleared  kept   a landing for an entry not ORDERED, dropped
@@ -423,6 +441,13 @@ Addr  Register           Field           Bits     Access  Reset  Core     Ring  
 0x98  PROTOCOL_ERRORS    reserved        [31:3]   RO      0      fixed    fixed
 0x9C  reserved           reserved        [31:0]   RO      0      fixed    fixed
 ====  =================  ==============  =======  ======  =====  =======  =====  ========================================
+
+A tag write of a request is made by an own GetS or GetM, an own PutM that hits in O or M, or a
+foreign request that changes the state. The init sweep and BIST do not take ERR_INJECT. An own
+GetS, or a GetM not granted from O, that takes it leaves its entry ORDERED and its way with bad
+parity. A foreign request for that line is still decided by the entry (Corwen-CA Specification,
+section 3.3) and also gets the parity bit, so a foreign GetS that records the forward is
+answered 0x17.
 
 Counters and flags
 ------------------
@@ -440,9 +465,8 @@ Every register is in the core domain. A ring reset alone therefore keeps every f
 first access after it, 4 ring_clk cycles after ring_rst_n rises, reads the values from before
 the reset. A core reset alone returns the register file and the bank registers to their reset
 values, AGENT_ID included. STATUS and BANK_STATUS read 0 from the core reset until the init
-sweep ends, and then read 0x00000001. An access that meets a core reset ends with RSP_ERROR
-(section 8.6). An access started as rst_n rises waits in the crossing until the reset has
-reached the ring side and then performs normally, reading reset values.
+sweep ends, and then read 0x00000001. The outcome of a register access that meets a reset is
+given in section 8.6.
 
 Memory BIST
 -----------
@@ -461,10 +485,13 @@ Forward buffer SRAM B  37
 A write of 1 to CONTROL[0] makes the top's controller pulse bist_start to all banks and run its
 own March C- on SRAMs A and B. It clears STATUS[2], MBIST_FAIL0 and MBIST_FAIL1, and each bank
 clears its own bist_done. Each bank runs its init sweep again right after its own March test.
-STATUS[2] (mbist_done) is set once every March test and every sweep that follows it have ended,
-and MBIST_FAIL0 and MBIST_FAIL1 are written at the same time, so the results and the cleared
-tags are both ready when it reads 1. A bank answers a register access 2 cycles after it. An
-access that gets no answer within 64 ring_clk cycles ends with RSP_ERROR.
+BIST ends when every March test and every sweep that follows it have ended and every bank takes
+allocations again. In that cycle STATUS[0] (init_done) and STATUS[2] (mbist_done) are set,
+STATUS[1] (mbist_busy) falls, and MBIST_FAIL0 and MBIST_FAIL1 are written. STATUS[3:0] therefore
+reads 0010 from the write until BIST ends and 0101, or 1101 after a failure, once it has ended,
+and never 0100. A write during the init sweep after a core reset is taken at once, and each bank
+begins its March test when its sweep has ended. A bank answers a register access 2 cycles after
+it. An access that gets no answer within 64 ring_clk cycles ends with RSP_ERROR.
 
 
 Requests that meet
@@ -514,7 +541,7 @@ Any request writing way w of set s       request to set s, next slot    the late
 Any request writing way w of set s       request to set s, later slots  the later request reads the written word from the SRAM
 Own miss for X in way w, clean victim Y  foreign request for Y          tag miss, response 0, no probe. The L2 blocks core hits on way w from miss acceptance.
 Foreign request for Y, victim in way w   own miss for X in way w        Y decided by the tag. The L2 answers probes for Y until the fill of X arrives.
-PutM of an O or M victim Y in way w      own miss for X in way w        the L2 orders the PutM first, so the miss finds way w in I
+PutM of an O or M victim Y in way w      own miss for X in way w        the L2 sends the PutM first and the network keeps that order (section 4.2), so the miss finds way w in I
 =======================================  =============================  ========================================
 
 Same entry
@@ -568,13 +595,13 @@ The outcomes of traffic around a reset of one clock domain are given in the foll
 ========================================  ========================================
 Case                                      Outcome
 ========================================  ========================================
-Core reset alone, mid-traffic             l2_req_ready, l2_din_ready and net_din_credit are 0 from the first cycle rst_n is low. The other outputs go idle when the synchronized reset takes effect, from the fifth cycle after rst_n falls (two synchronizer stages, the reset distribution register and the output register), so responses to requests of the last 8 cycles may be lost. All entries, queues, buffer lines and credits are dropped.
+Core reset alone, mid-traffic             l2_req_ready, l2_din_ready and net_din_credit are 0 from the first cycle rst_n is low until the init sweep after its release has ended, for any pulse of two clk periods or more. The other outputs go idle when the synchronized reset takes effect, from the fifth cycle after rst_n falls (two synchronizer stages, the reset distribution register and the output register), so responses to requests of the last 8 cycles may be lost. All entries, queues, buffer lines and credits are dropped.
 Traffic during a reset or the init sweep  a fence violation. snoop_rsp stays 0 and no transfer is accepted.
 First L2 request after a core reset       accepted in the first cycle l2_req_ready is high after the init sweep
 First snoop after a core reset            allowed 4 cycles after l2_req_ready rises, answered normally in its slot
 First net_din line after a core reset     allowed after the first net_din_credit pulse
 First net_req after a core reset          sent after the network's first credit pulse
-Ring reset alone, mid-traffic             core traffic goes on unchanged. A register access in progress is abandoned.
+Ring reset alone, mid-traffic             core traffic goes on unchanged. A register access in progress is abandoned (section 8.6).
 First ring access after a ring reset      allowed 4 ring_clk cycles after ring_rst_n rises, performed normally
 Both resets                               both fences apply. The releases may come in either order.
 ========================================  ========================================
@@ -584,16 +611,16 @@ Register access and reset
 
 The outcomes of register accesses that meet a reset are given in the following table.
 
-===============================================  ========================================
-Case                                             Outcome
-===============================================  ========================================
-Access while rst_n is low or meeting its fall    RSP_ERROR. The core registers are at their reset values afterwards.
-Core reset pulse shorter than a ring_clk period  RSP_ERROR, because the reset reaches the ring side as a sticky flag
-Ring reset during an access                      the access ends with no response, because the ring master is reset with the ring. A write may or may not have been performed. No response from before the reset appears after it.
-No answer within 64 ring_clk cycles              RSP_ERROR by timeout
-Second request for this node during an access    RSP_ERROR for the second request
-Access after the core reset has ended            performed normally, reading reset values until written
-===============================================  ========================================
+==========================================================  ========================================
+Case                                                        Outcome
+==========================================================  ========================================
+Access under way when the core reset reaches the ring side  RSP_ERROR. The reset reaches the ring side 2 ring_clk cycles after rst_n falls. A write may have been performed before the reset, and the registers read their reset values after it.
+Access started after the core reset reached the ring side   waits in the crossing and is performed once the reset has ended, reading reset values, or ends with RSP_ERROR if 64 ring_clk cycles pass first
+Core reset pulse shorter than a ring_clk period             as for a longer pulse, because the reset reaches the ring side as a sticky flag
+Ring reset during an access                                 the access ends with no response, because the ring master is reset with the ring. A write may have been performed once. After the reset the access is not performed again, and no response from before the reset appears.
+No answer within 64 ring_clk cycles                         RSP_ERROR by timeout
+Access after the core reset has ended                       performed normally, reading reset values until written
+==========================================================  ========================================
 
 An access therefore never hangs and never reports success falsely.
 
@@ -603,9 +630,11 @@ MBIST and traffic
 Memory BIST is fenced. The network and the L2 stop sending and the agent must be idle, with no
 pending entries and no buffer lines, before CONTROL[0] is written, because BIST overwrites the
 tag, payload and buffer SRAMs. l2_req_ready is low from the start of BIST until the init sweep
-after it ends. Traffic may resume when STATUS shows mbist_done and init_done, under the same
-rules as after a core reset. A snoop during BIST or the sweep after it gets response 0, and the
-outcome of other traffic during BIST is not defined. Register accesses are allowed throughout.
+after it ends. Traffic may resume when STATUS shows mbist_done and init_done. BIST changes no
+credit. The network keeps its net_din line credits, and the agent keeps its request and data-out
+credit counts. net_din_credit pulses not yet issued when BIST starts follow after the init sweep
+that ends BIST. A snoop during BIST or the sweep after it gets response 0, and the outcome of
+other traffic during BIST is not defined. Register accesses are allowed throughout.
 
 Shared outputs
 --------------
@@ -616,7 +645,7 @@ table.
 ========  =================================  ========================================
 Port      Sources                            Order
 ========  =================================  ========================================
-l2_dout   probe and fill beat 0              probe first
+l2_dout   probe and fill beat 0              probe first, unless the fill's beat 0 was chosen before the probe reached the top (section 4.7)
 l2_dout   probe and fill beat 1              beat 1 first, directly after its beat 0
 l2_dout   fills                              in landing-decision order
 l2_dout   probes of one bank                 in queue order
@@ -652,7 +681,7 @@ alloc_op         in   2      op
 alloc_addr       in   38     PA[45:8]
 alloc_way        in   3      way
 alloc_l2id       in   8      L2 request ID (l2_req txn field)
-alloc_ready      out  1      a free entry and outbound-queue space exist and init is done. An alloc_valid while high is always taken.
+alloc_ready      out  1      a free entry and outbound-queue space exist, and no init sweep, held BIST start or March test is in progress. An alloc_valid while high is always taken.
 out_valid        out  1      outbound queue head valid
 out_op           out  2      head request op
 out_addr         out  38     head request PA[45:8]
@@ -686,9 +715,9 @@ csr_addr         in   3      register k
 csr_wdata        in   32     write data
 csr_rvalid       out  1      answer pulse for each access, 2 cycles after csr_valid
 csr_rdata        out  32     read data, 0 for a write
-bist_start       in   1      pulse, run March C- on the 8 tag SRAMs and the payload SRAM
-bist_busy        out  1      BIST or the init sweep after it is running
-bist_done        out  1      level, results valid since the last bist_start
+bist_start       in   1      pulse, run March C- on the 8 tag SRAMs and the payload SRAM. A pulse during the init sweep is held, and the March begins when the sweep has ended. A pulse while bist_busy is high is ignored.
+bist_busy        out  1      a held start, the March or the init sweep after it is in progress. Rises at once on a bist_start pulse that is taken, and falls when that sweep has ended.
+bist_done        out  1      level, results valid since the last bist_start that was taken
 bist_fail        out  9      fail per macro, [7:0] tag ways, [8] payload
 test_mode        in   1      test mode
 scan_en          in   1      scan enable

@@ -107,8 +107,8 @@ PutM                     way set to I if it hits in O or M   hit in O or M: prob
 
 A GetS, or a GetM that is not granted from O, moves its entry to ORDERED, after which it matches
 foreign requests. A clean (S) victim in the way of a miss is overwritten without any message.
-The L2 never lets an O or M victim be overwritten, because it orders the victim's PutM before
-the miss.
+The L2 never lets an O or M victim be overwritten, because it sends the victim's PutM before the
+miss, and the network keeps that order.
 
 Forwards
 --------
@@ -392,11 +392,12 @@ Core reset alone
 ----------------
 
 A core reset is a fenced operation. The network and the L2 stop sending to the agent before
-rst_n falls. l2_req_ready, l2_din_ready and net_din_credit are gated by rst_n and are 0 from the
-first cycle in which it is low. The other outputs go idle when the synchronized reset takes
-effect. All pending entries, queue contents and buffer lines are dropped, so the network and the
-L2 must treat all transactions with the agent as abandoned. The network request and network
-data-out credit counters clear.
+rst_n falls. l2_req_ready, l2_din_ready and net_din_credit are gated by rst_n and by the
+synchronized reset, so they are 0 from the first cycle in which rst_n is low until the init
+sweep after its release has ended, for any pulse of two clk periods or more. The other outputs
+go idle when the synchronized reset takes effect. All pending entries, queue contents and buffer
+lines are dropped, so the network and the L2 must treat all transactions with the agent as
+abandoned. The network request and network data-out credit counters clear.
 
 After release the banks run the init sweep (512 cycles). l2_req_ready rises when the sweep is
 done, and the L2 may send from then on. The network may send ordered requests no earlier than 4
@@ -408,20 +409,21 @@ again before the fence is lifted.
 Ring reset alone
 ----------------
 
-A ring reset resets the ring node and the ring half of the register crossing, and the core keeps
-running. It is ring-wide and fenced by the ring master, which is reset with the ring. An access
-in flight therefore ends with no response. The ring master sends no flit to the agent until 4
-ring_clk cycles after ring_rst_n rises.
+A ring reset resets the ring node and the register crossing, and the core keeps running. It is
+ring-wide and fenced by the ring master, which is reset with the ring. An access in flight
+therefore ends with no response. The ring master sends no flit to the agent until 4 ring_clk
+cycles after ring_rst_n rises.
 
 Register crossing
 -----------------
 
 Each half of the ring-to-core crossing is reset by both resets, each synchronized into that
-half's clock. A core reset reaches the ring side as a sticky flag, so even a pulse shorter than a
-ring_clk period is seen. A register access that meets a core reset ends with an error response,
-and one that gets no answer within 64 ring_clk cycles ends with an error response by timeout.
-One cut by a ring reset ends with no response (section 8.2). An access therefore never hangs and
-never reports success falsely.
+half's clock. A core reset reaches the ring side as a sticky flag, so even a pulse shorter than
+a ring_clk period is seen. The core half stays in reset until the ring half has been reset, so a
+ring reset alone performs no register access again. A ring-side timeout of 64 ring_clk cycles
+ends an access that gets no answer. An access therefore never hangs and never reports success
+falsely. The outcome of an access that meets a reset is given in the Corwen-CA Interface,
+section 8.6.
 
 Both resets
 -----------
@@ -729,11 +731,13 @@ and sets PROTOCOL_STATUS[4].
 
 Each ordered request gives at most one probe, and requests arrive at most once every 2 cycles
 for all banks together. The worst stall that the acceptance rule allows is 8 cycles low, 1 high
-and 8 low. In those 17 cycles at most 9 probes arrive and at most one beat leaves, which may be
-a fill's beat 1, so the backlog reaches 9 probes, within the 20 places. The 64-cycle window that
+and 8 low. In those 17 cycles at most 9 probes arrive and one beat leaves. The beat after it was
+chosen in the first cycle of the stall, before any of those probes arrived, so it may be a
+fill's beat 0. The fill's two beats then leave before the waiting probes while one more probe
+arrives, and the backlog reaches 10 probes, within the 20 places. The 64-cycle window that
 begins with that stall allows no further low cycle in its other 47 cycles. In them probes leave
 at one per cycle and arrive at most once every 2 cycles, so the backlog falls by at least one
-every 2 cycles and is gone within 18 cycles. Over any window l2_dout_ready is high in at least
+every 2 cycles and is gone within 20 cycles. Over any window l2_dout_ready is high in at least
 48 of 64 cycles against at most 32 probes, so the drain rate exceeds the peak arrival and no
 backlog carries over from one stall to the next.
 

@@ -29,7 +29,7 @@ parser.add_argument("--order", required=True, help="chain order traced in the to
 parser.add_argument("--block-order", required=True, help="chain order traced in the partition's database")
 parser.add_argument("--cells", required=True, help="cell models")
 parser.add_argument("--model", action="append", default=[], help="SRAM models")
-parser.add_argument("--setup-cycles", type=int, default=8, help="clk cycles with scan_en low before the first shift")
+parser.add_argument("--setup-cycles", type=int, default=9, help="clk cycles with scan_en low before the first shift")
 parser.add_argument("--patterns", type=int, default=4)
 parser.add_argument("--minimum", type=int, default=200, help="registers compared in every domain and pattern")
 parser.add_argument("--seed", type=int, default=1)
