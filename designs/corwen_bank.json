@@ -68,9 +68,9 @@
   "plusargs": [
    "+test=miss",
    "+test=storm",
-   "+test=reset_core",
-   "+test=reset_ring,regmap",
-   "+test=mbist",
+   "+test=reset_core,core_pulse",
+   "+test=ring_pulse,reset_ring,regmap",
+   "+test=mbist,bist_in_sweep,bist_end",
    "+test=ecc",
    "+test=parity",
    "+test=landing",

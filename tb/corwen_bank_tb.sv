@@ -1,5 +1,5 @@
 // ============================================================================
-// corwen_bank_tb.sv : response and register slots at the bank pins
+// corwen_bank_tb.sv : responses, registers and BIST at the bank pins
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -48,6 +48,7 @@ module corwen_bank_tb;
   logic [31:0]        csr_wdata       = '0;
   logic               csr_rvalid;
   logic [31:0]        csr_rdata;
+  logic               bist_start      = 1'b0;
   logic               bist_busy;
   logic               bist_done;
   logic [WAYS:0]      bist_fail;
@@ -104,7 +105,7 @@ module corwen_bank_tb;
     .csr_wdata       (csr_wdata),
     .csr_rvalid      (csr_rvalid),
     .csr_rdata       (csr_rdata),
-    .bist_start      (1'b0),
+    .bist_start      (bist_start),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
@@ -133,7 +134,7 @@ module corwen_bank_tb;
   endfunction
 
   initial begin
-    #(20000.0 * period_ns);
+    #(80000.0 * period_ns);
     $display("BENCH FAIL: watchdog at cycle %0d", cycle);
     $finish;
   end
@@ -211,10 +212,87 @@ module corwen_bank_tb;
     next_cycle();
   endtask
 
+  // ==========================================================================
+  // BIST started during the init sweep
+  // ==========================================================================
+  // A bist_start pulse is taken whenever no BIST is in progress, also during
+  // the init sweep after rst. bist_busy rises at once and stays high until
+  // the March test and the sweep after it have ended, and alloc_ready stays
+  // low until then. A second pulse while bist_busy is high is ignored, so it
+  // leaves the end where it was.
+  localparam int BIST_CYCLES = 10 * 256 + 512;
+
+  task automatic bist_in_sweep(int delay, int second_after, output longint end_cycle);
+    longint    release_cycle;
+    longint    started;
+    int        count;
+    bit        allocating;
+    bit [31:0] value;
+    rst = 1'b1;
+    repeat (4) next_cycle();
+    rst = 1'b0;
+    release_cycle = cycle;
+    repeat (delay) next_cycle();
+    bist_start = 1'b1;
+    next_cycle();
+    bist_start = 1'b0;
+    started = cycle;
+
+    count = 0;
+    while (bist_busy !== 1'b1 && count < 4) begin
+      next_cycle();
+      count++;
+    end
+    if (bist_busy !== 1'b1) begin
+      fail($sformatf("bist_busy still low %0d cycles after a bist_start pulse %0d cycles after rst fell", count, delay));
+      end_cycle = -1;
+      return;
+    end
+
+    allocating = 1'b0;
+    while (bist_busy === 1'b1 && cycle - started < 2 * BIST_CYCLES) begin
+      if (alloc_ready !== 1'b0 && !allocating) begin
+        fail($sformatf("alloc_ready high %0d cycles after a bist_start pulse %0d cycles after rst fell, while bist_busy is high",
+                       cycle - started, delay));
+        allocating = 1'b1;
+      end
+      if (second_after > 0 && cycle - started == second_after) begin
+        bist_start = 1'b1;
+        next_cycle();
+        bist_start = 1'b0;
+      end else begin
+        next_cycle();
+      end
+    end
+    end_cycle = cycle - release_cycle;
+    if (bist_busy !== 1'b0) begin
+      fail($sformatf("BIST started %0d cycles after rst fell still busy %0d cycles later", delay, cycle - started));
+      return;
+    end
+    if (cycle - started < BIST_CYCLES) begin
+      fail($sformatf("bist_busy fell %0d cycles after a bist_start pulse, sooner than March C- and the init sweep", cycle - started));
+    end
+    if (bist_done !== 1'b1 || bist_fail !== '0) begin
+      fail($sformatf("bist_done %b and bist_fail %b as bist_busy falls", bist_done, bist_fail));
+    end
+
+    count = 0;
+    while (alloc_ready !== 1'b1 && count < 4) begin
+      next_cycle();
+      count++;
+    end
+    if (alloc_ready !== 1'b1) fail("alloc_ready still low 4 cycles after bist_busy fell");
+    access(1'b0, BANK_REG_STATUS, 32'd0, value);
+    if (value[2:0] != 3'b101) fail($sformatf("BANK_STATUS reads %08h after BIST", value));
+  endtask
+
   initial begin
     bit [31:0] value;
     int        count;
     int        seed;
+    int        delays [8] = '{1, 2, 3, 100, 255, 400, 509, 511};
+    longint    end_cycles [8];
+    longint    repeated;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     repeat (8) next_cycle();
@@ -255,6 +333,15 @@ module corwen_bank_tb;
       repeat (1 + 2 * $urandom_range(0, 2)) next_cycle();
     end
     repeat (8) next_cycle();
+
+    // BIST started at points spread over the init sweep, then once more with
+    // a second pulse in the middle of the March test
+    foreach (delays[i]) bist_in_sweep(delays[i], 0, end_cycles[i]);
+    bist_in_sweep(delays[4], 1500, repeated);
+    if (repeated != end_cycles[4]) begin
+      fail($sformatf("a second bist_start pulse while bist_busy was high moved the end of BIST from cycle %0d to %0d after rst",
+                     end_cycles[4], repeated));
+    end
 
     $display("run bank ports: %0d cycles, %0d responses, %0d register answers", cycle, responses, answers);
     if (failures == 0) $display("BENCH PASS");

@@ -156,6 +156,39 @@ module corwen_tb;
   end
 
   // ==========================================================================
+  // Ready and credit outputs around a core reset
+  // ==========================================================================
+  // l2_req_ready, l2_din_ready and net_din_credit are 0 from the fall of
+  // rst_n until the init sweep after its release can have ended. They are
+  // checked at every change, 1 ps after it so that the logic has settled,
+  // and not only where the bench samples.
+  realtime reset_fall_ns    = 0.0;
+  realtime reset_release_ns = -1.0;
+
+  function automatic bit gated_outputs_closed();
+    return !rst_n || reset_release_ns < 0.0 || $realtime < reset_release_ns + 512.0 * period_ns;
+  endfunction
+
+  task automatic check_gated_outputs(string when);
+    #0.001;
+    if (gated_outputs_closed() && (l2_req_ready || l2_din_ready || net_din_credit)) begin
+      fail($sformatf("%s: l2_req_ready %b, l2_din_ready %b, net_din_credit %b, %0.3f ns after rst_n %s", when, l2_req_ready,
+                     l2_din_ready, net_din_credit, rst_n ? $realtime - reset_release_ns : $realtime - reset_fall_ns,
+                     rst_n ? "rose" : "fell"));
+    end
+  endtask
+
+  always @(negedge rst_n) begin
+    reset_fall_ns    = $realtime;
+    reset_release_ns = -1.0;
+    check_gated_outputs("at the fall of rst_n");
+  end
+
+  always @(posedge rst_n) reset_release_ns = $realtime;
+
+  always @(l2_req_ready or l2_din_ready or net_din_credit) check_gated_outputs("before the init sweep after a core reset has ended");
+
+  // ==========================================================================
   // Ring cycle
   // ==========================================================================
   always @(negedge ring_clk) begin

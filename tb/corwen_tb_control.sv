@@ -17,21 +17,68 @@ package corwen_tb_control_pkg;
 
   class corwen_tb_control extends corwen_tb_env;
 
+    string chain [$];
+    int    chain_index = 0;
+
     function new(string test_name, longint seed);
       super.new(test_name, seed);
     endfunction
 
+    static function bit runs(string name);
+      return name inside {"reset_core", "core_pulse", "reset_ring", "ring_pulse", "mbist", "bist_in_sweep", "bist_end",
+                          "ecc", "parity", "shift"};
+    endfunction
+
+    static function void split_names(string names, output string parts [$]);
+      int first;
+      parts.delete();
+      first = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          parts.push_back(names.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    endfunction
+
+    // Runs named together (test=A,B) follow each other in one simulation,
+    // each from its own power-on, and only the last one ends it.
     virtual task run_test();
-      case (test_name)
-        "reset_core": reset_core_run();
-        "reset_ring": reset_ring_run();
-        "mbist":      mbist_run();
-        "ecc":        ecc_run();
-        "parity":     parity_run();
-        "shift":      shift_run();
-        default:      fail($sformatf("no run named %s", test_name));
-      endcase
+      split_names(test_name, chain);
+      foreach (chain[i]) begin
+        if (!runs(chain[i])) begin
+          fail($sformatf("no run named %s", chain[i]));
+          end_run();
+          return;
+        end
+      end
+      for (chain_index = 0; chain_index < chain.size(); chain_index++) begin
+        test_name    = chain[chain_index];
+        cycle_origin = cycle;
+        case (test_name)
+          "reset_core":    reset_core_run();
+          "core_pulse":    core_pulse_run();
+          "reset_ring":    reset_ring_run();
+          "ring_pulse":    ring_pulse_run();
+          "mbist":         mbist_run();
+          "bist_in_sweep": bist_in_sweep_run();
+          "bist_end":      bist_end_run();
+          "ecc":           ecc_run();
+          "parity":        parity_run();
+          "shift":         shift_run();
+        endcase
+        if (total_failures() > 0) break;
+      end
+      if (total_failures() > 0) end_run();
     endtask
+
+    virtual function void end_run();
+      if (chain_index < chain.size() - 1 && total_failures() == 0) begin
+        note($sformatf("run %s passed, run %s follows", chain[chain_index], chain[chain_index + 1]));
+        return;
+      end
+      super.end_run();
+    endfunction
 
     // ========================================================================
     // Helpers
@@ -58,6 +105,33 @@ package corwen_tb_control_pkg;
       l2.request_enable   = 1'b1;
       first_access_armed  = 1'b1;
       first_request_armed = 1'b1;
+    endfunction
+
+    // Reset pulses from a chosen phase of their clock: a core reset from a
+    // quarter period after a rising edge of clk, a ring reset from a falling
+    // edge of ring_clk
+    task pulse_core_reset(real offset_periods, real width_periods);
+      after_rising_edge();
+      #(offset_periods * period_ns);
+      set_rst_n(1'b0);
+      #(width_periods * period_ns);
+      set_rst_n(1'b1);
+    endtask
+
+    task pulse_ring_reset(real offset_ns, real width_ns);
+      @(ring_tick);
+      #(offset_ns);
+      set_ring_rst_n(1'b0);
+      #(width_ns);
+      set_ring_rst_n(1'b1);
+    endtask
+
+    // mbist_done means that every sweep after the March tests has ended, so
+    // it never reads without init_done.
+    function void check_bist_status(bit [31:0] status, string when);
+      if (status[2] && !status[0]) begin
+        fail($sformatf("STATUS reads %04b %s: mbist_done without init_done", status[3:0], when));
+      end
     endfunction
 
     // ========================================================================
@@ -111,6 +185,38 @@ package corwen_tb_control_pkg;
       end
       network.din_enable = 1'b1;
       mixed_traffic(800, 45, 30);
+      finish_test(1'b1);
+    endtask
+
+    // ========================================================================
+    // Core reset pulses of two to three periods
+    // ========================================================================
+    // The agent is idle and fenced. Every pulse must be seen: the ready and
+    // credit outputs stay 0 until the init sweep after it has ended, which
+    // corwen_tb checks at every change of those outputs, and the sweep ends
+    // with 64 net_din line credits.
+    task core_pulse_run();
+      real offsets [4] = '{0.0, 0.23, 0.47, 0.71};
+      real widths [4]  = '{2.0, 2.3, 2.6, 3.0};
+      cycle_limit = 20000;
+      power_on();
+      fence();
+      foreach (widths[w]) begin
+        foreach (offsets[o]) begin
+          pulse_core_reset(offsets[o], widths[w]);
+          wait_ready(1500, $sformatf("after a core reset pulse of %0.1f periods", widths[w]));
+          wait_cycles(80);
+          if (network.din_credit_pulses != 64) begin
+            fail($sformatf("the agent issued %0d net_din credits after a core reset pulse of %0.1f periods, expected 64",
+                           network.din_credit_pulses, widths[w]));
+          end
+        end
+      end
+      expect_register(REG_AGENT_ID, 32'd0, 32'h7F, "AGENT_ID after the core reset pulses");
+      set_agent_id();
+      open_traffic();
+      make_pool(2);
+      mixed_traffic(600, 45, 30);
       finish_test(1'b1);
     endtask
 
@@ -243,6 +349,75 @@ package corwen_tb_control_pkg;
     endtask
 
     // ========================================================================
+    // Ring reset pulses of two to three ring_clk periods
+    // ========================================================================
+    // A ring reset alone keeps every register and leaves the core running.
+    // FILL_COUNT is written as the only access after a ring reset, and read
+    // again after a short one in mid-traffic. The read must lie between the
+    // fills delivered from the write's answer to the read's start and those
+    // from the write's start to the read's answer.
+    task ring_pulse_run();
+      real       widths [5]  = '{20.0, 21.5, 23.0, 25.0, 27.0};
+      real       offsets [5] = '{0.7, 2.9, 4.6, 6.3, 8.8};
+      int        write_start;
+      int        write_end;
+      int        read_start;
+      bit [31:0] value;
+      longint    start;
+      cycle_limit = 20000;
+      power_on();
+      make_pool(2);
+      fork
+        mixed_traffic(5 * 1300, 45, 30);
+      join_none
+      foreach (widths[k]) begin
+        pulse_ring_reset(3.0, 60.0);
+        write_start = model.fill_count;
+        write_register(REG_FILL_COUNT, 32'(random.next()));
+        write_end = model.fill_count;
+        wait_cycles(900);
+        pulse_ring_reset(offsets[k], widths[k]);
+        read_start = model.fill_count;
+        read_register(REG_FILL_COUNT, value);
+        note($sformatf("ring reset of %0.1f ns: FILL_COUNT reads %0d, %0d to %0d fills since the write", widths[k], value,
+                       read_start - write_end, model.fill_count - write_start));
+        if (value < 32'(read_start - write_end) || value > 32'(model.fill_count - write_start)) begin
+          fail($sformatf("FILL_COUNT reads %0d after a ring reset of %0.1f ns, though %0d to %0d fills were delivered since it was written",
+                         value, widths[k], read_start - write_end, model.fill_count - write_start));
+        end
+      end
+      wait fork;
+      drain(3000, "traffic across the ring reset pulses");
+      write_register(REG_FILL_COUNT, 32'd0);
+      model.fill_count = 0;
+
+      // MBIST as the only access after a ring reset, then short ring resets
+      fence();
+      model.tags_invalid();
+      l2.state.delete();
+      pulse_ring_reset(3.0, 60.0);
+      start = cycle;
+      write_register(REG_CONTROL, 32'h1);
+      if (last_outputs.l2_req_ready) fail("l2_req_ready still high once the write that starts MBIST is answered");
+      ready_seen = 1'b0;
+      wait_ready(6000, "after MBIST");
+      for (int k = 0; k < 2; k++) begin
+        pulse_ring_reset(k == 0 ? 1.9 : 7.4, k == 0 ? 20.0 : 23.0);
+        for (int i = 0; i < 400; i++) begin
+          @(core_tick);
+          if (!last_outputs.l2_req_ready) begin
+            fail($sformatf("l2_req_ready fell %0d cycles after a ring reset alone that followed MBIST", i));
+            break;
+          end
+        end
+      end
+      expect_register(REG_STATUS, 32'h5, 32'hF, "STATUS after ring resets that followed MBIST");
+      open_traffic();
+      mixed_traffic(400, 45, 30);
+      finish_test(1'b1);
+    endtask
+
+    // ========================================================================
     // Memory BIST through the ring
     // ========================================================================
     // The agent is idle and fenced. l2_req_ready stays low from the start of
@@ -288,6 +463,7 @@ package corwen_tb_control_pkg;
       polls  = 0;
       while (!status[2] && polls < 400) begin
         read_register(REG_STATUS, status);
+        check_bist_status(status, "while polling for the end of MBIST");
         polls++;
       end
       if (!status[2]) begin
@@ -332,6 +508,150 @@ package corwen_tb_control_pkg;
       run_bist(32'd0, 32'h1 << (37 - 32), 40'h00_0070_0201);
       open_traffic();
       finish_test(1'b0);
+    endtask
+
+    // ========================================================================
+    // MBIST started during the init sweep
+    // ========================================================================
+    // No BIST is in progress after a core reset, so a start written during
+    // the init sweep is taken. STATUS then reads 0010 until BIST has run to
+    // its end and 0101 after, and l2_req_ready stays low until the sweep
+    // after the March tests.
+    task bist_in_sweep_run();
+      int        reset_cycles [3] = '{300, 30, 120};
+      int        ring_waits [3]   = '{0, 10, 30};
+      longint    release_cycle;
+      longint    start;
+      longint    answered;
+      bit [31:0] status;
+      cycle_limit = 24000;
+
+      // The L2 request armed after the write waits through all of BIST
+      checks.hang_limit = 5000;
+      power_on();
+      foreach (reset_cycles[k]) begin
+        fence();
+        model.tags_invalid();
+        l2.state.delete();
+        set_core_reset(1'b1);
+        wait_cycles(reset_cycles[k]);
+        set_core_reset(1'b0);
+        release_cycle = cycle;
+        wait_ring_cycles(ring_waits[k]);
+        start = cycle;
+        write_register(REG_CONTROL, 32'h1);
+        answered = cycle - release_cycle;
+        note($sformatf("MBIST started by a write answered %0d cycles after the release of a %0d-cycle core reset", answered,
+                       reset_cycles[k]));
+        if (answered >= 512) fail("bench: the write that starts MBIST was answered after the init sweep");
+        arm_first_access({30'(700 + k), 8'(90 + k), 2'(k)});
+        set_agent_id();
+
+        status = '0;
+        while (!status[2] && cycle - start < 4500) begin
+          read_register(REG_STATUS, status);
+          check_bist_status(status, "after a start in the init sweep");
+          if (!status[2] && status[3:0] != 4'b0010) begin
+            fail($sformatf("STATUS reads %04b %0d cycles after a start in the init sweep, expected 0010 until BIST has ended",
+                           status[3:0], cycle - start));
+          end
+        end
+        if (!status[2]) begin
+          fail($sformatf("MBIST started by a write answered %0d cycles into the init sweep never ended: STATUS reads %04b %0d cycles after the write",
+                         answered, status[3:0], cycle - start));
+          return;
+        end
+        if (status[3:0] != 4'b0101) fail($sformatf("STATUS reads %04b at the end of MBIST, expected 0101", status[3:0]));
+        wait_ready(3000, "after MBIST started in the init sweep");
+        if (ready_rise - start < 10 * 256 + 512) begin
+          fail($sformatf("l2_req_ready rose %0d cycles after MBIST was started, sooner than March C- of a tag SRAM and the init sweep",
+                         ready_rise - start));
+        end
+        for (int b = 0; b < 4; b++) begin
+          expect_register(bank_register(b, BANK_STATUS), 32'h5, 32'h7, $sformatf("bank %0d BANK_STATUS after MBIST", b));
+        end
+        open_traffic();
+        drain(2000, "first access after MBIST");
+      end
+      checks.hang_limit = 3000;
+      open_traffic();
+      make_pool(2);
+      mixed_traffic(400, 45, 30);
+      finish_test(1'b1);
+    endtask
+
+    // ========================================================================
+    // STATUS at the end of MBIST
+    // ========================================================================
+    // STATUS is read back to back across the end of BIST. Each round starts
+    // its reads two ring cycles later than the one before, so the rounds
+    // together sample STATUS every few core cycles there. It must read 0010
+    // until every sweep has ended and 0101 from then on. ring_clk runs at
+    // 400 MHz, as in the register map run, so that a read takes few core
+    // cycles. A second start during the last round must change nothing.
+    task bist_end_run();
+      int        rounds = 8;
+      longint    start;
+      longint    duration [$];
+      int        done_reads;
+      longint    sent;
+      longint    longest;
+      bit [31:0] status;
+      cycle_limit = 40000;
+      checks.hang_limit = 5000;
+      ring_period_ns = 2.5;
+      power_on();
+      longest = 0;
+      for (int k = 0; k < rounds; k++) begin
+        fence();
+        model.tags_invalid();
+        l2.state.delete();
+        start = cycle;
+        write_register(REG_CONTROL, 32'h1);
+        if (last_outputs.l2_req_ready) fail("l2_req_ready still high once the write that starts MBIST is answered");
+        ready_seen = 1'b0;
+        arm_first_access({30'(710 + k), 8'(100 + k), 2'(k)});
+        if (k == rounds - 1) begin
+          wait_until(start + 1500);
+          write_register(REG_CONTROL, 32'h1);
+        end
+
+        wait_until(start + 10 * 256 + 300);
+        wait_ring_cycles(2 * k);
+        done_reads = 0;
+        while (done_reads < 3 && cycle - start < 6000) begin
+          sent = ring_cycle;
+          read_register(REG_STATUS, status);
+          if (ring_cycle - sent > longest) longest = ring_cycle - sent;
+          if (status[3:0] == 4'b0010 && done_reads == 0) continue;
+          if (status[3:0] != 4'b0101) begin
+            fail($sformatf("STATUS reads %04b %0d cycles after MBIST was started, expected 0010 until its sweeps have ended, then 0101",
+                           status[3:0], cycle - start));
+          end
+          done_reads++;
+        end
+        if (done_reads == 0) fail($sformatf("MBIST never ended in round %0d", k));
+        wait_ready(3000, "after MBIST");
+        duration.push_back(ready_rise - start);
+        if (ready_rise - start < 10 * 256 + 512) begin
+          fail($sformatf("l2_req_ready rose %0d cycles after MBIST was started, sooner than March C- of a tag SRAM and the init sweep",
+                         ready_rise - start));
+        end
+        open_traffic();
+        drain(2000, "first access after MBIST");
+      end
+      note($sformatf("MBIST took %0d cycles to l2_req_ready, %0d with a second start; a STATUS read takes up to %0d ring cycles",
+                     duration[0], duration[rounds - 1], longest));
+      if (longest > 2 * rounds) fail($sformatf("bench: %0d rounds leave gaps in the reads of STATUS", rounds));
+      if (duration[rounds - 1] > duration[0] + 8 || duration[rounds - 1] < duration[0] - 8) begin
+        fail($sformatf("a second start during MBIST moved l2_req_ready by %0d cycles", duration[rounds - 1] - duration[0]));
+      end
+      ring_period_ns = 10.0;
+      checks.hang_limit = 3000;
+      open_traffic();
+      make_pool(2);
+      mixed_traffic(400, 45, 30);
+      finish_test(1'b1);
     endtask
 
     // ========================================================================

@@ -434,16 +434,11 @@ package corwen_tb_regmap_pkg;
     // ========================================================================
     // Run
     // ========================================================================
-    // A control run may come first in the same simulation (test=NAME,regmap),
-    // which keeps the bench within its number of runs. Its end then hands
-    // over to the register map instead of finishing.
+    // Control runs may come first in the same simulation (test=A,B,regmap),
+    // which keeps the bench within its number of runs. The end of the last
+    // one then hands over to the register map instead of finishing.
     virtual task run_test();
       if (first_run != "") begin
-        if (!(first_run inside {"reset_core", "reset_ring", "mbist", "ecc", "parity", "shift"})) begin
-          fail($sformatf("no run named %s to come before the register map", first_run));
-          end_run();
-          return;
-        end
         test_name = first_run;
         super.run_test();
         first_done   = 1'b1;
@@ -457,7 +452,8 @@ package corwen_tb_regmap_pkg;
 
     virtual function void end_run();
       if (first_run != "" && !first_done && total_failures() == 0) begin
-        note($sformatf("run %s passed, the register map follows", first_run));
+        if (chain_index < chain.size() - 1) super.end_run();
+        else note($sformatf("run %s passed, the register map follows", test_name));
         return;
       end
       super.end_run();
