@@ -94,8 +94,17 @@ bank-route: NUM_CORES := 10
 bank-cts: bank-inputs
 	$(BANK_BACKEND) cts
 
+# The ECO in the fill step fails when its route stops with DRT-1231 and
+# names the pins in eco_access.txt (flow/corwen_bank/eco.tcl); it is run
+# again as long as each failure adds pins, up to five tries.
 bank-route: bank-inputs
-	$(BANK_BACKEND) route
+	@for try in 1 2 3 4 5; do \
+	    before=$$(cat $(BANK_BUILD)/results/eco_access.txt 2>/dev/null | wc -l); \
+	    $(BANK_BACKEND) route && break; \
+	    after=$$(cat $(BANK_BUILD)/results/eco_access.txt 2>/dev/null | wc -l); \
+	    [ $$after -gt $$before ] && [ $$try -lt 5 ] || exit 1; \
+	    echo "bank-route: the ECO's route named $$((after - before)) pins without access; running it again"; \
+	done
 
 bank-gds: bank-inputs
 	$(BANK_BACKEND) finish

@@ -143,8 +143,9 @@ export PRE_DETAIL_ROUTE_TCL   = $(BANK_FLOW)/fill.tcl
 # The router's passes are bounded, so that a database is always written
 # within a working session; a run that ends with violations is a failed
 # run. Run R24 (with more buffers from the slew margin) was at 3
-# violations after pass 10, where R22 had reached none after pass 9.
-export DETAILED_ROUTE_END_ITERATION = 20
+# violations after pass 10, where R22 had reached none after pass 9. R54
+# was still at 23, beside the pin edge's power vias, after pass 20.
+export DETAILED_ROUTE_END_ITERATION = 40
 
 # ============================================================================
 # ECO after detailed routing

@@ -80,13 +80,49 @@ if {[llength $buffers] && [lindex $buffers 0] ne ""} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+
+    # As at the top, the route can stop with DRT-1231 on a pin that the ECO
+    # did not touch (R54: u_pending.g_entry[38].address[29]/SE). The pins that
+    # it names go to eco_access.txt and the stage fails; make runs it again,
+    # and that attempt routes those pins' nets again too.
+    set access_file $::env(RESULTS_DIR)/eco_access.txt
+    if {[file exists $access_file]} {
+        set list [open $access_file]
+        foreach pin [split [string trim [read $list]] \n] {
+            set slash [string last / $pin]
+            set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                puts "ECO: $pin of $access_file is not in this database"
+                continue
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend touched [$iterm getNet]
+            }
+        }
+        close $list
+    }
     foreach net $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
-    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {![string match *DRT-1231* $message] || ![llength $found]} {
+            error $message
+        }
+        set list [open $access_file a]
+        foreach {- pin} $found {
+            puts $list $pin
+        }
+        close $list
+        error "eco.tcl: detailed routing stopped with DRT-1231 on [expr {[llength $found] / 2}] pins, added to $access_file; run the stage again"
+    }
     puts "ECO: $count buffers inserted and routed"
 } else {
     puts "ECO: no buffers to insert"
