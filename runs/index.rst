@@ -125,6 +125,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R53 | corwen_ca  | ECO round 1 (40)     | -87.2   | n/a      | +9.0      | 0        | 19  | stopped            | 4ab048f|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R54 | corwen_bank| ECO route (41)       | +21.3   | 0        | +3.8      | 0        | 960 | stopped            | 3b8d80b|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -205,7 +207,10 @@ clocks (port skew) and electrical (one pin) stay open. Its build folder did not 
 machine's replacement. (40) make signoff from a clean checkout (record
 R53): the partition signed off; the top's figures are round 1 of the ECO's analysis on its
 own routed database, whose detailed route ended with 19 markers for the ECO to route again;
-stopped in round 2 (round 1 routed on its third try).
+stopped in round 2 (round 1 routed on its third try). (41) The partition laid out again with the RTL
+repairs of commit 9c8786f (record R54): the ECO analysis' reading after its swaps on the
+route of 40 passes, which ended with 4 violations; the ECO's route stalled near 960
+violations and was stopped.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -270,4 +275,5 @@ flow/reports/signoff_excerpt.py from R51's sign-off report.
 .. include:: r51_top_eco_two_rounds.rst
 .. include:: r52_top_eco_two_rounds_limits.rst
 .. include:: r53_make_signoff_clean.rst
+.. include:: r54_repairs_partition_route.rst
 .. include:: burn_down.rst

@@ -14,8 +14,16 @@ The picture is the top as routed in run R51 (R47's route after two rounds of the
 drawn with the partitions as their abstracts (runs/corwen_ca_routed.png is the full size,
 runs/corwen_bank_routed.png the routed partition of R36).
 
-The design is **not signed off**. The last `make signoff` that ran to its end from a clean
-checkout is run R41, of commit ed5af3a (release 1.0, below): the partition gave SIGNOFF
+The design is **not signed off**, and no layout carries the RTL of commit 9c8786f, which
+repairs four defects found at the ports (a BIST started during the init sweep never ended,
+a short ring reset performed the last register write again, a short core reset let the
+ready outputs high after its release, STATUS read 0100 at the end of BIST) and gives the
+partition's SRAM setup checks their 10% derate. Run R54 laid the partition out again with
+that RTL and was stopped in the ECO of its fill step, whose route did not converge beside
+the south pin edge (record R54); the top was synthesized (35,493 cells) and not placed.
+The figures below that come from layouts are of the RTL before the repair.
+
+The last `make signoff` that ran to its end from a clean checkout is run R41, of commit ed5af3a (release 1.0, below): the partition gave SIGNOFF
 PASS (28 checks; setup +21.6 ps at SS, hold +5.8 ps at FF, IR 0.235%) and the top SIGNOFF
 FAIL with 24 checks passed. Run R53, `make -j5 signoff` from a clean checkout of commit
 4ab048f on an empty cache, rebuilt and signed off the partition again with the same figures
@@ -43,7 +51,7 @@ following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.6 ps at SS, hold +5.8 ps at FF in all three modes | runs R36 (commit f913c7b), R39 (bb8f791) and R41 (ed5af3a) |
+| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.6 ps at SS, hold +5.8 ps at FF in all three modes, without the derate of the SRAMs' setup checks. With it, and the repaired RTL, the ECO's own analysis read +21.3 ps and +3.8 ps on R54's route, which did not finish | runs R36 (commit f913c7b), R39 (bb8f791) and R41 (ed5af3a); R54 (3b8d80b) |
 | Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R52: met at every corner in all three modes, setup +6.5 ps, hold +9.0 ps. R51: output setup -46.3 ps on 4 net_dout ports, hold -26.8 ps at FF. R49 (one ECO round): setup -158.4 ps on 7 endpoints. R41 (clean checkout of ed5af3a): output setup -39.4 ps, hold -36.2 ps at SS | runs R52 (commit 45b1d95), R51 (3ab4fae), R49 (6426567), R41 (ed5af3a) |
 | Flat timing, both levels in one session | met in all three modes at SS and FF | fails on R51: func setup -79.3 ps at slow on 13 endpoints (net_dout[112] output) and hold -26.8 ps at fast on 20 (net_dout[3]), capture the same (-78.9 / -26.8 ps); shift passes (setup +43.9 ps on u_bank0's entry_forward[42] scan input, hold +10.5 ps). R41: func setup -54.3 ps and hold -23.5 ps | `make flat-timing` on R51's sign-off extraction (FLAT_TOP_RUN), one corner a session, and in R41 |
 | Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, clock slew 31.7 ps at TT, port registers within 30.0 ps (R41); top: port registers up to 84.6 ps from the mean at SS with 16 of 1,420 over the 50 ps limit (u_l2_path.stage_data_q[26] late; 59.6 ps at TT, 55.3 ps at FF), 19 of 1,467 over in capture mode (the scan-end register before scan_out[7] 108 ps early); clock slew met (R52; R51: 33 over and 111.0 ps of clock slew, R41: 178 over); 2,547 hold buffers from the tree's repair (R41: 8,832) | runs R52, R51, R47, R41 |
@@ -57,10 +65,12 @@ following table.
 | At-speed capture | two clk pulses to every domain, captured state as the logic's next state | passes: every domain pulsed at edges 7 and 8 only, 126,552 register states compared over four patterns, none differs; fails on its two bad inputs | `make capture-netlist`, `capture-netlist-bad` in R41 |
 | Register map | every register's reset, write and read back, and both resets alone | passes through the ring at both levels' benches (`test=reset_ring,regmap`) | sign-off bench R41 |
 | Bench on netlists | every run passes from random starts and all ones | partition 24 of 24, top 24 of 24 | sign-off gatesim R41 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.9% and 99.8% | sign-off R41 |
-| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%; top 96.7% and 100% | sign-off R41 |
-| Cells | about 121,000 placed in all | 121,038 logic cells over both levels (sign-off's all_levels_cells, synthesized cells with buffers and ties aside); placed: partition 30,216, top 53,497, 174,361 in all | run R41 |
-| Sign-off | SIGNOFF PASS at both levels, all modes | partition: SIGNOFF PASS (R41, R48, and R53 from a clean checkout of 4ab048f with 29 checks). Top: not signed off; R52 passed 25 checks and met slack, and clocks (port register skew) and electrical (one pin, 2.2 ps over) stay open under signoff/pending | runs R41, R48, R52, R53 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 99.87% and 99.84% | `make ci-function` on commit b82b33f (R41: the same) |
+| Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%; top 93.3% (28 of 30) and 100% | `make ci-function` on commit b82b33f (R41: top 96.7%) |
+| Cells, placed | about 121,000 placed in all | **missed**: 174,361 placed (partition 30,216 four times, top 53,497), 44% over | run R41 |
+| Cells, top synthesized | 17,000 estimated; sign-off's bar 25,500 | **missed**: 35,493 cells (about 33,100 without buffers and ties), 2.1 times the estimate; under signoff/pending | `make top-synth` in R54 (commit 9c8786f) |
+| Cells, partition synthesized | 26,000 estimated; sign-off's bar 39,000 | 24,148 cells | `make bank-place` in R54 (commit 9c8786f) |
+| Sign-off | SIGNOFF PASS at both levels, all modes | RTL of commit 9c8786f: neither level laid out to its end (R54 stopped in the partition's ECO). Earlier RTL: partition SIGNOFF PASS (R41, R48, and R53 from a clean checkout of 4ab048f with 29 checks); top not signed off, R52 passed 25 checks and met slack, and clocks (port register skew) and electrical (one pin, 2.2 ps over) stay open under signoff/pending with the top's size | runs R41, R48, R52, R53, R54 |
 
 ## What is closed and what is open
 
@@ -76,7 +86,7 @@ each failing on its bad input. The integration notes give the views, pins, block
 supply, clock entry and test setup (doc/integration.rst), and the register map gives
 every field with its reset and what each reset alone does (doc/interface.rst).
 
-Closed since the first pass, at the partition: everything. Its runs R36, R39 and R41 gave
+Closed since the first pass, at the partition with the RTL before commit 9c8786f: everything. Its runs R36, R39 and R41 gave
 SIGNOFF PASS with the same figures (IR 0.235%, port registers within 10 um of their pins,
 setup, hold and slew met after the routed database's threshold-voltage swaps and buffers,
 clocks within 31.7 ps of slew and 30.0 ps of port skew, routing, DRC and LVS with no
@@ -100,6 +110,15 @@ of its own, clock repeaters timed in the analysis), the scan ports' registers mi
 from the ECO's port register list, and 16 of the 17 slew pins.
 
 Open:
+- The layout of the repaired RTL (commit 9c8786f). R54's partition route ended its
+  40 passes with 4 violations on M3 beside the power vias at the south pin edge
+  (x = 41 to 56 um), and the ECO's route, with 19 slew buffers mostly in that corner and
+  the net of u_pending.g_entry[38].address[29]/SE (which stopped the incremental route
+  with DRT-1231) routed again, stalled near 960 violations. The corner needs relief before
+  routing (its cell density, or the global router's M2 and M3 capacity there), then the
+  partition's sign-off, views and the top's whole flow. The top's partition clock gates
+  now go to ICGx4 before the tree (commit 85ec543, for u_bank0's scan window in R53);
+  that change has not been judged at global route.
 - The top, not signed off (R52: slack met, 25 checks passed). The classes and their causes
   as far as read (runs/burn_down.rst, records R47 to R52):
   - Port register skew: 16 of 1,420 over at SS, worst 84.6 ps, u_l2_path.stage_data_q[26]
@@ -130,19 +149,29 @@ Open:
   outputs and hold -26.8 ps (R51's top misses); shift passes. On R41, shift, one corner a
   session: setup -0.8 ps on u_bank0's
   entry_forward[42] scan input and hold -1.4 ps.
-- Two behaviours that a bench probe found and that no bench run checks yet: a foreign
-  request that hits a pending entry whose tag write stored bad parity (ERR_INJECT) is
-  answered 0x17 where the reference model expects 0x10, and after a 3 ns core reset pulse
-  l2_req_ready can read high in the first cycle after release, before the init sweep.
-  The likely cause is that the output is its flop ANDed with rst_n, and the flop is
-  cleared only once the synchronized reset arrives.
+- No bench run checks a foreign request that hits a pending entry whose way stored bad
+  parity through ERR_INJECT. The design answers a GetS there 0x17, as the Corwen-CA
+  Interface, Bank registers, states, and the testbench's reference model still expects
+  0x10.
+- The ready outputs' reset gating holds them low from the fall of rst_n for a pulse of two
+  clk periods whose first edge samples it cleanly. A fall within the setup window of that
+  edge, with a pulse of exactly two periods, can leave one edge between the rise of rst_n
+  and the synchronized reset; the synchronizer's first stage is not used for the gating,
+  because it must feed only its second stage.
+- The top's mutant run leaves two survivors: the clock mux's select, and bank 1's
+  alloc_ready stuck at 1 in the BIST controller's banks_ready, which no legal input tells
+  apart because an idle agent's four banks end BIST in the same cycle. The bench's
+  `bist_end` run reads STATUS with ring_clk at 400 MHz, as the register-map run does,
+  outside the specification's 100 MHz.
 - scan_en must fall with the setup and hold of the clock gates' enable and the scan flops'
   SE to clk, as any synchronous control; no mode of the constraints times that edge,
   because they hold scan_en constant in shift and capture (Corwen-CA Integration Notes,
   Test setup).
-- The shift clock generator has no reset. The test setup holds scan_en low for 8 clk
-  cycles before the first shift, and one edge is enough from every power-up state
-  (Corwen-CA Integration Notes, Test setup).
+- The shift clock generator has no reset and acts on scan_en through a two-flop
+  synchronizer, so scan_en must stay low for at least 9 rising edges of clk at power-up
+  and each time it falls (Corwen-CA Integration Notes, Test setup). `make capture-netlist`
+  holds it low for 9 before its first shift since commit 1d60170 and has not run since;
+  its power-up check looks only at the order of the shift pulses.
 - Sign-off's LVS well check counts a tap only if its master is in the top's own database,
   so the top uses the partition's LVT tap cell; with another tap master every partition
   n-well reads as untied although the partition's own LVS passes.
@@ -165,6 +194,14 @@ unchanged. The figures that stand with the RTL are given in the following table.
 | Top utilization | 48.3% of the core less macros and halos | `make stats-top` on R41 |
 | rtl check | passes on both levels' routed netlists | R41 |
 | Coverage | partition 100% / 100%, top 99.87% / 99.84% of lines and branches | R41 |
+
+Commit 9c8786f repairs four defects, each with a bench run that fails on the RTL before
+it (commit b82b33f, record R54): a BIST start during the init sweep is held until the
+sweep ends (the partition's BIST engine and the bank's init flag), BIST ends only once
+every bank takes allocations again so that mbist_done and init_done are set together
+(the top's BIST controller and request fanout), the ready and credit outputs are also
+gated by the synchronized core reset and the unit's reset copy, and the crossing's core
+half stays in reset until the ring half has been reset. It touches both levels.
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
@@ -203,7 +240,7 @@ and may be a link to a cache folder.
 | `make model` | the Murphi protocol and pipeline models (rumur) |
 | `make bank-place`, `bank-cts`, `bank-route`, `bank-gds`, `bank-views` | the partition's stages and hand-off views |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-gds`, `top-views`, `top-routed-image` | the top's stages (global route and its repair alone with `top-grt`), hand-off views and routed picture |
-| `make -j5 signoff` | both levels from a clean checkout, the sign-off command on each, the views and the project's own checks; the build steps run one at a time, and after the top's sign-off its views and four groups of scripts side by side. In R53 the partition was signed off 38 minutes after the start and the top's detailed route ended 3 hours after; R41 took about four hours in all. It lists every miss and fails at the end |
+| `make -j5 signoff` | both levels from a clean checkout, the sign-off command on each, the views and the project's own checks; the build steps run one at a time, and after the top's sign-off its views and four groups of scripts side by side. In R53 the partition was signed off 38 minutes after the start and the top's detailed route ended 3 hours after; R41 took about four hours in all. Each level's ECO route is run again, up to five times, while its stops with DRT-1231 name new pins. It lists every miss and fails at the end |
 | `make stats-bank`, `stats-top`, `clock-tree-bank`, `clock-tree-top`, `flat-timing` | SLVT share, utilization and scan chains; clock insertion and skew; flat timing in sta, one corner a session |
 | `make top-port-skew` | the top's port register clock arrivals against the mean as sign-off takes them, on a stage's database (`PORT_SKEW_ODB`) with sign-off's, the flow's or the placement's parasitics (`PORT_SKEW_PARASITICS`); a diagnostic |
 | `make scan-flush-bank`, `scan-flush-top`, `capture-netlist`, `mbist-netlist`, `reset-xcheck-netlist` | gate-level scan flush, at-speed capture, memory BIST through the ring and four-state reset on the netlists |
