@@ -195,7 +195,7 @@ $(RESULTS_DIR)/3_3_place_gp.odb: \
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: \
     $(wildcard $(BANK_SETTINGS)/clock.mk) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SDC_FILE)
-$(RESULTS_DIR)/5_1_grt.odb: $(wildcard $(BANK_SETTINGS)/routing.mk)
+$(RESULTS_DIR)/5_1_grt.odb: $(wildcard $(BANK_SETTINGS)/routing.mk) $(PRE_GLOBAL_ROUTE_TCL)
 $(RESULTS_DIR)/5_2_route.odb: \
     $(wildcard $(BANK_SETTINGS)/detailed.mk) $(PRE_DETAIL_ROUTE_TCL)
 $(RESULTS_DIR)/5_3_fillcell.odb: \

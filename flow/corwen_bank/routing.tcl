@@ -16,3 +16,12 @@ set_global_routing_layer_adjustment M2    0.35
 set_global_routing_layer_adjustment M3    0.25
 set_global_routing_layer_adjustment M4    0.15
 set_global_routing_layer_adjustment M5-M6 0.0
+
+# R54's detailed route left its last violations, spacing to the power vias'
+# M3 pads, at the south pin edge between x = 41 and 56 um, where the port
+# registers' pin wires meet the grid's M2 to M5 vias, and the ECO's slew
+# buffers there kept its route from converging. The global router takes
+# less of M2 and M3 in that band, so that nets that only pass through it
+# go round.
+set_global_routing_region_adjustment {36 1.08 68 12} -layer M2 -adjustment 0.55
+set_global_routing_region_adjustment {36 1.08 68 12} -layer M3 -adjustment 0.45
