@@ -172,7 +172,11 @@ dict for {name slow} $slow_nets {
         set x [expr {($x + $cx / [llength $slow]) / 2}]
         set y [expr {($y + $cy / [llength $slow]) / 2}]
     }
-    lappend buffers [list slew $name BUFx4_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $slow]
+    # A BUFx4 that took eight slow address inputs spread over the pending
+    # table (R54, net6014) left them at 0.31 ns at sign-off, so more than
+    # four slow loads get a BUFx12f.
+    set cell [expr {[llength $slow] > 4 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    lappend buffers [list slew $name $cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $slow]
 }
 
 # Clock slew: in R34 one branch net of the ungated tree, a BUFx12 at the
