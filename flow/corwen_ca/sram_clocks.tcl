@@ -38,11 +38,6 @@ foreach bank {0 1 2 3} {
     if {$gate eq "NULL" || $partition eq "NULL"} {
         error "sram_clocks.tcl: no clock gate or partition for bank $bank"
     }
-    # An ICGx1 drove the partition's clk pin with 180 ps of slew at SS
-    # (R53), which raised u_bank0's setup arc at its scan inputs to 46 ps.
-    # The gate is taken at x4.
-    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-
     set pin_box   [[$partition findITerm clk] getBBox]
     set outline   [$partition getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
