@@ -172,41 +172,11 @@ dict for {name slow} $slow_nets {
         set x [expr {($x + $cx / [llength $slow]) / 2}]
         set y [expr {($y + $cy / [llength $slow]) / 2}]
     }
-    if {[llength $slow] <= 4} {
-        lappend buffers [list slew $name BUFx4_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $slow]
-        continue
-    }
-
-    # Eight slow address inputs spread over the pending table (R54, net6014)
-    # stayed at 0.31 ns behind one BUFx4 and at 0.23 ns behind one BUFx12f,
-    # nearly the same at every corner, so the wire beyond the buffer sets
-    # their slew. More than four slow loads are taken in groups of up to
-    # four along the net's longer side, each by a BUFx4 at its centre.
-    set places {}
-    foreach pin_name $slow {
-        lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found px py
-        lappend places [list $pin_name $px $py]
-    }
-    set xs [lmap place $places {lindex $place 1}]
-    set ys [lmap place $places {lindex $place 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set places [lsort -integer -index [expr {$wide ? 1 : 2}] $places]
-    set groups [expr {([llength $places] + 3) / 4}]
-    set size [expr {([llength $places] + $groups - 1) / $groups}]
-    for {set first 0} {$first < [llength $places]} {incr first $size} {
-        set group [lrange $places $first [expr {$first + $size - 1}]]
-        set gx 0
-        set gy 0
-        foreach place $group {
-            incr gx [lindex $place 1]
-            incr gy [lindex $place 2]
-        }
-        set gx [expr {$gx / [llength $group]}]
-        set gy [expr {$gy / [llength $group]}]
-        lappend buffers [list slew $name BUFx4_ASAP7_75t_L [ord::dbu_to_microns $gx] [ord::dbu_to_microns $gy] \
-            [lmap place $group {lindex $place 0}]]
-    }
+    # A BUFx4 that took eight slow address inputs spread over the pending
+    # table (R54, net6014) left them at 0.31 ns at sign-off, so more than
+    # four slow loads get a BUFx12f.
+    set cell [expr {[llength $slow] > 4 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    lappend buffers [list slew $name $cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $slow]
 }
 
 # Clock slew: in R34 one branch net of the ungated tree, a BUFx12 at the
