@@ -127,6 +127,10 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R54 | corwen_bank| ECO route (41)       | +21.3   | 0        | +3.8      | 0        | 960 | stopped            | 3b8d80b|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R54 | corwen_bank| sign-off (42)        | +22.9   | 0        | +7.2      | 0        | 0   | SIGNOFF FAIL (42)  | b33c8e2|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R54 | corwen_ca  | global route (43)    | -129.7  | n/a      | met       | 0        | n/a | stopped            | 85ec543|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -210,7 +214,10 @@ own routed database, whose detailed route ended with 19 markers for the ECO to r
 stopped in round 2 (round 1 routed on its third try). (41) The partition laid out again with the RTL
 repairs of commit 9c8786f (record R54): the ECO analysis' reading after its swaps on the
 route of 40 passes, which ended with 4 violations; the ECO's route stalled near 960
-violations and was stopped.
+violations and was stopped. (42) The partition's second layout, with the global router's band
+along the south pin edge (record R54): 28 checks passed, electrical failed on 8 pins of one
+net (0.2271 ns at SS). (43) The top built against the first partition views with the
+partition clock gates at ICGx4, after the repair's second round; stopped.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and

@@ -5,9 +5,10 @@ Four RTL defects found at the agent's ports were repaired (commit 9c8786f), and 
 partition's SRAM setup checks took the 10% derate that the top's already had. Each
 defect got a bench run that fails on commit 53962c4 and passes on the repair (commit
 b82b33f). The partition was then laid out again by ``make -j5 signoff`` on an empty
-cache, from commit 85ec543 on, and stopped in the ECO of its fill step, whose route did
-not converge. No layout of either level carries the repair yet, and neither level was
-signed off in this run.
+cache. Its first layout stopped in the ECO of its fill step, whose route did not
+converge; the second, with less of M2 and M3 for the global router along the south pin
+edge, routed clean and was signed off with one miss, slew on one net. The top was taken
+through global route only.
 
 **Repairs.** The table gives each defect with its cause and the change.
 
@@ -59,7 +60,7 @@ repair:
   does, so that eight rounds of back-to-back reads can fall across the 8-cycle window.
   That ring clock is outside the specification's 100 MHz.
 
-**Partition route.** The first route ended its 20 passes with 23 violations, metal
+**Partition, first layout.** The route ended its 20 passes with 23 violations, metal
 spacing to the power vias' M3 pads beside the south pin edge (x = 41 to 56 um, y = 4 to
 9 um), and the ECO's incremental route stopped at once with DRT-1231 on
 u_pending.g_entry[38].address[29]/SE. An incremental route of the same database with no
@@ -77,10 +78,46 @@ violations at 40% of its first pass, which points to the buffers' nets in the cr
 corner as the cause of the stall. Earlier partitions (R25 to R30) read -36 to -69 ps before swaps with up
 to 45 slew pins, and R34 placed 7 buffers.
 
-What it decided: the repairs and their tests stand, but this placement of the
-partition, which differs from R53's by the repair's few cells, crowds the south pin edge
-so that the detailed route cannot finish there and the ECO's slew buffers make it worse.
-The next run has to relieve that corner before routing (the pin edge's cell density or
-the global router's capacity on M2 and M3 there), and the top's clock gate change of
-commit 85ec543 has not been judged at global route. Excerpts are in
-r54_bank_route_excerpt.txt.
+**Partition, second layout.** Commit 2591e9f takes less of M2 and M3 from the global
+router in a band along the south pin edge (x = 36 to 68 um, y up to 12 um). Global route
+then had no overflow, as before, and the detailed route ended with no violation after 10
+passes (16,202, 6,848, 5,882, 733, 206, 112, 24, 8, 8, 0). The ECO read setup -65.8 ps
+before swaps and +23.5 ps after 284 of them, and placed 17 buffers; its route reached no
+violation in 8 passes. Sign-off on that database gave 28 checks passed and electrical
+failed: 8 address inputs of the pending table (u_pending.g_entry[*].address[25]/D) at up
+to 0.3136 ns of slew at SS, behind the one BUFx4 that the ECO put on net6014 for them.
+
+Two further ECOs on the same route, each signed off (the route and GDS redone in a copy of
+the build folder):
+
+======================================  =========================================  ==========================
+ECO for net6014's eight slow loads      Sign-off, electrical                        Commit
+======================================  =========================================  ==========================
+one BUFx4 half way to the loads         8 pins over, worst 0.3136 ns at SS          2591e9f
+one BUFx12f half way to the loads       8 pins over, worst 0.2271 ns at SS          c47f3fe
+a BUFx4 at the centre of each four      5 pins over, the buffers' own inputs,       b673389
+                                        worst 0.3837 ns at SS
+one BUFx12f (committed)                 8 pins over, worst 0.2271 ns at SS          b33c8e2
+======================================  =========================================  ==========================
+
+The slew behind the BUFx12f is nearly the same at every corner (0.2271, 0.2226 and
+0.2232 ns at SS, TT and FF), so the wire beyond the buffer sets it, and the groups moved
+the slow edge to the buffers' inputs, as the analysis' comment foresaw. The second ECO's
+sign-off also failed DRC and LVS because the copied build folder's KLayout technology
+file pointed at the cell LEFs by relative paths from the old folder, so its GDS was
+merged without them; the file was made again for the last two.
+
+**Top.** The top was synthesized (35,493 cells) and built against the first partition
+views through global route with the partition clock gates at ICGx4 (commit 85ec543). The
+repair's second round ended at setup -129.7 ps on u_bank0/scan_in[2], worse than R53's
+-76.0 ps on the same window, hold met. The gates went back to ICGx1 (commit eb75da1),
+and the run was stopped before its detailed route.
+
+What it decided: the repairs and their tests stand. The pin edge's band on M2 and M3 lets
+the partition route and its ECO converge, and the partition with the repaired RTL now
+misses only slew on one broadcast net of the pending table, which one buffer cannot
+mend. The committed flow's sign-off (commit b33c8e2) read setup +22.9 ps at SS, hold
++7.2 ps at FF, IR 0.272%, 30,101 placed cells, port registers within 36.3 ps and clock
+slew 47.1 ps, and passed 28 checks. The ICGx4 gate does not help u_bank0's scan window. Excerpts of the first layout
+are in r54_bank_route_excerpt.txt, and the last sign-off's verdict lines in
+r54_bank_signoff_excerpt.txt.

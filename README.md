@@ -19,9 +19,13 @@ repairs four defects found at the ports (a BIST started during the init sweep ne
 a short ring reset performed the last register write again, a short core reset let the
 ready outputs high after its release, STATUS read 0100 at the end of BIST) and gives the
 partition's SRAM setup checks their 10% derate. Run R54 laid the partition out again with
-that RTL and was stopped in the ECO of its fill step, whose route did not converge beside
-the south pin edge (record R54); the top was synthesized (35,493 cells) and not placed.
-The figures below that come from layouts are of the RTL before the repair.
+that RTL. Once the global router took less of M2 and M3 along the south pin edge, its
+route and ECO converged, and sign-off passed 28 checks (setup +22.9 ps at SS, hold +7.2 ps
+at FF, IR 0.272%) and failed electrical alone: 8 address inputs of the pending table on one
+net at up to 0.2271 ns of slew, listed under signoff/pending (record R54, commit b33c8e2).
+The top was synthesized (35,493 cells) and built through global route against the
+partition's first views, then stopped. The top's other figures below are of the RTL before
+the repair.
 
 The last `make signoff` that ran to its end from a clean checkout is run R41, of commit ed5af3a (release 1.0, below): the partition gave SIGNOFF
 PASS (28 checks; setup +21.6 ps at SS, hold +5.8 ps at FF, IR 0.235%) and the top SIGNOFF
@@ -51,7 +55,7 @@ following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off: setup +21.6 ps at SS, hold +5.8 ps at FF in all three modes, without the derate of the SRAMs' setup checks. With it, and the repaired RTL, the ECO's own analysis read +21.3 ps and +3.8 ps on R54's route, which did not finish | runs R36 (commit f913c7b), R39 (bb8f791) and R41 (ed5af3a); R54 (3b8d80b) |
+| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off with the repaired RTL and the SRAMs' setup checks derated: setup +22.9 ps at SS, hold +7.2 ps at FF in all three modes (R54). Before: +21.6 ps and +5.8 ps without that derate | run R54 (commit b33c8e2); R36 (f913c7b), R39 (bb8f791) and R41 (ed5af3a) |
 | Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R52: met at every corner in all three modes, setup +6.5 ps, hold +9.0 ps. R51: output setup -46.3 ps on 4 net_dout ports, hold -26.8 ps at FF. R49 (one ECO round): setup -158.4 ps on 7 endpoints. R41 (clean checkout of ed5af3a): output setup -39.4 ps, hold -36.2 ps at SS | runs R52 (commit 45b1d95), R51 (3ab4fae), R49 (6426567), R41 (ed5af3a) |
 | Flat timing, both levels in one session | met in all three modes at SS and FF | fails on R51: func setup -79.3 ps at slow on 13 endpoints (net_dout[112] output) and hold -26.8 ps at fast on 20 (net_dout[3]), capture the same (-78.9 / -26.8 ps); shift passes (setup +43.9 ps on u_bank0's entry_forward[42] scan input, hold +10.5 ps). R41: func setup -54.3 ps and hold -23.5 ps | `make flat-timing` on R51's sign-off extraction (FLAT_TOP_RUN), one corner a session, and in R41 |
 | Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, clock slew 31.7 ps at TT, port registers within 30.0 ps (R41); top: port registers up to 84.6 ps from the mean at SS with 16 of 1,420 over the 50 ps limit (u_l2_path.stage_data_q[26] late; 59.6 ps at TT, 55.3 ps at FF), 19 of 1,467 over in capture mode (the scan-end register before scan_out[7] 108 ps early); clock slew met (R52; R51: 33 over and 111.0 ps of clock slew, R41: 178 over); 2,547 hold buffers from the tree's repair (R41: 8,832) | runs R52, R51, R47, R41 |
@@ -70,7 +74,7 @@ following table.
 | Cells, placed | about 121,000 placed in all | **missed**: 174,361 placed (partition 30,216 four times, top 53,497), 44% over | run R41 |
 | Cells, top synthesized | 17,000 estimated; sign-off's bar 25,500 | **missed**: 35,493 cells (about 33,100 without buffers and ties), 2.1 times the estimate; under signoff/pending | `make top-synth` in R54 (commit 9c8786f) |
 | Cells, partition synthesized | 26,000 estimated; sign-off's bar 39,000 | 24,148 cells | `make bank-place` in R54 (commit 9c8786f) |
-| Sign-off | SIGNOFF PASS at both levels, all modes | RTL of commit 9c8786f: neither level laid out to its end (R54 stopped in the partition's ECO). Earlier RTL: partition SIGNOFF PASS (R41, R48, and R53 from a clean checkout of 4ab048f with 29 checks); top not signed off, R52 passed 25 checks and met slack, and clocks (port register skew) and electrical (one pin, 2.2 ps over) stay open under signoff/pending with the top's size | runs R41, R48, R52, R53, R54 |
+| Sign-off | SIGNOFF PASS at both levels, all modes | RTL of commit 9c8786f: partition SIGNOFF FAIL with 28 checks passed and electrical failed (8 pins of one net over the slew limit, under signoff/pending), R54; top not laid out past global route. Earlier RTL: partition SIGNOFF PASS (R41, R48, and R53 from a clean checkout of 4ab048f with 29 checks); top not signed off, R52 passed 25 checks and met slack, and clocks (port register skew) and electrical (one pin, 2.2 ps over) stay open under signoff/pending with the top's size | runs R41, R48, R52, R53, R54 |
 
 ## What is closed and what is open
 
@@ -110,15 +114,15 @@ of its own, clock repeaters timed in the analysis), the scan ports' registers mi
 from the ECO's port register list, and 16 of the 17 slew pins.
 
 Open:
-- The layout of the repaired RTL (commit 9c8786f). R54's partition route ended its
-  40 passes with 4 violations on M3 beside the power vias at the south pin edge
-  (x = 41 to 56 um), and the ECO's route, with 19 slew buffers mostly in that corner and
-  the net of u_pending.g_entry[38].address[29]/SE (which stopped the incremental route
-  with DRT-1231) routed again, stalled near 960 violations. The corner needs relief before
-  routing (its cell density, or the global router's M2 and M3 capacity there), then the
-  partition's sign-off, views and the top's whole flow. The top's partition clock gates
-  now go to ICGx4 before the tree (commit 85ec543, for u_bank0's scan window in R53);
-  that change has not been judged at global route.
+- The partition with the repaired RTL (R54): slew on net6014, whose 8 loads are the
+  address[25] inputs of pending entries spread over the table, 0.2271 ns at SS behind
+  the ECO's one BUFx12f, set by the wire beyond it. One buffer, or one at the centre of
+  each four loads (5 pins, the buffers' inputs at 0.384 ns), does not mend it; a repeater
+  tree or the placement of those registers must. Then the partition's views and the top's
+  whole flow on the repaired RTL.
+- The top on the repaired RTL: global route's repair ended at setup -129.7 ps on
+  u_bank0/scan_in[2] with the partition clock gates at ICGx4 (R54), worse than R53's
+  -76.0 ps with ICGx1, so the gates stay ICGx1 and u_bank0's scan window stays open.
 - The top, not signed off (R52: slack met, 25 checks passed). The classes and their causes
   as far as read (runs/burn_down.rst, records R47 to R52):
   - Port register skew: 16 of 1,420 over at SS, worst 84.6 ps, u_l2_path.stage_data_q[26]
