@@ -73,7 +73,7 @@ following table.
 | Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%; top 93.3% (28 of 30) and 100% | `make ci-function` on commit b82b33f (R41: top 96.7%) |
 | Cells, placed | about 121,000 placed in all | **missed**: 174,361 placed (partition 30,216 four times, top 53,497), 44% over | run R41 |
 | Cells, top synthesized | 17,000 estimated; sign-off's bar 25,500 | **missed**: 35,493 cells (about 33,100 without buffers and ties), 2.1 times the estimate; under signoff/pending | `make top-synth` in R54 (commit 9c8786f) |
-| Cells, partition synthesized | 26,000 estimated; sign-off's bar 39,000 | 24,148 cells | `make bank-place` in R54 (commit 9c8786f) |
+| Cells, partition synthesized | 26,000 estimated; sign-off's bar 39,000 | 24,139 synthesized, 22,037 logic cells by sign-off's count (buffers and ties aside) | sign-off in R54 (commit b33c8e2) |
 | Sign-off | SIGNOFF PASS at both levels, all modes | RTL of commit 9c8786f: partition SIGNOFF FAIL with 28 checks passed and electrical failed (8 pins of one net over the slew limit, under signoff/pending), R54; top not laid out past global route. Earlier RTL: partition SIGNOFF PASS (R41, R48, and R53 from a clean checkout of 4ab048f with 29 checks); top not signed off, R52 passed 25 checks and met slack, and clocks (port register skew) and electrical (one pin, 2.2 ps over) stay open under signoff/pending with the top's size | runs R41, R48, R52, R53, R54 |
 
 ## What is closed and what is open
