@@ -97,6 +97,12 @@ bank-cts: bank-inputs
 # The ECO in the fill step fails when its route stops with DRT-1231 and
 # names the pins in eco_access.txt (flow/corwen_bank/eco.tcl); it is run
 # again as long as each failure adds pins, up to five tries.
+# Each later round of the ECO is a session of its own (eco_round.tcl) that
+# reads the round before's database, copied to 5_route_eco<N-1>.odb, and
+# replaces 5_route.odb, with the same retry; the stamp keeps a later make
+# from running them again on their own result.
+BANK_ECO_ROUNDS := 2
+
 bank-route: bank-inputs
 	@for try in 1 2 3 4 5; do \
 	    before=$$(cat $(BANK_BUILD)/results/eco_access.txt 2>/dev/null | wc -l); \
@@ -105,6 +111,20 @@ bank-route: bank-inputs
 	    [ $$after -gt $$before ] && [ $$try -lt 5 ] || exit 1; \
 	    echo "bank-route: the ECO's route named $$((after - before)) pins without access; running it again"; \
 	done
+	@if [ ! $(BANK_BUILD)/results/5_route_eco.done -nt $(BANK_BUILD)/results/5_3_fillcell.odb ]; then \
+	    for round in $(BANK_ECO_ROUNDS); do \
+	        cp $(BANK_BUILD)/results/5_route.odb $(BANK_BUILD)/results/5_route_eco$$((round - 1)).odb || exit 1; \
+	        for try in 1 2 3 4 5; do \
+	            before=$$(cat $(BANK_BUILD)/results/eco_access.txt 2>/dev/null | wc -l); \
+	            $(BANK_BACKEND) ECO_ROUND=$$round RUN_SCRIPT=$(BANK_INPUTS)/flow/corwen_bank/eco_round.tcl \
+	                RUN_LOG_NAME_STEM=5_4_eco_$$round run && break; \
+	            after=$$(cat $(BANK_BUILD)/results/eco_access.txt 2>/dev/null | wc -l); \
+	            [ $$after -gt $$before ] && [ $$try -lt 5 ] || exit 1; \
+	            echo "bank-route: round $$round of the ECO named $$((after - before)) pins without access; running it again"; \
+	        done; \
+	    done; \
+	    touch $(BANK_BUILD)/results/5_route_eco.done; \
+	fi
 
 bank-gds: bank-inputs
 	$(BANK_BACKEND) finish

@@ -152,11 +152,13 @@ export DETAILED_ROUTE_END_ITERATION = 40
 # ============================================================================
 
 # The routed database is extracted and its last late paths and slow pins
-# are met by threshold-voltage swaps, which change no wire (eco.tcl, with
-# eco_analysis.tcl). A
-# repair that added buffers (commit c3b9595) stopped on pins without an
-# access point beside the changed cells (DRT-1231) when the changed nets
-# were routed again.
+# are met by threshold-voltage swaps, which change no wire, and by buffers,
+# whose nets are routed again (eco.tcl, with eco_analysis.tcl and
+# eco_apply.tcl). A route that stops on pins without an access point
+# (DRT-1231) names them, and make runs the stage again with their nets
+# routed again too. A second round, in a session of its own after this
+# stage, reads the wires that the first routed (eco_round.tcl,
+# BANK_ECO_ROUNDS in the Makefile).
 export PRE_FILLCELL_TCL       = $(BANK_FLOW)/eco.tcl
 
 # ============================================================================
@@ -199,6 +201,6 @@ $(RESULTS_DIR)/5_1_grt.odb: $(wildcard $(BANK_SETTINGS)/routing.mk) $(PRE_GLOBAL
 $(RESULTS_DIR)/5_2_route.odb: \
     $(wildcard $(BANK_SETTINGS)/detailed.mk) $(PRE_DETAIL_ROUTE_TCL)
 $(RESULTS_DIR)/5_3_fillcell.odb: \
-    $(wildcard $(BANK_SETTINGS)/eco.mk) $(PRE_FILLCELL_TCL) $(BANK_FLOW)/eco_analysis.tcl \
+    $(wildcard $(BANK_SETTINGS)/eco.mk) $(PRE_FILLCELL_TCL) $(BANK_FLOW)/eco_analysis.tcl $(BANK_FLOW)/eco_apply.tcl \
     $(BANK_ROOT)/flow/common/eco_swaps.tcl
 $(RESULTS_DIR)/6_1_fill.odb: $(wildcard $(BANK_SETTINGS)/finishing.mk)

@@ -2,10 +2,20 @@
 # eco_analysis.tcl : swap list from an extraction of the routed partition
 # ============================================================================
 
-# Run apart from the fill stage by eco.tcl, because extract_parasitics drops
-# the routed wires' patches from the database that it reads.
+# Run apart from the ECO's own session, because extract_parasitics drops
+# the routed wires' patches from the database that it reads. Round 1 (eco.tcl,
+# in the fill stage) reads the detailed route, 5_2_route.odb, and writes
+# eco_swaps.txt and eco_buffers.txt; round N > 1 (eco_round.tcl, ECO_ROUND =
+# N) reads what round N-1 left, 5_route_eco<N-1>.odb, and writes
+# eco_rN_swaps.txt and eco_rN_buffers.txt.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_prefix [expr {$eco_round == 1 ? "eco_" : "eco_r${eco_round}_"}]
+if {$eco_round == 1} {
+    load_design 5_2_route.odb 5_1_grt.sdc
+} else {
+    load_design 5_route_eco[expr {$eco_round - 1}].odb 5_1_grt.sdc
+}
 
 set block [ord::get_db_block]
 
@@ -36,7 +46,7 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_routed.spef
+set spef $::env(RESULTS_DIR)/${eco_prefix}routed.spef
 write_spef $spef
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
@@ -128,7 +138,9 @@ report_check_types -max_slew -violators -digits 3 > $::env(REPORTS_DIR)/eco_slew
 # wire, and a BUFx4 beside the driver takes all the loads. Otherwise a
 # BUFx4 half way from the driver to the centre of the slow loads takes
 # those, as a repeater: at the loads it would only move the slow edge to
-# its own input. Clock nets are left to the tree.
+# its own input. More than four slow loads get
+# a buffer at their centre and a repeater (below). Clock nets are left to
+# the tree.
 set buffers {}
 set slow_nets {}
 foreach pin [get_pins -hierarchical *] {
@@ -161,22 +173,38 @@ dict for {name slow} $slow_nets {
         continue
     }
     lassign [$driver getAvgXY] found x y
-    if {[llength $slow] < $loads} {
-        set cx 0
-        set cy 0
-        foreach pin_name $slow {
-            lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found px py
-            incr cx $px
-            incr cy $py
-        }
-        set x [expr {($x + $cx / [llength $slow]) / 2}]
-        set y [expr {($y + $cy / [llength $slow]) / 2}]
+    set cx 0
+    set cy 0
+    foreach pin_name $slow {
+        lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found px py
+        incr cx $px
+        incr cy $py
     }
-    # A BUFx4 that took eight slow address inputs spread over the pending
-    # table (R54, net6014) left them at 0.31 ns at sign-off, so more than
-    # four slow loads get a BUFx12f.
-    set cell [expr {[llength $slow] > 4 ? "BUFx12f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-    lappend buffers [list slew $name $cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $slow]
+    set cx [expr {$cx / [llength $slow]}]
+    set cy [expr {$cy / [llength $slow]}]
+    # More than four slow loads: a BUFx4 at their centre drives them on
+    # short wires, and a BUFx12f half way from the driver to it, when that
+    # is more than 20 um, repeats the long wire. In R54 the eight address
+    # inputs of net6014 lay within 14 um of their centre, 61 um from the
+    # driver: one BUFx4 half way left them at 0.31 ns at sign-off, one
+    # BUFx12f half way at 0.227 ns (the 28 um on from it to the loads), and
+    # BUFx4s at the centres of groups of four at 0.384 ns at their own
+    # inputs (the whole 61 um on the driver).
+    if {[llength $slow] > 4} {
+        set repeater {}
+        if {abs($x - $cx) + abs($y - $cy) > [ord::microns_to_dbu 20.0]} {
+            set repeater [list BUFx12f_ASAP7_75t_L [ord::dbu_to_microns [expr {($x + $cx) / 2}]] \
+                [ord::dbu_to_microns [expr {($y + $cy) / 2}]]]
+        }
+        lappend buffers [list slew $name BUFx4_ASAP7_75t_L [ord::dbu_to_microns $cx] \
+            [ord::dbu_to_microns $cy] $slow {*}$repeater]
+        continue
+    }
+    if {[llength $slow] < $loads} {
+        set x [expr {($x + $cx) / 2}]
+        set y [expr {($y + $cy) / 2}]
+    }
+    lappend buffers [list slew $name BUFx4_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $slow]
 }
 
 # Clock slew: in R34 one branch net of the ungated tree, a BUFx12 at the
@@ -271,12 +299,12 @@ foreach pin $hold_pins {
         [ord::dbu_to_microns $y] [list [get_full_name $pin]]]
 }
 
-set list [open $::env(RESULTS_DIR)/eco_buffers.txt w]
+set list [open $::env(RESULTS_DIR)/${eco_prefix}buffers.txt w]
 foreach buffer $buffers {
     puts $list $buffer
 }
 close $list
-puts "ECO buffers: [llength $buffers] to insert ($::env(RESULTS_DIR)/eco_buffers.txt)"
+puts "ECO buffers: [llength $buffers] to insert ($::env(RESULTS_DIR)/${eco_prefix}buffers.txt)"
 
 # The list of swaps, for the fill stage and the run record
-eco_write_swaps $::env(RESULTS_DIR)/eco_swaps.txt
+eco_write_swaps $::env(RESULTS_DIR)/${eco_prefix}swaps.txt
