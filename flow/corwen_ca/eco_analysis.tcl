@@ -947,11 +947,13 @@ if {$launch_swaps} {
 # reckoned from those paths' slack before any is inserted, at 32 ps a
 # buffer at SS and 16 ps at FF (the tree's BUFx12 delay buffers take 27 to
 # 30 and 14 to 15), so that no trial insertion needs to be taken back.
+# Up to five: R55's global route left u_bank0's scan inputs at -147.5 ps,
+# beyond the 96 ps of the three that were allowed before.
 set capture_cell   BUFx12_ASAP7_75t_R
 set capture_slow   32.0
 set capture_fast   16.0
 set capture_gain   27.0
-set capture_chain  3
+set capture_chain  5
 set capture_hold_floor -20.0
 set capture_count 0
 set capture_gates [dict create]
