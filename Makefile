@@ -283,7 +283,8 @@ top-grt: top-abstract
 # their own result.
 TOP_ECO_ROUNDS := 2
 
-# A round whose detailed route stops with DRT-1231 names the pins in
+# A round whose detailed route stops with DRT-1231, or ends with markers,
+# names the pins (for a marker, one pin of its signal net) in
 # eco_rN_access.txt and fails; it is run again, up to four times, as long as
 # each failure adds pins to that list (eco_apply.tcl). R53's round 1 met a
 # new pin on each of its first two tries.
@@ -296,7 +297,7 @@ top-route: top-grt
 	    $(TOP_ORFS) route && break; \
 	    after=$$(cat $(TOP_RESULTS)/eco_r1_access.txt 2>/dev/null | wc -l); \
 	    [ $$after -gt $$before ] && [ $$try -lt $(TOP_ECO_LAST) ] || exit 1; \
-	    echo "top-route: round 1 of the ECO named $$((after - before)) pins without access; running it again"; \
+	    echo "top-route: round 1 of the ECO named $$((after - before)) pins without access or with markers; running it again"; \
 	done
 	@if [ ! $(TOP_RESULTS)/5_route_eco.done -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
 	    for round in $(TOP_ECO_ROUNDS); do \
@@ -307,7 +308,7 @@ top-route: top-grt
 	                RUN_LOG_NAME_STEM=5_4_eco_$$round run && break; \
 	            after=$$(cat $(TOP_RESULTS)/eco_r$${round}_access.txt 2>/dev/null | wc -l); \
 	            [ $$after -gt $$before ] && [ $$try -lt $(TOP_ECO_LAST) ] || exit 1; \
-	            echo "top-route: round $$round of the ECO named $$((after - before)) pins without access; running it again"; \
+	            echo "top-route: round $$round of the ECO named $$((after - before)) pins without access or with markers; running it again"; \
 	        done; \
 	    done; \
 	    touch $(TOP_RESULTS)/5_route_eco.done; \

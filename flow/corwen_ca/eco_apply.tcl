@@ -316,9 +316,34 @@ if {![file exists $drc]} {
     error "eco.tcl: detailed routing wrote no $drc"
 }
 set report [open $drc]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
+set text [read $report]
 close $report
+set markers [regexp -all -line {^\s*violation type:} $text]
 if {$markers} {
-    error "eco.tcl: detailed routing after the ECO left $markers violations ($drc)"
+    # A signal net of a marker goes to the access list by one of its pins,
+    # so that make's next attempt routes it again from the start, as it does
+    # a net that DRT-1231 names. R55's round 1 left one M3 spacing marker
+    # between VDD and net18147 after its third attempt.
+    set named 0
+    set listed {}
+    if {[file exists $access_file]} {
+        set list [open $access_file]
+        set listed [split [string trim [read $list]] \n]
+        close $list
+    }
+    set list [open $access_file a]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} continue
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$pin in $listed} continue
+        puts $list $pin
+        lappend listed $pin
+        incr named
+    }
+    close $list
+    error "eco.tcl: detailed routing after the ECO left $markers violations ($drc); $named of their nets added to $access_file"
 }
 puts "ECO: routed again with no violation"
