@@ -131,6 +131,12 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R54 | corwen_ca  | global route (43)    | -129.7  | n/a      | met       | 0        | n/a | stopped            | 85ec543|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R55 | corwen_bank| sign-off (44)        | +22.9   | 0        | +7.3      | 0        | 0   | SIGNOFF PASS       | 960553c|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R55 | corwen_ca  | global route (45)    | -147.5  | n/a      | +15.0     | 0        | n/a | 35,493 synthesized | 5583140|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R55 | corwen_ca  | ECO round 1 (46)     | -107.5  | n/a      | +10.3     | 0        | 1   | failed             | be32572|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -217,7 +223,11 @@ route of 40 passes, which ended with 4 violations; the ECO's route stalled near 
 violations and was stopped. (42) The partition's second layout, with the global router's band
 along the south pin edge (record R54): 28 checks passed, electrical failed on 8 pins of one
 net (0.2271 ns at SS). (43) The top built against the first partition views with the
-partition clock gates at ICGx4, after the repair's second round; stopped.
+partition clock gates at ICGx4, after the repair's second round; stopped. (44) The
+partition's ECO in two rounds on R54's route (record R55): all 29 checks passed. (45) The
+top on the repaired RTL against the partition's views, after the second repair round of
+global route; hold at FF. (46) The ECO's analysis after its changes on the top's detailed
+route (29 passes, 2 markers); the DRC column is the round's route on its third attempt.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -283,4 +293,5 @@ flow/reports/signoff_excerpt.py from R51's sign-off report.
 .. include:: r52_top_eco_two_rounds_limits.rst
 .. include:: r53_make_signoff_clean.rst
 .. include:: r54_repairs_partition_route.rst
+.. include:: r55_partition_signoff_top_layout.rst
 .. include:: burn_down.rst

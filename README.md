@@ -12,20 +12,18 @@ with 38 SRAMs, a register ring, memory BIST and staggered-clock scan.
 
 The picture is the top as routed in run R51 (R47's route after two rounds of the ECO),
 drawn with the partitions as their abstracts (runs/corwen_ca_routed.png is the full size,
-runs/corwen_bank_routed.png the routed partition of R36).
+runs/corwen_bank_routed.png the routed partition of R55).
 
-The design is **not signed off**, and no layout carries the RTL of commit 9c8786f, which
-repairs four defects found at the ports (a BIST started during the init sweep never ended,
-a short ring reset performed the last register write again, a short core reset let the
-ready outputs high after its release, STATUS read 0100 at the end of BIST) and gives the
-partition's SRAM setup checks their 10% derate. Run R54 laid the partition out again with
-that RTL. Once the global router took less of M2 and M3 along the south pin edge, its
-route and ECO converged, and sign-off passed 28 checks (setup +22.9 ps at SS, hold +7.2 ps
-at FF, IR 0.272%) and failed electrical alone: 8 address inputs of the pending table on one
-net at up to 0.2271 ns of slew, listed under signoff/pending (record R54, commit b33c8e2).
-The top was synthesized (35,493 cells) and built through global route against the
-partition's first views, then stopped. The top's other figures below are of the RTL before
-the repair.
+The design is **not signed off** at the top. The RTL of commit 9c8786f repairs four
+defects found at the ports (a BIST started during the init sweep never ended, a short
+ring reset performed the last register write again, a short core reset let the ready
+outputs high after its release, STATUS read 0100 at the end of BIST) and gives the
+partition's SRAM setup checks their 10% derate. With that RTL the partition gives
+**SIGNOFF PASS** with all 29 checks (run R55, commit 960553c: setup +22.9 ps at SS, hold
++7.3 ps at FF in all three modes, IR 0.273%, 30,104 placed cells), after its ECO gave a
+broadcast net of the pending table a buffer at its loads' centre and a repeater, and a
+second ECO round read the first round's wires. The top was laid out on the same RTL
+against that partition's views (run R55); its state is given below, under what is open.
 
 The last `make signoff` that ran to its end from a clean checkout is run R41, of commit ed5af3a (release 1.0, below): the partition gave SIGNOFF
 PASS (28 checks; setup +21.6 ps at SS, hold +5.8 ps at FF, IR 0.235%) and the top SIGNOFF
@@ -55,13 +53,13 @@ following table.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off with the repaired RTL and the SRAMs' setup checks derated: setup +22.9 ps at SS, hold +7.2 ps at FF in all three modes (R54). Before: +21.6 ps and +5.8 ps without that derate | run R54 (commit b33c8e2); R36 (f913c7b), R39 (bb8f791) and R41 (ed5af3a) |
+| Core clock, slow corner with OCV, partition | 1.0 ns, WNS >= 0 | sign-off with the repaired RTL and the SRAMs' setup checks derated: setup +22.9 ps at SS, hold +7.3 ps at FF in all three modes (R55). Before the repair: +21.6 ps and +5.8 ps without that derate | run R55 (commit 960553c); R36 (f913c7b), R39 (bb8f791) and R41 (ed5af3a) |
 | Core clock, slow corner with OCV, top | 1.0 ns, WNS >= 0 | sign-off on R52: met at every corner in all three modes, setup +6.5 ps, hold +9.0 ps. R51: output setup -46.3 ps on 4 net_dout ports, hold -26.8 ps at FF. R49 (one ECO round): setup -158.4 ps on 7 endpoints. R41 (clean checkout of ed5af3a): output setup -39.4 ps, hold -36.2 ps at SS | runs R52 (commit 45b1d95), R51 (3ab4fae), R49 (6426567), R41 (ed5af3a) |
 | Flat timing, both levels in one session | met in all three modes at SS and FF | fails on R51: func setup -79.3 ps at slow on 13 endpoints (net_dout[112] output) and hold -26.8 ps at fast on 20 (net_dout[3]), capture the same (-78.9 / -26.8 ps); shift passes (setup +43.9 ps on u_bank0's entry_forward[42] scan input, hold +10.5 ps). R41: func setup -54.3 ps and hold -23.5 ps | `make flat-timing` on R51's sign-off extraction (FLAT_TOP_RUN), one corner a session, and in R41 |
 | Clock insertion, partition and top | top balanced to the partition | partition: sign-off's clock latency 278.8 ps at SS, clock slew 31.7 ps at TT, port registers within 30.0 ps (R41); top: port registers up to 84.6 ps from the mean at SS with 16 of 1,420 over the 50 ps limit (u_l2_path.stage_data_q[26] late; 59.6 ps at TT, 55.3 ps at FF), 19 of 1,467 over in capture mode (the scan-end register before scan_out[7] 108 ps early); clock slew met (R52; R51: 33 over and 111.0 ps of clock slew, R41: 178 over); 2,547 hold buffers from the tree's repair (R41: 8,832) | runs R52, R51, R47, R41 |
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | bench `test=miss`, sign-off R41 at both levels |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels; the partition's port registers within 10 um of their pins (worst 5.6 um) | `make ci` |
-| SLVT share | at most 32% of cells | partition 0.62% (187 of 30,216 cells), from the routed database's swaps; top 1.62% after the ECO's swaps (R51 and R52; 0.69% in R41) | `make stats-bank` in R41, `stats-top` on R51 and R52 |
+| SLVT share | at most 32% of cells | partition 0.94% (284 of 30,104 cells, R55; 0.62% in R41), from the routed database's swaps; top 1.62% after the ECO's swaps (R51 and R52; 0.69% in R41) | `make stats-bank` in R41, `stats-top` on R51 and R52 |
 | Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | sign-off: partition 0.235% with the SRAMs' Liberty power, top 1.898%; own check with the specification's SRAM power: partition storm 0.223% VDD / 0.169% VSS, shift 0.089% / 0.114%; top storm 1.629% / 1.418%, shift 0.758% / 0.820%, so the levels sum to 1.85% (VDD) in the storm and 0.93% (VSS) in shift against 2.4% | run R41 (`make ir`) |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops; top 16 of 678 to 679 flops, the 64 partition chains straight to their pins; all 80 chains flushed | `make stats-bank`, `stats-top`, `scan-flush-bank`, `scan-flush-top` in R41 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes on R41's routed partition and top netlists; fails on its two bad inputs | `make mbist-netlist` in R41 |
@@ -73,8 +71,8 @@ following table.
 | Mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 100%; top 93.3% (28 of 30) and 100% | `make ci-function` on commit b82b33f (R41: top 96.7%) |
 | Cells, placed | about 121,000 placed in all | **missed**: 174,361 placed (partition 30,216 four times, top 53,497), 44% over | run R41 |
 | Cells, top synthesized | 17,000 estimated; sign-off's bar 25,500 | **missed**: 35,493 cells (about 33,100 without buffers and ties), 2.1 times the estimate; under signoff/pending | `make top-synth` in R54 (commit 9c8786f) |
-| Cells, partition synthesized | 26,000 estimated; sign-off's bar 39,000 | 24,139 synthesized, 22,037 logic cells by sign-off's count (buffers and ties aside) | sign-off in R54 (commit b33c8e2) |
-| Sign-off | SIGNOFF PASS at both levels, all modes | RTL of commit 9c8786f: partition SIGNOFF FAIL with 28 checks passed and electrical failed (8 pins of one net over the slew limit, under signoff/pending), R54; top not laid out past global route. Earlier RTL: partition SIGNOFF PASS (R41, R48, and R53 from a clean checkout of 4ab048f with 29 checks); top not signed off, R52 passed 25 checks and met slack, and clocks (port register skew) and electrical (one pin, 2.2 ps over) stay open under signoff/pending with the top's size | runs R41, R48, R52, R53, R54 |
+| Cells, partition synthesized | 26,000 estimated; sign-off's bar 39,000 | 24,139 synthesized, 22,037 logic cells by sign-off's count (buffers and ties aside); 30,104 placed | sign-off in R55 (commit 960553c) |
+| Sign-off | SIGNOFF PASS at both levels, all modes | RTL of commit 9c8786f: partition **SIGNOFF PASS**, 29 checks (R55, commit 960553c); top laid out through its detailed route and the first ECO round, not signed off (R55). Earlier RTL: partition SIGNOFF PASS (R41, R48, R53); top not signed off, R52 passed 25 checks and met slack, with clocks (port register skew) and electrical (one pin, 2.2 ps over) open | runs R55, R41, R48, R52, R53 |
 
 ## What is closed and what is open
 
@@ -114,15 +112,14 @@ of its own, clock repeaters timed in the analysis), the scan ports' registers mi
 from the ECO's port register list, and 16 of the 17 slew pins.
 
 Open:
-- The partition with the repaired RTL (R54): slew on net6014, whose 8 loads are the
-  address[25] inputs of pending entries spread over the table, 0.2271 ns at SS behind
-  the ECO's one BUFx12f, set by the wire beyond it. One buffer, or one at the centre of
-  each four loads (5 pins, the buffers' inputs at 0.384 ns), does not mend it; a repeater
-  tree or the placement of those registers must. Then the partition's views and the top's
-  whole flow on the repaired RTL.
-- The top on the repaired RTL: global route's repair ended at setup -129.7 ps on
-  u_bank0/scan_in[2] with the partition clock gates at ICGx4 (R54), worse than R53's
-  -76.0 ps with ICGx1, so the gates stay ICGx1 and u_bank0's scan window stays open.
+- The top on the repaired RTL (R55): global route's repair ended at setup -147.5 ps,
+  the partitions' scan inputs in their window (u_bank0/scan_in[2] and the like), which
+  the top cannot repair: the port's buffer and the wire to the pin take about 30 ps, and
+  the partition's own setup arc from scan_in[2] is 119.7 ps at SS where its other fifteen
+  scan inputs lie between -21.7 and 29.7 ps (the partition's hold buffers on that
+  path). The ECO's first round delays the capturing partitions' clock gates within their
+  launches' slack and read setup -107.5 ps after its changes; its route ended three
+  times on pins without access or one marker beside a VDD strap's via stack (record R55).
 - The top, not signed off (R52: slack met, 25 checks passed). The classes and their causes
   as far as read (runs/burn_down.rst, records R47 to R52):
   - Port register skew: 16 of 1,420 over at SS, worst 84.6 ps, u_l2_path.stage_data_q[26]
