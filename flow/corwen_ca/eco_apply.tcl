@@ -208,6 +208,124 @@ foreach line $buffers {
 }
 puts "ECO: $count insertions, $inserted buffers"
 
+# A cell whose pin lies beside a power strap's via stack where the detailed
+# route left a marker between that pin's net and the strap moves along its
+# row, to the nearest free sites at least 0.3 um from the marker; routed
+# again in the same place, the net meets the same via. R55's route left one
+# M3 spacing marker between VDD and net18147 at hold19349/A, under the M5
+# VDD strap at x = 153.8 um, and three ECO attempts that routed the net again
+# from the start ended with the same marker.
+proc eco_move_from_marker {inst marker} {
+    lassign $marker mx0 my0 mx1 my1
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set width [expr {[$box xMax] - $x0}]
+    set height [expr {[$box yMax] - $y0}]
+    set clearance [ord::microns_to_dbu 0.3]
+    set reach [ord::microns_to_dbu 20]
+    # Cells within 20 um, this one left out (the fill is out already)
+    set taken {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 - $reach || [$obox xMin] > $x0 + $width + $reach} continue
+        if {[$obox yMax] < $y0 - 3 * $height || [$obox yMin] > $y0 + 4 * $height} continue
+        lappend taken [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+    }
+    # Its own row and the two rows above and below it; the nearest free
+    # sites win
+    set best ""
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        set y [$rbox yMin]
+        if {abs($y - $y0) > 2 * $height || [$rbox yMax] - $y != $height} continue
+        if {[$rbox xMax] < $x0 - $reach || [$rbox xMin] > $x0 + $reach} continue
+        set site [[$row getSite] getWidth]
+        set origin [$rbox xMin]
+        set start [expr {$origin + (($x0 - $origin) / $site) * $site}]
+        for {set step 0} {$step * $site <= $reach} {incr step} {
+            set cost [expr {$step * $site + abs($y - $y0)}]
+            if {$best ne "" && $cost >= [lindex $best 0]} break
+            foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                if {$x + $width > $mx0 - $clearance && $x < $mx1 + $clearance
+                    && $y + $height > $my0 - $clearance && $y < $my1 + $clearance} continue
+                if {$x < $origin || $x + $width > [$rbox xMax]} continue
+                set free 1
+                foreach span $taken {
+                    lassign $span tx0 ty0 tx1 ty1
+                    if {$x < $tx1 && $x + $width > $tx0 && $y < $ty1 && $y + $height > $ty0} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set best [list $cost $x $y [$row getOrient]]
+                    break
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco.tcl: no free sites within 20 um for [$inst getName] away from the marker at $marker"
+    }
+    lassign $best cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "ECO: [$inst getName] moved from ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y0]) to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, away from a marker on a power net"
+}
+
+set route_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+if {$::eco_round == 1 && [file exists $route_drc]} {
+    set report [open $route_drc]
+    set text [read $report]
+    close $report
+    set moved 0
+    foreach {- sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set power 0
+        set signals {}
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {"\\\[" "\[" "\\\]" "\]"} $name]]
+            }
+            if {$net eq "NULL"} continue
+            if {[$net getSigType] in {POWER GROUND}} {
+                set power 1
+            } else {
+                lappend signals $net
+            }
+        }
+        if {!$power} continue
+        set marker {}
+        foreach v [list $x0 $y0 $x1 $y1] {
+            lappend marker [ord::microns_to_dbu $v]
+        }
+        lassign $marker mx0 my0 mx1 my1
+        set near [ord::microns_to_dbu 0.3]
+        foreach net $signals {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set box [$inst getBBox]
+                if {[$box xMax] < $mx0 - $near || [$box xMin] > $mx1 + $near
+                    || [$box yMax] < $my0 - $near || [$box yMin] > $my1 + $near} continue
+                if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} continue
+                eco_move_from_marker $inst $marker
+                foreach it [$inst getITerms] {
+                    set n [$it getNet]
+                    if {$n ne "NULL" && [$n getSigType] ni {POWER GROUND}} {
+                        dict set touched [$n getName] 1
+                    }
+                }
+                incr moved
+            }
+        }
+    }
+    puts "ECO: $moved cells moved away from the detailed route's markers on power nets"
+}
+
 detailed_placement
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
