@@ -271,9 +271,10 @@ proc eco_move_from_marker {inst marker} {
         error "eco.tcl: no free sites within 20 um for [$inst getName] away from the marker at $marker"
     }
     lassign $best cost x y orient
+    # Unlocked first: every placed cell was locked above.
+    $inst setPlacementStatus PLACED
     $inst setOrient $orient
     $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
     puts "ECO: [$inst getName] moved from ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y0]) to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, away from a marker on a power net"
 }
 
