@@ -133,7 +133,7 @@ reason = "core reset, asserted asynchronously and released through its synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_rst_sync.stage2"]
+from   = ["u_ring_rst_sync.reset"]
 to     = ["u_ring_crossing.u_ring_rst_in_sync.stage1"]
 reason = "the ring domain's synchronized reset, brought into the core clock through a two-stage synchronizer to hold the crossing's core half in reset until the ring half has been reset"
 
