@@ -280,8 +280,8 @@ top-grt: top-abstract
 # Each later round is a session of its own (eco_round.tcl) that reads the
 # round before's database, copied to 5_route_eco<N-1>.odb, and replaces
 # 5_route.odb; the stamp keeps a later make from running them again on
-# their own result.
-TOP_ECO_ROUNDS := 2
+# their own result. A third round takes what the second one's changes left.
+TOP_ECO_ROUNDS := 2 3
 
 # A round whose detailed route stops with DRT-1231, or ends with markers,
 # names the pins (for a marker, one pin of its signal net) in

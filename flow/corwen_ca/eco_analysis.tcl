@@ -1062,6 +1062,20 @@ foreach port [get_ports -filter "direction==output"] {
         lappend slow_ports [get_full_name $port]
     }
 }
+# The slew property reads no value on an output port here, so the ports are
+# also taken from the timer's own report of violators above: R55's round 2
+# listed six scan_out ports there (up to 0.2244 ns at SS) and named none of
+# them as slow.
+set report [open $::env(REPORTS_DIR)/eco_slew_after.rpt]
+foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[string first / $name] >= 0 || $name in $slow_ports} continue
+    set port [get_ports -quiet $name]
+    if {$port eq "" || [get_property $port direction] ne "output"} continue
+    lappend slow_objects $port
+    lappend slow_ports $name
+}
+close $report
 foreach object $slow_objects {
     if {[get_full_name $object] in $slow_ports} {
         set bterm [$block findBTerm [get_full_name $object]]
@@ -1119,6 +1133,23 @@ dict for {name slow} $slow_nets {
         continue
     }
     set master [[$driver getInst] getMaster]
+    # A slow output port far from its driver: a repeater half way from the
+    # driver to the port's pin, which takes the port. R55's six slow scan_out
+    # ports were driven by BUFx3s beside the partitions, up to 154 um from
+    # their pins on the west edge, where a stronger driver leaves the wire's
+    # own delay (R49: 0.27 ns behind a BUFx12f over 144 um).
+    if {$ports_slow && [llength [$net getBTerms]] == 1} {
+        set bterm [lindex [$net getBTerms] 0]
+        lassign [$bterm getFirstPinLocation] found px py
+        lassign [$driver getAvgXY] - dx dy
+        if {$found && [ord::dbu_to_microns [expr {abs($px - $dx) + abs($py - $dy)}]] > 40.0} {
+            set x [expr {($px + $dx) / 2}]
+            set y [expr {($py + $dy) / 2}]
+            puts "ECO slew: net $name reaches the slow port [$bterm getName] [format %.1f [ord::dbu_to_microns [expr {abs($px - $dx) + abs($py - $dy)}]]] um from its driver: a repeater half way"
+            lappend buffers [list port $name BUFx4_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] 1 [list [$bterm getName]]]
+            continue
+        }
+    }
     # A tie cell left behind when its gate was moved: the partition clock
     # gates move beside their partitions' clk pins before the tree
     # (sram_clocks.tcl), and the tie on each gate's SE pin stayed where the

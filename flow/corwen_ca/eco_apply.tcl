@@ -176,8 +176,43 @@ global_connect
 
 set count 0
 set inserted 0
+set port_repeaters 0
 foreach line $buffers {
     lassign $line kind net cell x y chain pins
+    # A repeater ahead of an output port: the port keeps its net, and the
+    # driver moves to the repeater's input net (insert_buffer takes no port
+    # as its load).
+    if {$kind eq "port"} {
+        set bterm [$block findBTerm [lindex $pins 0]]
+        set master [[ord::get_db] findMaster $cell]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || $master eq "NULL"} {
+            error "eco.tcl: no port [lindex $pins 0] on a net, or no master $cell"
+        }
+        set port_net [$bterm getNet]
+        set driver ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "eco.tcl: port [lindex $pins 0] has no cell driver"
+        }
+        set inst [odb::dbInst_create $block $master eco_r${::eco_round}_port_${count}]
+        set new_net [odb::dbNet_create $block eco_r${::eco_round}_port_net_${count}]
+        $driver disconnect
+        $driver connect $new_net
+        [$inst findITerm A] connect $new_net
+        [$inst findITerm Y] connect $port_net
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus PLACED
+        dict set touched [$port_net getName] 1
+        dict set touched [$new_net getName] 1
+        incr port_repeaters
+        incr inserted
+        incr count
+        continue
+    }
     # One name at a time: get_pins does not take a list whose names carry
     # escaped brackets.
     set loads {}
@@ -206,7 +241,10 @@ foreach line $buffers {
     }
     incr count
 }
-puts "ECO: $count insertions, $inserted buffers"
+if {$port_repeaters} {
+    global_connect
+}
+puts "ECO: $count insertions, $inserted buffers ($port_repeaters ahead of output ports)"
 
 # A cell whose pin lies beside a power strap's via stack where the detailed
 # route left a marker between that pin's net and the strap moves along its
