@@ -137,6 +137,8 @@ otherwise. Hold is at the fast corner. Commits are those of the sources the run 
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 | R55 | corwen_ca  | ECO round 1 (46)     | -107.5  | n/a      | +10.3     | 0        | 1   | failed             | be32572|
 +-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
+| R55 | corwen_ca  | sign-off (47)        | -83.4   | -100.5   | +6.8      | 0        | 0   | SIGNOFF OPEN       | a115112|
++-----+------------+----------------------+---------+----------+-----------+----------+-----+--------------------+--------+
 
 (1) Ideal clocks. (2) Paths that touch no partition pin; the partition's pins were read
 from an early abstract of its placed database, which carries no real arcs, so those paths
@@ -227,7 +229,10 @@ partition clock gates at ICGx4, after the repair's second round; stopped. (44) T
 partition's ECO in two rounds on R54's route (record R55): all 29 checks passed. (45) The
 top on the repaired RTL against the partition's views, after the second repair round of
 global route; hold at FF. (46) The ECO's analysis after its changes on the top's detailed
-route (29 passes, 2 markers); the DRC column is the round's route on its third attempt.
+route (29 passes, 2 markers); the DRC column is the round's route on its third attempt. (47) The
+top after three ECO rounds (rounds 1 and 2 with commit c043ab7, round 3 with a115112), the
+sign-off command's figures; setup is shift mode's u_bank0/scan_in[2], TNS that mode's
+total, hold at TT; 26 checks passed, slack, clocks and size open under signoff/pending.
 
 The bench and model runs that decided the design are recorded in R07 and R08. The layout
 pictures were drawn from the placed DEF files by flow/corwen_bank/layout_image.py and
@@ -237,10 +242,11 @@ ImageMagick. The routed partition, corwen_bank_routed.png, was drawn by
 flow/corwen_bank/layout_image.py from R36's 6_final.def (``make bank-backend-reports``),
 which also wrote r36_bank_backend_excerpt.txt (R34's and R30's are kept beside it).
 runs/signoff.csv holds the figures that the full sign-off runs wrote (``signoff run
---record``), R36's for corwen_bank and R51's for corwen_ca; a later full run is compared
-with it. The routed top, corwen_ca_routed.png, was drawn from R51's 6_final.def by
-``make top-routed-image``, and r51_top_signoff_excerpt.txt by
-flow/reports/signoff_excerpt.py from R51's sign-off report.
+--record``), R36's for corwen_bank and R55's for corwen_ca; a later full run is compared
+with it. The routed top, corwen_ca_routed.png, was drawn from R55's 6_final.def by
+``make top-routed-image`` (the small copy by ImageMagick), r51_top_signoff_excerpt.txt by
+flow/reports/signoff_excerpt.py from R51's sign-off report, and the R55 excerpts are the
+sign-off command's console output.
 
 .. include:: r01_bank_size.rst
 .. include:: r02_bank_counters.rst

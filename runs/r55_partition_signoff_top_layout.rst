@@ -106,3 +106,87 @@ within 0.3 um of such a marker (a signal net against a power net) to the nearest
 sites of its own row or the two rows on either side, at least 0.3 um from the marker,
 before legalization; on R55's database hold19349 moves from (153.90, 136.08) to (142.02,
 136.08) um, the nearest five free sites in a row full up to the partition beside it.
+The fifth attempt (commit c043ab7; the fourth had stopped on ODB-0359, the locked cell's
+origin) moved hold19349 to (142.02, 136.08) um, and round 1's route ended with no
+violation; the attempt took 37 minutes.
+
+**Top: ECO round 2.** Its analysis, on round 1's extracted wires, read setup -102.0 ps at
+SS (u_bank0's scan window; its launches keep 20.7 ps, so no further delay of its gate),
+hold -6.8 ps at FF and 6 slew violations; it swapped 19 cells to SLVT and inserted 15 hold
+buffers, after which hold read +10.7 ps at FF. Its route ended with no violation. GDS
+followed.
+
+**Top sign-off after round 2** (``signoff run``, 33 minutes on 8 jobs): SIGNOFF FAIL, 24
+checks passed. Failed: crossings, slack and record; open under signoff/pending: size,
+clocks and electrical.
+
+- crossings: the ring reset crossing into the crossing's core half, added with the RTL
+  repair, was listed from u_ring_rst_sync.stage2, which the netlist names
+  u_ring_rst_sync.reset (the synchronizer's output). The entry now names it so.
+- slack: mode func met at every corner (setup +7.2 ps at SS, hold +6.9 ps at TT, +10.2
+  ps at FF; output setup +20.8 ps). Shift at SS: -82.2 ps on scan_in[18] to
+  u_bank0/scan_in[2], and -7.6 and -7.2 ps on u_bank0/scan_in[0] and [1]; capture at SS:
+  -26.3 ps on scan_in[66] to u_bank3/scan_in[2]. The capturing side of the path is the
+  partition's own setup arc from scan_in[2], 120 ps at SS: seven hold buffers between that
+  pin and its chain's first register (u_out_queue.head_row[48]), 360 ps of data path in
+  the partition's shift mode. TT and FF meet.
+- record: the figures had moved from R51's (setup -47.7 ps then).
+- clocks: port register skew 78.5 ps at SS, 67.9 ps at TT and 60.8 ps at FF (41, 19 and
+  16 of 1,426 over 50 ps), 79.7 ps in capture mode (43 of 1,475); worst
+  u_l2_path.din_data_q[223], late on the l2_din data gate, where no leaf within the ECO's
+  25 um reach brings a register within the target. Clock slew 56.4 ps at TT (limit 60).
+- electrical: 6 output ports over 0.2 ns at SS, worst scan_out[37] at 0.2244 ns; TT and
+  FF pass.
+- Passed among others: routing (0 violations on 54,370 nets), DRC, LVS, equivalence, IR
+  (1.823% VDD, 1.903% VSS at 142.1 mW), bench and gate-level simulation (24 of 24),
+  coverage (99.87% of lines, 99.84% of branches), mutants (93.3% and 100%; survivors:
+  bank 1's alloc_ready in the BIST controller's banks_ready, and the clock mux's select),
+  macros, levels and goals. Size: 33,092 cells by sign-off's count against 25,500.
+
+Run again with the crossing entry mended and ``--record`` (the figures go to
+runs/signoff.csv): SIGNOFF OPEN, 25 checks passed, with size, slack, clocks and electrical
+on the pending list. The project's scripts on this database: stats-top (16 chains in one
+domain, all 64 partition chains straight to their pins), clock-tree-top, reset-xcheck-
+netlist, scan-flush-top (80 chains) and its cut chain, mbist-netlist (38 macros, BIST
+done and l2_req_ready back 3,147 cycles after the start), mbist-netlist-bad,
+capture-netlist-bad and capture-netlist (127,327 registers compared in 5 domains over 4
+patterns, none differs) passed; top-views wrote its views. All of these were run again
+on round 3's database (below), and the figures of the README are those.
+
+**Top: ECO round 3.** The six slow ports were scan_out[37], [46], [36], [77], [74] and
+[79], outputs of partition scan chains, each driven by a BUFx3 beside its partition, 107 to
+156 um from its pin on the west edge. Round 2's analysis had listed them in its slew report
+and named none as slow: the slew property of an output port read no value. Commit a115112
+takes the slow output ports from that report as well, and gives a port more than 40 um
+from its driver a BUFx4 half way, made in the database with the driver moved to the
+repeater's input net (insert_buffer takes no port as its load), and adds a third round.
+Round 3 ran in a session of its own on round 2's database (the round's own session, run
+by hand with ECO_ROUND=3 as the Makefile's loop runs it): its analysis read setup -99.1 ps
+at SS, hold +10.2 ps at FF and the 6 slew violations, and inserted the six repeaters; the
+route of the 12 nets ended with no violation. The round took 67 minutes, most of it the
+router's first pass over the whole design while sign-off and the scripts ran beside it.
+A clean build of this commit runs the port repeaters from round 1 on, so it does not
+repeat R55's rounds exactly.
+
+**Top sign-off after round 3** (r55_top_signoff_excerpt.txt; ``--record`` wrote
+runs/signoff.csv): SIGNOFF OPEN, 26 checks passed, every failing check on the pending
+list. Electrical passes (worst scan_out[35] at 0.1985 ns at SS), so its pending row is
+gone. Slack: mode func met (setup +7.0 ps at SS, hold +6.8 ps at TT and +10.7 ps at FF,
+output setup +20.8 ps); shift at SS -83.4 ps on u_bank0/scan_in[2] and capture at SS
+-27.0 ps on u_bank3/scan_in[2], as before the round. Clocks: port register skew 78.5 ps at
+SS (41 of 1,426 over), 79.6 ps in capture mode (50 of 1,475). IR 1.823% (VDD) and 1.903%
+(VSS) at 142.1 mW; placed cells 52,960.
+
+**Scripts on round 3's database**: stats-top (SLVT 0.81%, 427 of 52,960 cells;
+utilization 48.2%; 16 chains of 678 to 679 flops; all 64 partition chains straight to
+their pins), clock-tree-top (registers on clk 691.7 to 854.2 ps at SS, partition clk pins
+422.6 to 465.5 ps; 9,507 hold buffers from the tree's repair), reset-xcheck-netlist
+(l2_din_ready first high 519 clk edges after the release), scan-flush-top (80 chains)
+and its bad input, mbist-netlist (38 macros; l2_req_ready back 3,147 cycles after the
+start) and its two bad inputs, capture-netlist (127,327 registers in 5 domains over 4
+patterns, none differs) and its two bad inputs, flat-timing-bad and top-views passed.
+flat-timing failed: func setup -25.5 ps at SS on 20 endpoints (scan_out[7]), shift setup
+-89.3 ps on 3 (u_bank0's u_out_queue.head_row[48], behind scan_in[2]), capture setup
+-26.3 ps on 21 (scan_out[7]); hold passed in all three modes at FF. Sign-off's own run on
+the partition's views reads scan_out[7] at +20.8 ps; the cause of that difference has not
+been read.
