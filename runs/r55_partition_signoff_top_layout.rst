@@ -190,3 +190,7 @@ flat-timing failed: func setup -25.5 ps at SS on 20 endpoints (scan_out[7]), shi
 -26.3 ps on 21 (scan_out[7]); hold passed in all three modes at FF. Sign-off's own run on
 the partition's views reads scan_out[7] at +20.8 ps; the cause of that difference has not
 been read.
+ir passed (the specification's SRAM power, 1.0 times the workload): partition storm
+0.274% VDD and 0.157% VSS, shift 0.081% and 0.108%; top storm 1.643% and 1.429%, shift
+1.015% and 1.224%; the levels sum to at most 1.92% (VDD, storm) against 2.4%. ir-bad
+failed on the thin partition grid, as it must.

@@ -54,7 +54,7 @@ cause and fix.
 | Sustained misses (`bench_miss_gbps`) | at least 30 GB/s | 32.00 GB/s, limited by l2_dout at one beat per cycle | sign-off's bench, R55, both levels |
 | Port budgets | 500 / 450 / 350 ps, ring 4.5 ns | constraints pass the sign-off tool's early run at both levels | `make ci` |
 | SLVT share | at most 32% of cells | partition 0.94% (284 of 30,104), top 0.81% (427 of 52,960) | `make stats-bank`, `stats-top`, R55 |
-| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | sign-off: partition 0.273%, top 1.823% (VDD) and 1.903% (VSS) at 142.1 mW; own check with the specification's SRAM power (`make ir`) last run to its end on R41: partition storm 0.223% VDD / 0.169% VSS, top storm 1.629% / 1.418%, the levels summing to 1.85% against 2.4% | sign-off, R55; `make ir`, R41 |
+| Static IR drop | 2.0% top, 0.4% partition, at 1.0 times workload power | sign-off: partition 0.273%, top 1.823% (VDD) and 1.903% (VSS) at 142.1 mW; own check with the specification's SRAM power: partition storm 0.274% VDD / 0.157% VSS, shift 0.081% / 0.108%; top storm 1.643% / 1.429%, shift 1.015% / 1.224%, so the levels sum to at most 1.92% (VDD, storm) against 2.4%; fails on its bad input | sign-off, `make ir` and `ir-bad`, R55 |
 | Scan chains | at most 16 per level, lengths within 10% | partition 16 of 333 to 334 flops; top 16 of 678 to 679 flops, the 64 partition chains straight to their pins; all 80 chains flushed, and the cut chains fail | `make stats-bank`, `stats-top`, `scan-flush-bank`, `scan-flush-top`, R55 |
 | Memory BIST | all 38 macros pass in final-netlist simulation through the ring | passes (BIST done, l2_req_ready back 3,147 cycles after the start); fails on its bad inputs | `make mbist-netlist`, `mbist-netlist-bad`, R55 |
 | Four-state reset | no control output unknown after reset | passes on the RTL and on the routed netlist (l2_din_ready first high 519 clk edges after the release) | `make reset-xcheck`, `reset-xcheck-netlist`, R55 |
@@ -99,7 +99,7 @@ Open:
   (about 21 ps left). The mend is in the partition: that chain's first register nearer
   the pin, or its hold buffers sized down, then its views and the top's timing again.
 - Port register skew at the top (clocks, under signoff/pending): 78.5 ps at SS,
-  41 of 1,426 of 1,426 port registers over 50 ps, the worst on the l2_din data gate
+  41 of 1,426 port registers over 50 ps, the worst on the l2_din data gate
   (u_l2_path.din_data_q[223] late), where no leaf of that gate within the ECO's 25 um
   reach brings a register within the target; the tree itself would have to change.
 - The top's size (under signoff/pending): 33,092 cells by sign-off's count against its bar
@@ -134,8 +134,8 @@ Open:
 - The shift clock generator has no reset and acts on scan_en through a two-flop
   synchronizer, so scan_en must stay low for at least 9 rising edges of clk at power-up
   and each time it falls (Corwen-CA Integration Notes, Test setup). `make capture-netlist`
-  holds it low for 9 before its first shift since commit 1d60170 and has not run since;
-  its power-up check looks only at the order of the shift pulses.
+  holds it low for 9 before its first shift since commit 1d60170 and passed so on R55's
+  netlists; its power-up check looks only at the order of the shift pulses.
 - Sign-off's LVS well check counts a tap only if its master is in the top's own database,
   so the top uses the partition's LVT tap cell; with another tap master every partition
   n-well reads as untied although the partition's own LVS passes.
